@@ -1,0 +1,205 @@
+# ------------------------------------------------------------------
+# floorplan.tcl
+# Strip outline, tile row, taps and pins of biak_idw
+# ------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+proc to_um {value} {
+  upvar #0 dbu dbu
+  expr {$value / double($dbu)}
+}
+
+# On the manufacturing grid of 1 nm
+proc snap_um {value} {
+  expr {round($value * 1000.0) / 1000.0}
+}
+
+# ==================================================================
+# Tiles
+# ==================================================================
+
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_master} {
+    lappend tiles $inst
+  }
+}
+if {[llength $tiles] != $tile_count} {
+  error "floorplan: [llength $tiles] instances of $tile_master, expected $tile_count"
+}
+
+# A tile's index is the bit of sc_rd_valid that it drives
+proc tile_index {inst} {
+  set net [[$inst findITerm sc_rd_valid] getNet]
+  foreach bterm [$net getBTerms] {
+    if {[regexp {^sc_rd_valid\[(\d+)\]$} [$bterm getName] -> index]} {
+      return $index
+    }
+  }
+  error "floorplan: [$inst getName] drives no bit of the port sc_rd_valid"
+}
+
+set tile_by_index [dict create]
+foreach inst $tiles {
+  dict set tile_by_index [tile_index $inst] $inst
+}
+
+set tile_lib_cell [[lindex $tiles 0] getMaster]
+set tile_width    [to_um [$tile_lib_cell getWidth]]
+set tile_height   [to_um [$tile_lib_cell getHeight]]
+
+# ==================================================================
+# Outline
+# ==================================================================
+
+set site_name asap7sc7p5t
+foreach lib [[ord::get_db] getLibs] {
+  set found [$lib findSite $site_name]
+  if {$found ne "NULL"} {
+    set site $found
+  }
+}
+set site_width [to_um [$site getWidth]]
+set row_height [to_um [$site getHeight]]
+
+# Step between tile origins and the channel it leaves
+set tile_step [expr {ceil(($tile_width + $tile_channel_um) / $tile_step_grid_um) * $tile_step_grid_um}]
+set channel   [expr {$tile_step - $tile_width}]
+if {$channel > $tile_channel_max} {
+  error "floorplan: channel of [format %.3f $channel] um exceeds $tile_channel_max um"
+}
+
+# Tile row flush with the core's south, west and east edges, band on top
+set tile_rows [expr {int(ceil($tile_height / $row_height - 1e-6))}]
+set band_rows [expr {int(ceil($band_height_um / $row_height - 1e-6))}]
+set core_width  [expr {($tile_count - 1) * $tile_step + $tile_width}]
+set core_width  [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
+set core_height [expr {($tile_rows + $band_rows) * $row_height}]
+
+# Margins are whole multiples of the tile step grid across and of the rows upward
+set margin_x  [expr {round($core_margin_um / $tile_step_grid_um) * $tile_step_grid_um}]
+set margin_y  [expr {round($core_margin_um / $row_height) * $row_height}]
+set die_width  [snap_um [expr {$core_width + 2 * $margin_x}]]
+set die_height [snap_um [expr {$core_height + 2 * $margin_y}]]
+
+initialize_floorplan -site $site_name \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [snap_um [expr {$margin_x + $core_width}]] [snap_um [expr {$margin_y + $core_height}]]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+set band_bottom [expr {$margin_y + $tile_rows * $row_height}]
+puts [format "floorplan: die %.3f x %.3f um, tile %.3f x %.3f um, step %.3f um, channel %.3f um, band %.3f um" \
+  $die_width $die_height $tile_width $tile_height $tile_step $channel [expr {$core_height - $tile_rows * $row_height}]]
+
+# ==================================================================
+# Tile placement
+# ==================================================================
+
+dict for {index inst} $tile_by_index {
+  set x [snap_um [expr {$margin_x + $index * $tile_step}]]
+  place_macro -macro_name [$inst getName] -location [list $x $margin_y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+}
+
+# ==================================================================
+# Taps
+# ==================================================================
+
+tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance_um \
+  -halo_width_x $tile_row_halo_um -halo_width_y $tile_row_halo_um
+
+# ==================================================================
+# Cache pins under their tile
+# ==================================================================
+
+# Width of each cache field at the tile
+set field_width [dict create]
+foreach mterm [$tile_lib_cell getMTerms] {
+  if {[regexp {^(sc_\w+)(\[\d+\])?$} [$mterm getName] -> field]} {
+    dict incr field_width $field
+  }
+}
+
+# The port on the tile pin's net, else the port bit that the packing gives
+proc cache_port {inst index pin_name} {
+  upvar #0 field_width field_width
+  set iterm [$inst findITerm $pin_name]
+  set net   [$iterm getNet]
+  if {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+  }
+  regexp {^(sc_\w+)(?:\[(\d+)\])?$} $pin_name -> field bit
+  if {$bit eq ""} {
+    set bit 0
+  }
+  return "$field\[[expr {$index * [dict get $field_width $field] + $bit}]\]"
+}
+
+dict for {index inst} $tile_by_index {
+  set origin_x [to_um [lindex [$inst getOrigin] 0]]
+  foreach mterm [$tile_lib_cell getMTerms] {
+    set pin_name [$mterm getName]
+    if {![string match sc_* $pin_name]} {
+      continue
+    }
+    set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set layer [[$shape getTechLayer] getName]
+    set width [to_um [expr {[$shape xMax] - [$shape xMin]}]]
+    set x     [expr {$origin_x + [to_um [expr {([$shape xMin] + [$shape xMax]) / 2}]]}]
+    place_pin -pin_name [cache_port $inst $index $pin_name] -layer $layer \
+      -location [list [snap_um $x] [expr {$pin_depth_um / 2}]] -pin_size [list $width $pin_depth_um]
+  }
+}
+
+# ==================================================================
+# Pixel export and render clock at the north centre
+# ==================================================================
+
+# Handshake first, then each slot's quad, with the render clock and reset in the middle
+set px_order [list px_valid px_ready]
+for {set slot 0} {$slot < 8} {incr slot} {
+  lappend px_order "px_slot_valid\[$slot\]"
+}
+foreach {field width} {px_id 24 px_cov 32 px_qx 12 px_qy 12} {
+  for {set slot 0} {$slot < 8} {incr slot} {
+    for {set bit 0} {$bit < $width} {incr bit} {
+      lappend px_order "$field\[[expr {$slot * $width + $bit}]\]"
+    }
+  }
+}
+set half     [expr {[llength $px_order] / 2}]
+set px_order [concat [lrange $px_order 0 [expr {$half - 1}]] render_clk render_rst_n [lrange $px_order $half end]]
+
+set pin_track  [[[ord::get_db] getTech] findLayer $pin_layer]
+set track_grid [$block findTrackGrid $pin_track]
+set track_step [to_um [lindex [$track_grid getGridPatternX 0] 2]]
+set track_base [to_um [lindex [$track_grid getGridPatternX 0] 0]]
+set pin_steps  [expr {round($pin_spacing_um / $track_step)}]
+set first      [expr {$die_width / 2 - [llength $px_order] * $pin_spacing_um / 2}]
+set first      [expr {$track_base + round(($first - $track_base) / $track_step) * $track_step}]
+set y          [expr {$die_height - $pin_depth_um / 2}]
+set position   0
+foreach port $px_order {
+  set x [snap_um [expr {$first + $position * $pin_steps * $track_step}]]
+  place_pin -pin_name $port -layer $pin_layer -location [list $x $y] -pin_size [list 0.024 $pin_depth_um]
+  incr position
+}
+
+# ==================================================================
+# AHB-Lite, scan, fabric clock and reset on the north edge
+# ==================================================================
+
+set ahb_ports {}
+foreach bterm [$block getBTerms] {
+  if {[string match ahb_* [$bterm getName]]} {
+    lappend ahb_ports [$bterm getName]
+  }
+}
+set_io_pin_constraint -pin_names [concat fabric_clk fabric_rst_n [lsort -dictionary $ahb_ports]] -group -order
+set_io_pin_constraint -direction input  -region top:*
+set_io_pin_constraint -direction output -region top:*
+place_pins -ver_layers $pin_layer -hor_layers M4 -min_distance $pin_spacing_um
