@@ -1,0 +1,83 @@
+// ------------------------------------------------------------------
+// idw_reset_ctrl.sv
+// Reset synchronisers and render reset hold
+// ------------------------------------------------------------------
+
+module idw_reset_ctrl
+  import idw_pkg::*;
+(
+  input  logic render_clk,
+  input  logic render_rst_n,
+  input  logic fabric_clk,
+  input  logic fabric_rst_n,
+  input  logic scan_mode,
+  output logic tile_rst_n,
+  output logic render_logic_rst_n,
+  output logic render_port_open,
+  output logic render_awake,
+  output logic fabric_logic_rst_n
+);
+
+  localparam int HOLD_W = $clog2(RESET_HOLD);
+
+  //----------------------------------------------------------------
+  // Render reset
+  //----------------------------------------------------------------
+
+  logic              render_sync_q;
+  logic              render_sync_n;
+  logic [HOLD_W-1:0] hold_count_q;
+  logic              hold_done_q;
+  logic              render_copy_q;
+  logic              render_awake_q;
+
+  // The pin is the data input, so assertion and release both take two edges
+  idw_sync u_render_rst_sync (
+    .clk   (render_clk),
+    .rst_n (1'b1),
+    .d     (render_rst_n),
+    .q     (render_sync_q)
+  );
+
+  assign render_sync_n = scan_mode ? render_rst_n : render_sync_q;
+
+  // Hold after release
+  always_ff @(posedge render_clk) begin
+    if (!render_sync_n) begin
+      hold_count_q <= '0;
+      hold_done_q  <= 1'b0;
+    end else if (!hold_done_q) begin
+      hold_count_q <= hold_count_q + 1'b1;
+      hold_done_q  <= (hold_count_q == HOLD_W'(RESET_HOLD - 1));
+    end
+  end
+
+  // Copy for the top's render logic, released on the same edge as the tiles' own copy
+  always_ff @(posedge render_clk) begin
+    render_copy_q  <= hold_done_q;
+    render_awake_q <= render_sync_n;
+  end
+
+  assign tile_rst_n         = hold_done_q;
+  assign render_logic_rst_n = render_copy_q;
+  assign render_awake       = render_awake_q;
+
+  // Port gate closes with the synchroniser and opens with the last stage
+  assign render_port_open = render_sync_n & hold_done_q & render_copy_q;
+
+  //----------------------------------------------------------------
+  // Fabric reset
+  //----------------------------------------------------------------
+
+  logic fabric_sync_q;
+
+  idw_sync u_fabric_rst_sync (
+    .clk   (fabric_clk),
+    .rst_n (1'b1),
+    .d     (fabric_rst_n),
+    .q     (fabric_sync_q)
+  );
+
+  assign fabric_logic_rst_n = scan_mode ? fabric_rst_n : fabric_sync_q;
+
+endmodule

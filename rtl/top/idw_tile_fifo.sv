@@ -1,0 +1,128 @@
+// ------------------------------------------------------------------
+// idw_tile_fifo.sv
+// Quad FIFO above one tile, with output register
+// ------------------------------------------------------------------
+
+module idw_tile_fifo
+  import idw_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  // From the trunk
+  input  logic              in_valid,
+  input  logic [QUAD_W-1:0] in_quad,
+
+  // To the tile
+  output logic              out_valid,
+  output logic [QUAD_W-1:0] out_quad,
+  input  logic              out_ready,
+
+  output logic              credit,
+  output logic              empty
+);
+
+  // The output register is one of the FIFO_DEPTH entries
+  localparam int STORE_DEPTH = FIFO_DEPTH - 1;
+  localparam int COUNT_W     = $clog2(STORE_DEPTH + 1);
+
+  //----------------------------------------------------------------
+  // Control
+  //----------------------------------------------------------------
+
+  logic                   out_valid_q;
+  logic                   credit_q;
+  logic [COUNT_W-1:0]     count_q;
+  logic [STORE_DEPTH-1:0] write_ptr_q;
+  logic [STORE_DEPTH-1:0] read_ptr_q;
+  logic                   pop;
+  logic                   out_free;
+  logic                   store_empty;
+  logic                   refill;
+  logic                   bypass;
+  logic                   push;
+
+  assign pop         = out_valid_q & out_ready;
+  assign out_free    = ~out_valid_q | pop;
+  assign store_empty = (count_q == '0);
+  assign refill      = out_free & ~store_empty;
+  assign bypass      = out_free & store_empty & in_valid;
+  assign push        = in_valid & ~bypass;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid_q <= 1'b0;
+      credit_q    <= 1'b0;
+      count_q     <= '0;
+      write_ptr_q <= STORE_DEPTH'(1);
+      read_ptr_q  <= STORE_DEPTH'(1);
+    end else begin
+      out_valid_q <= ~out_free | refill | bypass;
+      credit_q    <= pop;
+      if (push != refill) begin
+        count_q <= push ? count_q + 1'b1 : count_q - 1'b1;
+      end
+      if (push) begin
+        write_ptr_q <= {write_ptr_q[STORE_DEPTH-2:0], write_ptr_q[STORE_DEPTH-1]};
+      end
+      if (refill) begin
+        read_ptr_q <= {read_ptr_q[STORE_DEPTH-2:0], read_ptr_q[STORE_DEPTH-1]};
+      end
+    end
+  end
+
+  //----------------------------------------------------------------
+  // Storage
+  //----------------------------------------------------------------
+
+  logic [STORE_DEPTH-1:0][QUAD_W-1:0] entry_q;
+  logic [QUAD_W-1:0]                  head;
+
+  for (genvar e = 0; e < STORE_DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    idw_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push & write_ptr_q[e]),
+      .test_enable (scan_en),
+      .clk_gated   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q[e] <= in_quad;
+    end
+  end
+
+  always_comb begin
+    head = '0;
+    for (int e = 0; e < STORE_DEPTH; e++) begin
+      head = head | ({QUAD_W{read_ptr_q[e]}} & entry_q[e]);
+    end
+  end
+
+  //----------------------------------------------------------------
+  // Output register
+  //----------------------------------------------------------------
+
+  logic              out_clk;
+  logic [QUAD_W-1:0] out_quad_q;
+
+  // Write-through: an empty FIFO loads the incoming quad straight into the output register
+  idw_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (refill | bypass),
+    .test_enable (scan_en),
+    .clk_gated   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_quad_q <= store_empty ? in_quad : head;
+  end
+
+  assign out_valid = out_valid_q;
+  assign out_quad  = out_quad_q;
+  assign credit    = credit_q;
+  assign empty     = ~out_valid_q & store_empty;
+
+endmodule
