@@ -608,8 +608,9 @@ The virus power is estimated at 2.5 W/mm2, mostly clocked flops, which is
 about 0.37 W over the die (estimate). The split is checked against the first
 power figures.
 
-Each rail has bumps on its own 50 um grid over the whole outline, and the
-VDD and VSS grids are offset from each other by 25 um in both directions.
+Each rail has bumps on its own 50 um grid over the whole outline. The VDD
+grid starts 25 um in from the die's lower-left corner, and the VSS grid is
+offset from it by a further 25 um in both directions.
 Each bump is modelled at sign-off as source points on the M9 straps under a
 25 um pad. The top owns M8 and M9 over the whole die and its own grid in the
 band and channels. The tile's grid has rails on M1 and M2, straps on M5 and
@@ -668,31 +669,31 @@ behaviour in ``scan_mode`` is given in section 5.4.
 =========================
 
 The top's port budgets are the specification's. The tile's are derived from
-them here and are not locked. All figures are in ``func`` at the render
-clock of 714 ps, counted from the mean clock arrival at the tile's
-registers, with 21 ps of setup uncertainty.
+them here and are not locked. The figures are for ``func`` at the render
+clock of 714 ps unless marked, counted from the mean clock arrival at the
+tile's registers, with 21 ps of setup uncertainty. ``scan_en`` and
+``scan_mode`` are held by case analysis in each mode.
 
-=========================================================  ======  ======  ==============================================================
-Tile port                                                  Input   Output  Reason
-=========================================================  ======  ======  ==============================================================
-``sc_`` (all)                                              340 ps  340 ps  the top's 320 ps plus about 20 ps for its port buffer and wire
-``qd_valid``, ``qd_id``, ``qd_cov``, ``qd_lx``, ``qd_ly``  250 ps  \-      driven from the FIFO output register over the tile
-``qd_ready``                                               \-      286 ps  feeds the FIFO pop and credit return in the top
-``cfg_pitch``                                              357 ps  \-      from the render pitch register at the centre
-``rst_sync_n``                                             250 ps  \-      from the reset extension at the centre
-``ev_`` (all)                                              \-      286 ps  registered, summed by the top
-``scan_in``, ``scan_out`` (shift)                          4.0 ns  4.0 ns  the top's 3 ns plus 1 ns of top wiring
-``scan_en``, ``scan_mode``                                 \-      \-      held by case analysis in each mode
-=========================================================  ======  ======  ==============================================================
+=========================================================  ======  ======  ======================================================================================
+Tile port                                                  Input   Output  Outside the tile
+=========================================================  ======  ======  ======================================================================================
+``sc_`` (all)                                              350 ps  350 ps  the top's 320 ps, plus 30 ps for its port buffer, the wire and the skew between levels
+``qd_valid``, ``qd_id``, ``qd_cov``, ``qd_lx``, ``qd_ly``  250 ps  \-      the FIFO output register just above the tile, its wire and a buffer
+``qd_ready``                                               \-      320 ps  the FIFO pop and the choice of the next output-register entry in the top
+``cfg_pitch``                                              300 ps  \-      the pitch register's copy over the tile, kept at a full budget
+``rst_sync_n``                                             250 ps  \-      a copy of the reset register within about 500 um of wire
+``ev_`` (all)                                              \-      400 ps  the wire to the counters at the centre and their first adder
+``scan_in``, ``scan_out``                                  300 ps  340 ps  the top's 35% and 40%, less 50 ps of wire across the band
+every port, in ``shift``                                   3.0 ns  3.0 ns  the tester's 3 ns at the top's ports
+=========================================================  ======  ======  ======================================================================================
 
 The tightest tile inputs are ``sc_rd_ready`` and ``sc_wr_ready``. They leave
-714 - 340 - 21 = 353 ps to reach the request registers, the write-back queue
+714 - 350 - 21 = 343 ps to reach the request registers, the write-back queue
 and, for ``sc_wr_ready``, the CAM qualification of rule 4. The gates from
 ``rst_sync_n`` to ``qd_ready``, ``sc_rd_valid`` and ``sc_wr_valid`` are
-combinational paths through the tile and get 714 - 250 - 340 - 21 = 103 ps
-to the cache outputs. If the top's wire from the centre cannot deliver
-``rst_sync_n`` in 250 ps, the top registers a copy over each tile, which
-delays the tile's reset by one cycle inside the 16-cycle hold.
+combinational paths through the tile and get 714 - 250 - 350 - 21 = 93 ps
+to the cache outputs, which one gate meets. The top meets the 250 ps of
+``rst_sync_n`` with a copy of its reset register near the tiles.
 
 The tile's share of the latencies is counted with the same definition as the
 top's. For export to read, k is the edge that samples ``qd_valid`` and
