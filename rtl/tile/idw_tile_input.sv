@@ -1,0 +1,196 @@
+// ------------------------------------------------------------------
+// idw_tile_input.sv
+// Quad skid buffer and record address stages
+// ------------------------------------------------------------------
+
+module idw_tile_input
+  import idw_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  reset_n,
+  input  logic                  scan_en,
+
+  // Quad port
+  input  logic                  quad_accepted,
+  output logic                  input_ready,
+  input  logic [ID_W-1:0]       qd_id,
+  input  logic [QUAD_COV_W-1:0] qd_cov,
+  input  logic [LX_W-1:0]       qd_lx,
+  input  logic [LY_W-1:0]       qd_ly,
+  input  logic [PITCH_W-1:0]    cfg_pitch,
+
+  // Address stage
+  input  logic                  address_take,
+  output logic                  address_valid,
+  output logic                  address_dropped,
+  output logic [ADDR_W-3:0]     address_quad,
+  output logic [ID_W-1:0]       address_id,
+  output logic [QUAD_COV_W-1:0] address_cov,
+
+  output logic                  busy
+);
+
+  localparam int QUAD_ADDR_W = ADDR_W - 2;
+  localparam int LOW_LY_W    = LY_W / 2;
+  localparam int HIGH_LY_W   = LY_W - LOW_LY_W;
+  localparam int PARTIAL_W   = HIGH_LY_W + PITCH_W;
+  localparam int SUM_W       = LY_W + PITCH_W;
+
+  typedef struct packed {
+    logic [ID_W-1:0]       id;
+    logic [QUAD_COV_W-1:0] cov;
+    logic [LX_W-1:0]       lx;
+    logic [LY_W-1:0]       ly;
+  } quad_t;
+
+  // ----------------------------------------------------------------
+  // Pitch
+  // ----------------------------------------------------------------
+
+  // The pitch is static while quads are in flight, so one register
+  // stage takes it off the path from the top.
+  logic [PITCH_W-1:0] pitch_q;
+
+  always_ff @(posedge clk) begin
+    pitch_q <= cfg_pitch;
+  end
+
+  // ----------------------------------------------------------------
+  // Input register and skid buffer
+  // ----------------------------------------------------------------
+
+  quad_t incoming;
+  quad_t input_quad;
+  quad_t skid_quad;
+  logic  input_valid;
+  logic  skid_valid;
+  logic  input_free;
+  logic  input_load;
+  logic  skid_load;
+  logic  multiply_free;
+  logic  input_clk;
+  logic  skid_clk;
+
+  assign incoming.id  = qd_id;
+  assign incoming.cov = qd_cov;
+  assign incoming.lx  = qd_lx;
+  assign incoming.ly  = qd_ly;
+
+  assign input_free  = ~input_valid | multiply_free;
+  assign input_load  = input_free & (skid_valid | quad_accepted);
+  assign skid_load   = quad_accepted & ~input_free;
+  assign input_ready = ~skid_valid;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      input_valid <= 1'b0;
+      skid_valid  <= 1'b0;
+    end else begin
+      if (input_free)
+        input_valid <= skid_valid | quad_accepted;
+      skid_valid <= skid_load | (skid_valid & ~input_free);
+    end
+  end
+
+  idw_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (input_load),
+    .test_enable (scan_en),
+    .clk_gated   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    if (skid_valid)
+      input_quad <= skid_quad;
+    else
+      input_quad <= incoming;
+  end
+
+  idw_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .clk_gated   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_quad <= incoming;
+  end
+
+  // ----------------------------------------------------------------
+  // Address multiply, first stage
+  // ----------------------------------------------------------------
+
+  logic                  multiply_valid;
+  logic                  multiply_load;
+  logic                  address_free;
+  logic                  multiply_clk;
+  logic [ID_W-1:0]       multiply_id;
+  logic [QUAD_COV_W-1:0] multiply_cov;
+  logic [LX_W-1:0]       multiply_lx;
+  logic [PARTIAL_W-1:0]  product_low;
+  logic [PARTIAL_W-1:0]  product_high;
+  logic                  beyond_pitch;
+
+  assign multiply_free = ~multiply_valid | address_free;
+  assign multiply_load = input_valid & multiply_free;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      multiply_valid <= 1'b0;
+    else if (multiply_free)
+      multiply_valid <= input_valid;
+  end
+
+  idw_clock_gate u_multiply_gate (
+    .clk         (clk),
+    .enable      (multiply_load),
+    .test_enable (scan_en),
+    .clk_gated   (multiply_clk)
+  );
+
+  always_ff @(posedge multiply_clk) begin
+    multiply_id  <= input_quad.id;
+    multiply_cov <= input_quad.cov;
+    multiply_lx  <= input_quad.lx;
+    product_low  <= PARTIAL_W'(input_quad.ly[LOW_LY_W-1:0]) * PARTIAL_W'(pitch_q);
+    product_high <= PARTIAL_W'(input_quad.ly[LY_W-1:LOW_LY_W]) * PARTIAL_W'(pitch_q);
+    beyond_pitch <= PITCH_W'(input_quad.lx) >= pitch_q;
+  end
+
+  // ----------------------------------------------------------------
+  // Address multiply, second stage and drop rule
+  // ----------------------------------------------------------------
+
+  logic             address_load;
+  logic             address_clk;
+  logic [SUM_W-1:0] address_sum;
+
+  assign address_free = ~address_valid | address_take;
+  assign address_load = multiply_valid & address_free;
+  assign address_sum  = {product_high, {LOW_LY_W{1'b0}}} + SUM_W'(product_low) + SUM_W'(multiply_lx);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      address_valid <= 1'b0;
+    else if (address_free)
+      address_valid <= multiply_valid;
+  end
+
+  idw_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (address_load),
+    .test_enable (scan_en),
+    .clk_gated   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    address_id      <= multiply_id;
+    address_cov     <= multiply_cov;
+    address_quad    <= address_sum[QUAD_ADDR_W-1:0];
+    address_dropped <= beyond_pitch | (address_sum[SUM_W-1:QUAD_ADDR_W] != '0);
+  end
+
+  assign busy = input_valid | skid_valid | multiply_valid | address_valid;
+
+endmodule

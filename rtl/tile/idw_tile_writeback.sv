@@ -1,0 +1,106 @@
+// ------------------------------------------------------------------
+// idw_tile_writeback.sv
+// Write-back queue order and write request register
+// ------------------------------------------------------------------
+
+module idw_tile_writeback
+  import idw_pkg::*;
+(
+  input  logic                                                 clk,
+  input  logic                                                 reset_n,
+
+  // Merge result
+  input  logic                                                 second_take,
+  input  logic [$clog2(WINDOW_DEPTH)-1:0]                      second_row,
+  output logic                                                 writeback_free,
+
+  // Queue state for links and lanes
+  output logic [WRITEBACK_DEPTH-1:0]                           writeback_used,
+  output logic [WRITEBACK_DEPTH-1:0][$clog2(WINDOW_DEPTH)-1:0] writeback_row,
+  output logic [$clog2(WRITEBACK_DEPTH)-1:0]                   writeback_tail,
+  output logic                                                 send_load,
+  output logic [$clog2(WRITEBACK_DEPTH)-1:0]                   send_slot,
+
+  // Window row of the next write
+  output logic [$clog2(WINDOW_DEPTH)-1:0]                      send_row,
+  input  logic [ADDR_W-3:0]                                    send_address,
+  input  logic [LANES-1:0]                                     send_mask,
+
+  // Write request register
+  input  logic                                                 write_accepted,
+  output logic                                                 write_valid,
+  output logic [LANES-1:0]                                     write_mask,
+  output logic [ADDR_W-3:0]                                    write_address
+);
+
+  localparam int WB_W    = $clog2(WRITEBACK_DEPTH);
+  localparam int COUNT_W = $clog2(WRITEBACK_DEPTH + 1);
+
+  // ----------------------------------------------------------------
+  // Queue pointers
+  // ----------------------------------------------------------------
+
+  // An entry stays until its write is accepted, so a link can copy
+  // its record while it waits on the port.
+  logic [WB_W-1:0]    head_slot;
+  logic [COUNT_W-1:0] used_count;
+  logic [COUNT_W-1:0] unsent_count;
+
+  assign writeback_free  = (used_count != COUNT_W'(WRITEBACK_DEPTH));
+  assign send_load       = (unsent_count != '0) & (~write_valid | write_accepted);
+  assign send_row        = writeback_row[send_slot];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_slot      <= '0;
+      send_slot      <= '0;
+      writeback_tail <= '0;
+      used_count     <= '0;
+      unsent_count   <= '0;
+      writeback_used <= '0;
+    end else begin
+      if (second_take)
+        writeback_tail <= writeback_tail + 1'b1;
+      if (send_load)
+        send_slot <= send_slot + 1'b1;
+      if (write_accepted)
+        head_slot <= head_slot + 1'b1;
+      used_count   <= used_count + COUNT_W'(second_take) - COUNT_W'(write_accepted);
+      unsent_count <= unsent_count + COUNT_W'(second_take) - COUNT_W'(send_load);
+      for (int s = 0; s < WRITEBACK_DEPTH; s++) begin
+        if (second_take & (writeback_tail == WB_W'(s)))
+          writeback_used[s] <= 1'b1;
+        else if (write_accepted & (head_slot == WB_W'(s)))
+          writeback_used[s] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < WRITEBACK_DEPTH; s++) begin
+      if (second_take & (writeback_tail == WB_W'(s)))
+        writeback_row[s] <= second_row;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Write request register
+  // ----------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      write_valid <= 1'b0;
+    else if (send_load)
+      write_valid <= 1'b1;
+    else if (write_accepted)
+      write_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_load) begin
+      write_mask    <= send_mask;
+      write_address <= send_address;
+    end
+  end
+
+endmodule
