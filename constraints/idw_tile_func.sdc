@@ -1,0 +1,102 @@
+# ------------------------------------------------------------------
+# idw_tile_func.sdc
+# Functional-mode constraints of the Biak-IDW tile
+# ------------------------------------------------------------------
+
+# Times in ps, loads in fF
+
+# ==================================================================
+# Clock
+# ==================================================================
+
+create_clock -name render_clk -period 714 [get_ports render_clk]
+
+set_clock_uncertainty -setup 21 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ==================================================================
+# Mode
+# ==================================================================
+
+# Scan is off in functional operation, broadside capture included
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# ==================================================================
+# Drivers and loads
+# ==================================================================
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Budgets count from the mean arrival of the clock at the tile's registers
+source /opt/signoff/sdc.tcl
+set render_io [at_mean_arrival render_clk]
+
+# ==================================================================
+# render_clk: quad input
+# ==================================================================
+
+# The FIFO output register sits in the band just above the tile: about 60 ps clock to output,
+# 40 ps of wire and a buffer, and 30 ps of skew leave a wide margin inside 250 ps
+set qd_inputs [get_ports {qd_valid qd_id* qd_cov* qd_lx* qd_ly*}]
+set_input_delay  {*}$render_io -max 250 $qd_inputs
+set_input_delay  {*}$render_io -min 0   $qd_inputs
+
+# The top pops its FIFO and picks the next entry for the output register (about 250 ps),
+# with 40 ps of wire and a setup time after the pin
+set_output_delay {*}$render_io -max 320 [get_ports qd_ready]
+set_output_delay {*}$render_io -min 0   [get_ports qd_ready]
+
+# ==================================================================
+# render_clk: configuration and reset
+# ==================================================================
+
+# cfg_pitch changes only while the tile is idle, but it keeps a full-cycle budget: the pitch register
+# at the centre of the north band reaches the far tile over about 560 um of buffered wire (about 200 ps)
+set_input_delay  {*}$render_io -max 300 [get_ports cfg_pitch*]
+set_input_delay  {*}$render_io -min 0   [get_ports cfg_pitch*]
+
+# rst_sync_n passes one gate to the handshake outputs (350 ps budget), so it must arrive by 250 ps,
+# which the top meets with a copy of its reset register within about 500 um of wire
+set_input_delay  {*}$render_io -max 250 [get_ports rst_sync_n]
+set_input_delay  {*}$render_io -min 0   [get_ports rst_sync_n]
+
+# ==================================================================
+# render_clk: events
+# ==================================================================
+
+# Events leave registers, so the tile needs only about 100 ps; the top keeps 400 ps for the
+# wire to its counters at the centre of the band and their first adder
+set_output_delay {*}$render_io -max 400 [get_ports ev_*]
+set_output_delay {*}$render_io -min 0   [get_ports ev_*]
+
+# ==================================================================
+# render_clk: surface cache
+# ==================================================================
+
+# Cache pins pass straight to the top's ports (320 ps each way); the top's port buffer,
+# its wire to the die edge and the skew between levels take another 30 ps
+set sc_inputs  [get_ports {sc_rd_ready sc_rt_valid sc_rt_data* sc_wr_ready}]
+set sc_outputs [get_ports {sc_rd_valid sc_rd_mask* sc_rd_addr* sc_wr_valid sc_wr_mask* sc_wr_addr* sc_wr_data*}]
+set_input_delay  {*}$render_io -max 350 $sc_inputs
+set_input_delay  {*}$render_io -min 0   $sc_inputs
+set_output_delay {*}$render_io -max 350 $sc_outputs
+set_output_delay {*}$render_io -min 0   $sc_outputs
+
+# ==================================================================
+# render_clk: scan ports
+# ==================================================================
+
+# Scan pins join the top's ports (35% in, 40% out of the period) across the north band,
+# whose wire is given 50 ps. The enables are held by case analysis above.
+set scan_inputs [get_ports {scan_en scan_mode scan_in*}]
+set_input_delay  {*}$render_io -max 300 $scan_inputs
+set_input_delay  {*}$render_io -min 0   $scan_inputs
+set_output_delay {*}$render_io -max 340 [get_ports scan_out*]
+set_output_delay {*}$render_io -min 0   [get_ports scan_out*]
