@@ -1,0 +1,131 @@
+# ------------------------------------------------------------------
+# floorplan.tcl
+# Tile outline, pins, taps and power grid
+# ------------------------------------------------------------------
+
+set block_db [ord::get_db_block]
+set dbu      [$block_db getDbUnitsPerMicron]
+
+# ==================================================================
+# Outline
+# ==================================================================
+
+# Core sized from the netlist with every flop counted as its scan twin
+set cell_area 0.0
+foreach inst [$block_db getInsts] {
+  set master [$inst getMaster]
+  set twin   [regsub $scan_twin_pattern [$master getName] $scan_twin_name]
+  if {$twin ne [$master getName]} {
+    set master [[ord::get_db] findMaster $twin]
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+set site        [[lindex [[ord::get_db] getLibs] 0] findSite $floorplan_site]
+set site_width  [expr {double([$site getWidth]) / $dbu}]
+set row_height  [expr {double([$site getHeight]) / $dbu}]
+set core_area   [expr {$cell_area / $floorplan_utilization}]
+set core_height [expr {sqrt($core_area * $floorplan_aspect)}]
+set rows        [expr {2 * round($core_height / $row_height / 2.0)}]
+set sites       [expr {round($core_area / ($rows * $row_height) / $site_width)}]
+
+puts [format "floorplan: cells %.1f um2 with scan, core %.2f x %.2f um, %d rows of %d sites" \
+  $cell_area [expr {$sites * $site_width}] [expr {$rows * $row_height}] $rows $sites]
+
+initialize_floorplan -site $floorplan_site -rows $rows -sites $sites -core_space $floorplan_margins
+
+source [file join $::env(PLATFORM_DIR) openRoad make_tracks.tcl]
+flow_hook after_tracks
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+
+# ==================================================================
+# Pins
+# ==================================================================
+
+set die        [$block_db getDieArea]
+set die_left   [expr {double([$die xMin]) / $dbu}]
+set die_width  [expr {double([$die dx]) / $dbu}]
+set lane_width [expr {$die_width / 4}]
+
+# Each lane's cache pins under its slice, lane 0 at the west
+set south {}
+for {set lane 0} {$lane < 4} {incr lane} {
+  set names {}
+  foreach port [get_ports -quiet [list sc_rd_mask\[$lane\] sc_wr_mask\[$lane\]]] {
+    lappend names [get_name $port]
+  }
+  for {set bit [expr {20 * $lane}]} {$bit < 20 * ($lane + 1)} {incr bit} {
+    lappend names "sc_rd_addr\[$bit\]" "sc_wr_addr\[$bit\]"
+  }
+  for {set bit [expr {128 * $lane}]} {$bit < 128 * ($lane + 1)} {incr bit} {
+    lappend names "sc_rt_data\[$bit\]" "sc_wr_data\[$bit\]"
+  }
+  set west [expr {$die_left + $lane * $lane_width}]
+  set east [expr {$west + $lane_width}]
+  set_io_pin_constraint -pin_names $names -region [format "bottom:%.3f-%.3f" $west $east]
+  set south [concat $south $names]
+}
+
+# Handshakes of the cache port are shared by the lanes
+set handshakes {sc_rd_valid sc_rd_ready sc_rt_valid sc_wr_valid sc_wr_ready}
+set_io_pin_constraint -pin_names $handshakes -region bottom:*
+set south [concat $south $handshakes]
+
+# Chain i's scan_in and scan_out pins side by side, chain 0 at the west
+set chains      [llength [get_ports $scan_in_port*]]
+set chain_width [expr {$die_width / $chains}]
+set scan_pins   {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set pair [list "$scan_in_port\[$chain\]" "$scan_out_port\[$chain\]"]
+  set west [expr {$die_left + $chain * $chain_width}]
+  set_io_pin_constraint -pin_names $pair -region [format "top:%.3f-%.3f" $west [expr {$west + $chain_width}]]
+  set scan_pins [concat $scan_pins $pair]
+}
+
+# Quad, configuration, events, scan enables, clock and reset on the north edge
+set north {}
+foreach port [get_ports *] {
+  if {[get_name $port] ni [concat $south $scan_pins]} {
+    lappend north [get_name $port]
+  }
+}
+set_io_pin_constraint -pin_names $north -region top:*
+
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+           -exclude left:* -exclude right:*
+
+# ==================================================================
+# Taps
+# ==================================================================
+
+tapcell -distance $floorplan_tap_distance \
+        -tapcell_master $floorplan_tap_cell -endcap_master $floorplan_tap_cell
+
+# ==================================================================
+# Power grid
+# ==================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -power VDD -ground VSS
+define_pdn_grid -name core -pins M7
+
+# Rails on the cells' own layers
+add_pdn_stripe -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# Mesh over the rows, and M7 straps as the pins that the top joins from M8
+add_pdn_stripe -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
+
+add_pdn_connect -layers {M1 M2}
+add_pdn_connect -layers {M2 M5}
+add_pdn_connect -layers {M5 M6}
+
+# Default V6 arrays stand 34 nm apart where the rule deck asks for 45
+add_pdn_connect -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen

@@ -1,0 +1,113 @@
+# ------------------------------------------------------------------
+# flow.mk
+# Synthesis and layout stages of each block
+# ------------------------------------------------------------------
+
+FLOW_BLOCKS  := idw_tile biak_idw
+BLOCK        ?= idw_tile
+PYTHON       ?= python3
+
+# ==================================================================
+# Kit
+# ==================================================================
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+
+# LVT first, so it sets the units and is preferred; SLVT where time is short
+kit_libs      = $(foreach vt,LVT SLVT, \
+                  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SLOW_LIBS    := $(call kit_libs,SS)
+FAST_LIBS    := $(call kit_libs,FF)
+KIT_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# Small cells crowd the pins, and every flop must have a scan twin
+DONT_USE        := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF*
+
+# Layout keeps the scan flops it swapped in, in any size
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDFL*
+
+# ==================================================================
+# Blocks
+# ==================================================================
+
+COMMON_RTL        := rtl/common/idw_pkg.sv $(filter-out %/idw_pkg.sv,$(wildcard rtl/common/*.sv))
+SOURCES_idw_tile  := $(COMMON_RTL) $(wildcard rtl/tile/*.sv)
+SOURCES_biak_idw  := $(SOURCES_idw_tile) $(wildcard rtl/top/*.sv)
+SDC_idw_tile      := constraints/idw_tile_func.sdc
+SDC_biak_idw      := constraints/biak_idw_func.sdc
+
+FLOW_LIB          := $(sort $(wildcard flow/lib/*.tcl))
+FLOW_HOOK_FILES   := $(sort $(wildcard $(LAYOUT_HOOKS)/*.tcl))
+
+# ==================================================================
+# Content stamps
+# ==================================================================
+
+# $(call stamp,FILE,INPUTS,SETTINGS) rewrites FILE only when the digest of the
+# inputs' content and the settings changes, so edits that keep the content
+# (checkouts, touches) redo no stage
+stamp = $(shell mkdir -p $(dir $(1)) && \
+          digest=$$({ cat $(sort $(2)) 2>/dev/null; echo '$(3)'; } | sha256sum | cut -c1-64) && \
+          { [ -f $(1) ] && [ "$$(cat $(1))" = "$$digest" ] || echo "$$digest" > $(1); })
+
+layout_env = FLOW_BLOCK=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_THREADS=$(FLOW_THREADS) \
+             FLOW_HOOKS=$(LAYOUT_HOOKS) PLATFORM_DIR=$(PLATFORM_DIR) \
+             FLOW_LEFS="$(KIT_LEFS)" FLOW_SLOW_LIBS="$(SLOW_LIBS)" FLOW_FAST_LIBS="$(FAST_LIBS)" \
+             FLOW_DONT_USE="$(LAYOUT_DONT_USE)"
+
+# ==================================================================
+# Stages of one block
+# ==================================================================
+
+define flow_block
+$(1)_DIR := $(BUILD)/$(1)
+
+$$(call stamp,$$($(1)_DIR)/stamps/synth,$(SOURCES_$(1)) $(SDC_$(1)) $(SYNTH_SCRIPT) scripts/netlist_cells.py,$(SLOW_LIBS) $(DONT_USE) $(SYNTH_VERSION))
+$$(call stamp,$$($(1)_DIR)/stamps/floorplan,$(SDC_$(1)) $(FLOW_LIB) $(FLOW_HOOK_FILES) $(wildcard flow/$(1)/*.tcl),$(KIT_LEFS) $(SLOW_LIBS) $(LAYOUT_DONT_USE) $(LAYOUT_VERSION))
+$$(call stamp,$$($(1)_DIR)/stamps/place,$(SDC_$(1)) $(FLOW_LIB) $(FLOW_HOOK_FILES) $(wildcard flow/$(1)/*.tcl),$(SLOW_LIBS) $(LAYOUT_DONT_USE) $(LAYOUT_VERSION))
+
+$$($(1)_DIR)/synth.v: $$($(1)_DIR)/stamps/synth
+	@mkdir -p $$($(1)_DIR)/logs $$($(1)_DIR)/reports
+	@echo "synth $(1)"
+	@SYNTH_TOP=$(1) SYNTH_OUT=$$@ SYNTH_THREADS=$(FLOW_THREADS) SYNTH_SDC=$(SDC_$(1)) \
+	  SYNTH_SOURCES="$(SOURCES_$(1))" SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" \
+	  $(SYNTH_RUN) > $$($(1)_DIR)/logs/synth.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/synth.log; exit 1; }
+	@$(PYTHON) scripts/netlist_cells.py $$@ $(KIT_LEFS) > $$($(1)_DIR)/reports/synth_cells.txt
+	@cat $$($(1)_DIR)/reports/synth_cells.txt
+
+$$($(1)_DIR)/floorplan.odb: $$($(1)_DIR)/stamps/floorplan $$($(1)_DIR)/synth.v
+	@echo "floorplan $(1)"
+	@$(call layout_env,$(1)) FLOW_NETLIST=$$($(1)_DIR)/synth.v \
+	  $(LAYOUT_RUN) flow/lib/floorplan.tcl > $$($(1)_DIR)/logs/floorplan.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/logs/floorplan.log; exit 1; }
+
+$$($(1)_DIR)/place.odb: $$($(1)_DIR)/stamps/place $$($(1)_DIR)/floorplan.odb
+	@echo "place $(1)"
+	@$(call layout_env,$(1)) \
+	  $(LAYOUT_RUN) flow/lib/place.tcl > $$($(1)_DIR)/logs/place.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/logs/place.log; exit 1; }
+	@cat $$($(1)_DIR)/reports/place_wns.txt
+endef
+
+$(foreach block,$(FLOW_BLOCKS),$(eval $(call flow_block,$(block))))
+
+# ==================================================================
+# Targets
+# ==================================================================
+
+.PHONY: synth floorplan place synth-tile floorplan-tile place-tile
+
+synth:     $(BUILD)/$(BLOCK)/synth.v
+floorplan: $(BUILD)/$(BLOCK)/floorplan.odb
+place:     $(BUILD)/$(BLOCK)/place.odb
+
+synth-tile:     $(BUILD)/idw_tile/synth.v
+floorplan-tile: $(BUILD)/idw_tile/floorplan.odb
+place-tile:     $(BUILD)/idw_tile/place.odb
