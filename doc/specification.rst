@@ -325,12 +325,13 @@ is asserted. The tile gates ``qd_ready``, ``sc_rd_valid`` and
 ``sc_wr_valid`` with ``rst_sync_n`` and with its own registered copy.
 
 The hold is sized by the returns still in flight. With the pin first sampled
-low at edge a, the gates close by about edge a + 2, so the last read is
-accepted by then and its return is sampled by a + 12. The tile's logic
-leaves reset no earlier than edge a + 20 (one edge of pulse, two synchroniser
-stages, 16 cycles of hold, the tile's copy). Every stray return thus arrives
-while the tile is in reset and is discarded, with about 8 cycles to spare
-(estimate).
+low at edge a, the tile's gates are closed from edge a + 3, so the last read
+is accepted at a + 2 and its return is sampled by a + 12. With the pin
+released at the next edge, the tile's logic is held in reset through edge
+a + 19 (two synchroniser stages, 16 cycles of hold and the tile's copy).
+Every stray return thus arrives while the tile is in reset and is discarded,
+with 7 cycles to spare. The interface description gives these edges at the
+ports.
 
 5.3 Reset of one domain alone
 -----------------------------
@@ -481,7 +482,7 @@ Window                     20     entry life 8 + L = 18 cycles at L = 10, 2 spar
 Return buffer              15     credit loop 4 + L = 14 cycles at L = 10, 1 spare
 Write-back queue           8      write stalls at L up to 4, within the window
 Tile FIFO and credits      8      credit loop of about 6 cycles, 2 spare
-Render reset hold          16     10-cycle returns inside the hold, about 8 spare
+Render reset hold          16     10-cycle returns inside the hold, 7 spare
 =========================  =====  ===============================================
 
 8.2 Arrays and flops
