@@ -1,0 +1,221 @@
+.. ------------------------------------------------------------------
+.. design_review.rst
+.. Findings of the plan reviews and their cover
+.. ------------------------------------------------------------------
+
+======================================
+Biak-IDW design review
+======================================
+
+The Biak-IDW architecture was reviewed twice against the Biak-IDW
+requirements before design work, by working concrete cases through the
+plan. The findings of the first review are DR-1 to DR-12,
+and those of the second are IR2-1 to IR2-6. Each row gives the failing case,
+its severity, the fix now in the specification (or the reason for none), and
+the test or run that covers it. Bench runs are named as ``tile:NAME`` for
+the tile's testbench and ``top:NAME`` for the top's. Their results are kept
+in the run table, and a cover marked planned has not been built or run yet.
+
+The findings are listed below.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Write-back slots held by linked repeats deadlock a lane. Nine quads of
+       one primitive at new addresses (A1 to A9) and the same nine again
+       (A1' to A9') about nine cycles later. Each Ai' links to Ai, A1 to A8
+       keep all eight write-back slots, A9 needs a ninth, and A1' can never
+       pass A9, so the tile and then the block stop.
+     - Serious
+     - Every pixel that passes the CAM reserves a return-buffer slot in entry
+       order. A linked pixel's slot is filled with its match's merged record,
+       and the write-back queue is a plain in-order queue freed at acceptance
+       (specification, section 3.2, rules 2 and 3).
+     - ``make model`` (pipeline model at a size where 2Q + 1 <= W),
+       ``tile:repeat_links``
+   * - DR-2
+     - A link made on the edge its match's write is accepted reads a freed
+       slot. Pixel C at address X links to the entry whose write to X is
+       accepted at that edge, the entry is reused for Y, and C merges Y's
+       record and writes it to X. Ordinary overdraw hits this at a repeat
+       distance of the cache latency plus about 7 quads.
+     - Serious
+     - A CAM hit on an entry whose write is accepted in the same cycle counts
+       as a miss, and the new read reaches the port after the write
+       (rule 4).
+     - ``make model`` (same-edge link), ``tile:repeat_sweep`` (repeat
+       distance over the whole window at latencies 1, 4, 7 and 10)
+   * - DR-3
+     - A linked pixel without its own entry loses its update. O reads X, Y
+       links to O, O's write waits on the port with ``sc_wr_ready`` low, O's
+       entry dies at acceptance while Y's record is unwritten, Z misses and
+       reads O's record, and Z's write erases Y's samples.
+     - Serious
+     - Every pixel that passes the CAM takes a window entry, live until its
+       own write is accepted (rule 2).
+     - ``make model`` (write port that stalls), ``tile:stalled_write``
+   * - DR-4
+     - Returns for reads made before a short render reset reach the tile
+       after it. The top leaves reset first, a new read goes out, and the
+       older return is merged as the new pixel's record, leaving the lane one
+       read behind for good.
+     - Serious
+     - Reset asserts and releases through the synchroniser, the render domain
+       stays in reset 16 cycles after release so every stray return arrives
+       in reset and is discarded, and the port handshakes are gated
+       (specification, section 5.2).
+     - ``tile:reset_render``, ``top:reset_render`` (reads outstanding at the
+       10-cycle latency, a one-cycle pulse, a beat in the first cycle after)
+   * - DR-5
+     - With checkerboard bumps at 50 um (each rail's bumps 70 um apart) the
+       top alone drops about 3 to 4% at 2.5 W/mm2, above the whole 2.4% at
+       virus power.
+     - Serious
+     - Each rail's bumps on its own 50 um grid, offset 25 um from the other
+       rail's. The split is 1.9% at the top and 0.5% in the tile, and M8 and
+       M9 are wide power-only straps (specification, section 10).
+     - Planned: ``signoff run`` ir at both levels, and the per-instance IR
+       script at 1.25 times the virus power
+   * - DR-6
+     - The lane-count rule could halve the fill rate. A four-lane tile of
+       43,000 cells is nearer the 38,000 estimate with three lanes, but three
+       lanes take a quad in two cycles, giving 22.4 Gpixel/s against 44.8.
+     - Serious
+     - Three lanes are never used. The rule that followed was itself replaced
+       by the lane count fixed at 4 (IR2-6).
+     - Planned: the first synthesis run record, with cells by unit
+   * - DR-7
+     - With tile {qy[0], qx[1:0]}, a row beat puts two quads in each of four
+       tiles and takes two cycles, so 16 quads take 4 cycles, and a column
+       beat breaks the 8-cycle bound.
+     - Serious
+     - Tile {qx[2] ^ qy[0], qx[1:0]}, which spreads any eight consecutive
+       quads of a row and any 4x2 block over all eight tiles. The latency
+       bound is defined for a quad that waits behind no other
+       (specification, sections 2 and 6).
+     - ``top:conflicts`` (row, 4x2 block, column and one-tile beats, with the
+       rate of each), ``top:latency``
+   * - DR-8
+     - The power virus and the latency figures cannot come from one run, and
+       the first virus did not overflow. Alternating coverage on repeats
+       empties entries, so repeats allocate, and full FIFOs add their depth
+       to the latency.
+     - Serious
+     - The workload merges first touches of records preloaded with four
+       entries, coverage alternating 0x55 and 0xAA, FIFOs primed full, cache
+       at 10 cycles, and prints only the fill rate. A separate run prints the
+       latencies. The specification (section 3.3) states why the write-back
+       queue cannot also run full.
+     - ``top:workload``, ``top:latency`` against the locked goals, and
+       ``tile:workload``, ``tile:latency``
+   * - DR-9
+     - Pitch 480 and enable 1 are set, then a render reset alone clears the
+       render copy to pitch 0 while the registers still read 480, so every
+       quad is dropped.
+     - Moderate
+     - The render side requests an update as it leaves reset, and the fabric
+       side sends one as it leaves its own.
+     - ``top:reset_render``, ``top:reset_fabric`` (traffic resumes with the
+       register values)
+   * - DR-10
+     - With an asynchronously asserted reset and a registered ready, a beat
+       handshakes on the edge that resets the input register and is lost.
+     - Moderate
+     - Synchronous assertion through the synchroniser and handshakes gated by
+       every reset stage. The AHB response during each reset alone is stated
+       (interface description, sections 6 and 8).
+     - ``tile:reset_render``, ``top:reset_render``, ``top:reset_fabric``
+       (every handshake checked around the reset edges)
+   * - DR-11
+     - 17,000 scan flops of 0.3645 um2 take 79% of the 7,800 um2 first
+       planned for a tile.
+     - Moderate
+     - Start from about 9,300 um2 of cells, a 14,500 um2 core and a die of
+       about 1,090 x 136 um, and take the real figures from the first
+       synthesis (specification, section 8).
+     - Planned: the first synthesis and floorplan run records
+   * - DR-12
+     - ``px_ready`` and the cache valids toggle with their flops during scan
+       shift at 100 MHz, so neighbours that are not shifting see random
+       transfers.
+     - Moderate
+     - ``scan_mode`` holds ``px_ready``, ``qd_ready``, ``sc_rd_valid`` and
+       ``sc_wr_valid`` low.
+     - Planned: the scan shift simulation, which checks that the handshakes
+       stay low
+   * - IR2-1
+     - Enable 1, P = 240, and a stalled cache keeps quads in the FIFOs. A
+       fabric reset alone clears the registers, the update loads pitch 0,
+       and the queued quads are dropped or written to wrong addresses. A
+       software reprogram meets the same fault, and no register showed idle.
+     - Serious
+     - The tile reports ``ev_idle``. On an update with a new pitch the render
+       side sets the enable to 0 at once and loads the pitch only when the
+       distributor, FIFOs and tiles are empty. STATUS shows idle
+       (specification, section 4.4).
+     - ``top:enable_pitch``, ``top:reset_fabric``
+   * - IR2-2
+     - An AHB access in the two cycles after ``fabric_rst_n`` rises, with
+       ``ahb_hready`` high from another slave, is not sampled while the slave
+       is still in reset, and completes with OKAY from the idle
+       ``ahb_hreadyout``. The write is lost, and a bench whose only slave
+       drives ``ahb_hready`` would not see it.
+     - Serious
+     - The address phase is sampled into flops that no reset clears, and
+       ``ahb_hreadyout`` is held low in that access's data phase until the
+       reset ends, when the access is performed.
+     - ``top:reset_fabric`` (access during the fabric reset, with
+       ``ahb_hready`` driven as if by another slave)
+   * - IR2-3
+     - After a render reset alone the render-side enable is 0 until the
+       update has crossed both ways, while pixel export offers beats. Accept
+       and discard loses about 80 quads, and a stall hangs export when
+       software disables the block. The plan chose neither.
+     - Moderate
+     - ``px_ready`` is low while the render-side enable is 0, including after
+       a render reset until the update arrives. Pixel export must not depend
+       on progress while the block is disabled (interface description,
+       sections 3 and 10).
+     - ``top:enable_pitch``, ``top:reset_render``
+   * - IR2-4
+     - P = 240 and software writes enable 1. A fabric reset clears the
+       registers that drive the held bus while the render side captures it,
+       so the render side can load enable 1 with a mixed pitch (112). A
+       structural crossing check passes and zero-delay simulation never shows
+       the mixed word.
+     - Serious
+     - The bus comes from a transfer register that the fabric reset does not
+       clear and that loads only while no handshake is in flight. The
+       fabric-side handshake runs through the fabric reset. The snapshot
+       registers are likewise kept through the render reset.
+     - ``top:reset_fabric`` (fabric reset while an update crosses, checking
+       that only written pitches are applied)
+   * - IR2-5
+     - The tile gated its handshakes with ``rst_sync_n`` alone and reset its
+       logic from a registered copy, so ``qd_ready`` opened one cycle early
+       and a quad was lost. ``px_ready`` gated only by the synchroniser would
+       take up to 16 beats (128 quads) during the hold and lose them.
+     - Serious
+     - Each handshake is gated by the incoming reset and by every later stage
+       used by the logic behind it, the 16-cycle hold included, so gates
+       close first and open last (specification, section 5.2).
+     - ``tile:reset_render`` (handshakes around the edges, one-cycle pulse),
+       ``top:reset_render`` (``px_valid`` held high through the hold)
+   * - IR2-6
+     - The lane-count rule of the plan picks two lanes if a four-lane tile
+       synthesises at 50,000 cells, well below the ceiling of 76,000. The
+       block then writes 8 x 2 x 1.40 = 22.4 Gpixel/s and can never meet the
+       goal of 44.8.
+     - Serious
+     - The lane count is fixed at 4, rule replaced. A four-lane tile must fit
+       the ceiling of 76,000 cells, and the size estimate is corrected, not
+       met by changing lanes (specification, section 7).
+     - Planned: the first synthesis run record, checking the tile against
+       76,000 cells
