@@ -24,6 +24,12 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 improve_placement
+
+# Setup repair before the tree, so that long wires between ports get
+# buffers now and the tree starts from the RTL's own critical paths
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement
 
 estimate_parasitics -placement
