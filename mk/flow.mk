@@ -111,3 +111,24 @@ place:     $(BUILD)/$(BLOCK)/place.odb
 synth-tile:     $(BUILD)/idw_tile/synth.v
 floorplan-tile: $(BUILD)/idw_tile/floorplan.odb
 place-tile:     $(BUILD)/idw_tile/place.odb
+
+# ==================================================================
+# Floorplan and scan check
+# ==================================================================
+
+# Targets of the tile: 64% at the start, cache pins south, the limits' layers
+TILE_CHECK = $(PYTHON) scripts/check_floorplan.py $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(KIT_LEFS))) \
+             --package rtl/common/idw_pkg.sv --chains TILE_CHAINS --utilization 64 --south 'sc_*' \
+             --limits signoff/idw_tile.limits.toml --settings flow/idw_tile/setup.tcl
+
+.PHONY: check-floorplan-tile check-floorplan-cases
+
+check-floorplan-tile: $(BUILD)/idw_tile/place.odb
+	$(TILE_CHECK) --floorplan $(BUILD)/idw_tile/floorplan.def --placed $(BUILD)/idw_tile/place.def
+
+# Each bad case must be refused on its own item
+check-floorplan-cases: $(BUILD)/idw_tile/place.odb
+	$(TILE_CHECK) --floorplan $(BUILD)/idw_tile/floorplan.def --placed $(BUILD)/idw_tile/place.def \
+	  --settings tests/cases/signal_layers_m7.tcl | tee /dev/stderr | grep -q '^FAIL  layers'
+	$(TILE_CHECK) --floorplan tests/cases/cache_pin_north.def --placed tests/cases/cache_pin_north.def \
+	  | tee /dev/stderr | grep -q '^FAIL  pin sides'
