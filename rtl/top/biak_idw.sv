@@ -65,13 +65,16 @@ module biak_idw
   // Resets
   //----------------------------------------------------------------
 
-  logic tile_rst_n;
-  logic render_rst_q_n;
-  logic render_port_open;
-  logic render_awake;
-  logic fabric_rst_q_n;
+  // Render reset trees: feed path, counters and snapshot, configuration
+  logic       tile_rst_n;
+  logic [2:0] render_rst_q_n;
+  logic       render_port_open;
+  logic       render_awake;
+  logic       fabric_rst_q_n;
 
-  idw_reset_ctrl u_reset_ctrl (
+  idw_reset_ctrl #(
+    .RENDER_COPIES (3)
+  ) u_reset_ctrl (
     .render_clk         (render_clk),
     .render_rst_n       (render_rst_n),
     .fabric_clk         (fabric_clk),
@@ -101,7 +104,7 @@ module biak_idw
 
   idw_input_buffer u_input_buffer (
     .clk             (render_clk),
-    .rst_n           (render_rst_q_n),
+    .rst_n           (render_rst_q_n[0]),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
     .port_open       (render_port_open),
@@ -122,7 +125,7 @@ module biak_idw
 
   idw_distributor u_distributor (
     .clk             (render_clk),
-    .rst_n           (render_rst_q_n),
+    .rst_n           (render_rst_q_n[0]),
     .scan_en         (scan_en),
     .beat_valid      (beat_valid),
     .beat_slot_valid (beat_slot_valid),
@@ -149,7 +152,7 @@ module biak_idw
   for (genvar t = 0; t < TILES; t++) begin : g_feed
     idw_trunk_stage u_trunk (
       .clk        (render_clk),
-      .rst_n      (render_rst_q_n),
+      .rst_n      (render_rst_q_n[0]),
       .scan_en    (scan_en),
       .in_valid   (dispatch_valid[t]),
       .in_quad    (dispatch_quad[t]),
@@ -161,7 +164,7 @@ module biak_idw
 
     idw_tile_fifo u_fifo (
       .clk       (render_clk),
-      .rst_n     (render_rst_q_n),
+      .rst_n     (render_rst_q_n[0]),
       .scan_en   (scan_en),
       .in_valid  (trunk_valid[t]),
       .in_quad   (trunk_quad[t]),
@@ -464,6 +467,7 @@ module biak_idw
 
   logic                               stall;
   logic [COUNTERS-1:0][COUNTER_W-1:0] counters;
+  logic                               counters_settled;
   logic                               render_idle;
 
   assign stall = px_valid & ~px_ready;
@@ -473,19 +477,20 @@ module biak_idw
     .COUNTER_W (COUNTER_W)
   ) u_counters (
     .clk          (render_clk),
-    .rst_n        (render_rst_q_n),
+    .rst_n        (render_rst_q_n[1]),
     .ev_quad      (tile_ev_quad),
     .ev_drop      (tile_ev_drop),
     .ev_pixels    (tile_ev_pixels),
     .ev_repeats   (tile_ev_repeats),
     .ev_overflows (tile_ev_overflows),
     .stall        (stall),
-    .counters     (counters)
+    .counters     (counters),
+    .settled      (counters_settled)
   );
 
   idw_idle_detect u_idle_detect (
     .clk            (render_clk),
-    .rst_n          (render_rst_q_n),
+    .rst_n          (render_rst_q_n[0]),
     .input_busy     (input_busy),
     .beat_busy      (beat_busy),
     .dispatch_valid (dispatch_valid),
@@ -508,7 +513,7 @@ module biak_idw
 
   idw_config_render u_config_render (
     .clk            (render_clk),
-    .rst_n          (render_rst_q_n),
+    .rst_n          (render_rst_q_n[2]),
     .scan_en        (scan_en),
     .update_req     (update_req),
     .update_enable  (update_enable),
@@ -533,11 +538,12 @@ module biak_idw
     .COUNTER_W (COUNTER_W)
   ) u_snapshot_render (
     .clk      (render_clk),
-    .rst_n    (render_rst_q_n),
+    .rst_n    (render_rst_q_n[1]),
     .scan_en  (scan_en),
     .snap_req (snap_req),
     .snap_ack (snap_ack),
     .counters (counters),
+    .settled  (counters_settled),
     .snapshot (snapshot)
   );
 
@@ -546,7 +552,9 @@ module biak_idw
   //----------------------------------------------------------------
 
   logic render_awake_sync;
+  logic render_pin_sync;
   logic render_in_reset;
+  logic render_pin_in_reset;
   logic render_idle_sync;
 
   // Must track the render domain while the fabric domain is in reset
@@ -564,7 +572,16 @@ module biak_idw
     .q     (render_idle_sync)
   );
 
-  assign render_in_reset = ~render_awake_sync;
+  // The render pin itself, seen in the fabric domain, marks a reset of both domains
+  idw_sync u_render_pin_sync (
+    .clk   (fabric_clk),
+    .rst_n (1'b1),
+    .d     (render_rst_n),
+    .q     (render_pin_sync)
+  );
+
+  assign render_in_reset     = ~render_awake_sync;
+  assign render_pin_in_reset = ~render_pin_sync;
 
   //----------------------------------------------------------------
   // Register slave
@@ -582,28 +599,29 @@ module biak_idw
     .COUNTERS  (COUNTERS),
     .COUNTER_W (COUNTER_W)
   ) u_ahb_slave (
-    .clk             (fabric_clk),
-    .rst_n           (fabric_rst_q_n),
-    .scan_en         (scan_en),
-    .ahb_hsel        (ahb_hsel),
-    .ahb_haddr       (ahb_haddr),
-    .ahb_htrans      (ahb_htrans),
-    .ahb_hwrite      (ahb_hwrite),
-    .ahb_hsize       (ahb_hsize),
-    .ahb_hwdata      (ahb_hwdata),
-    .ahb_hready      (ahb_hready),
-    .ahb_hreadyout   (ahb_hreadyout),
-    .ahb_hrdata      (ahb_hrdata),
-    .ahb_hresp       (ahb_hresp),
-    .render_in_reset (render_in_reset),
-    .render_idle     (render_idle_sync),
-    .update_busy     (update_busy),
-    .snap_busy       (snap_busy),
-    .values          (values),
-    .enable          (fabric_enable),
-    .pitch           (fabric_pitch),
-    .config_write    (config_write),
-    .snap_write      (snap_write)
+    .clk                 (fabric_clk),
+    .rst_n               (fabric_rst_q_n),
+    .scan_en             (scan_en),
+    .ahb_hsel            (ahb_hsel),
+    .ahb_haddr           (ahb_haddr),
+    .ahb_htrans          (ahb_htrans),
+    .ahb_hwrite          (ahb_hwrite),
+    .ahb_hsize           (ahb_hsize),
+    .ahb_hwdata          (ahb_hwdata),
+    .ahb_hready          (ahb_hready),
+    .ahb_hreadyout       (ahb_hreadyout),
+    .ahb_hrdata          (ahb_hrdata),
+    .ahb_hresp           (ahb_hresp),
+    .render_in_reset     (render_in_reset),
+    .render_pin_in_reset (render_pin_in_reset),
+    .render_idle         (render_idle_sync),
+    .update_busy         (update_busy),
+    .snap_busy           (snap_busy),
+    .values              (values),
+    .enable              (fabric_enable),
+    .pitch               (fabric_pitch),
+    .config_write        (config_write),
+    .snap_write          (snap_write)
   );
 
   idw_config_fabric u_config_fabric (

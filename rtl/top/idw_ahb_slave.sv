@@ -29,6 +29,7 @@ module idw_ahb_slave
 
   // Status from the other units
   input  logic                               render_in_reset,
+  input  logic                               render_pin_in_reset,
   input  logic                               render_idle,
   input  logic                               update_busy,
   input  logic                               snap_busy,
@@ -53,31 +54,27 @@ module idw_ahb_slave
 
   // No reset clears these, so an access that starts while the fabric domain
   // is in reset is held and performed after it.
-  logic        address_clk;
   logic        ap_valid_q;
   logic        ap_write_q;
   logic [11:0] ap_addr_q;
   logic [2:0]  ap_size_q;
 
-  idw_clock_gate u_address_gate (
-    .clk         (clk),
-    .enable      (ahb_hready),
-    .test_enable (scan_en),
-    .clk_gated   (address_clk)
-  );
-
-  always_ff @(posedge address_clk) begin
-    ap_write_q <= ahb_hwrite;
-    ap_addr_q  <= ahb_haddr;
-    ap_size_q  <= ahb_hsize;
+  // A plain enable rather than a clock gate, because ahb_hready arrives late
+  // in the cycle and a gate's enable is due a clock tree earlier
+  always_ff @(posedge clk) begin
+    if (ahb_hready) begin
+      ap_write_q <= ahb_hwrite;
+      ap_addr_q  <= ahb_haddr;
+      ap_size_q  <= ahb_hsize;
+    end
   end
 
-  // Cleared only while both domains are in reset, which is also how it
-  // gets a value at power-up
+  // Cleared only while both reset pins are asserted, which is how it gets a
+  // value at power-up. A fabric reset alone keeps the access.
   always_ff @(posedge clk) begin
-    ap_valid_q <= (~rst_n & render_in_reset) ? 1'b0
-                : ahb_hready                 ? ahb_hsel & ahb_htrans[1]
-                :                              ap_valid_q;
+    ap_valid_q <= (~rst_n & render_pin_in_reset) ? 1'b0
+                : ahb_hready                     ? ahb_hsel & ahb_htrans[1]
+                :                                  ap_valid_q;
   end
 
   //----------------------------------------------------------------
@@ -173,12 +170,15 @@ module idw_ahb_slave
   // Read data
   //----------------------------------------------------------------
 
-  logic [31:0] read_value;
-  logic [2:0]  counter;
-  logic        read_clk;
-  logic [31:0] hrdata_q;
+  logic [31:0]                 read_value;
+  logic [2:0]                  counter;
+  logic [7:0][COUNTER_W-1:0]   counter_words;
+  logic                        read_clk;
+  logic [31:0]                 hrdata_q;
 
-  assign counter = 3'((index - COUNTER0) >> 1);
+  // Indexes 6 and 7 are never decoded, the padding only keeps the read in range
+  assign counter       = 3'((index - COUNTER0) >> 1);
+  assign counter_words = {{(8 - COUNTERS) * COUNTER_W{1'b0}}, values};
 
   always_comb begin
     case (index)
@@ -188,9 +188,9 @@ module idw_ahb_slave
       SNAPSHOT: read_value = '0;
       default: begin
         if (index[0]) begin
-          read_value = 32'(values[counter][COUNTER_W-1:32]);
+          read_value = 32'(counter_words[counter][COUNTER_W-1:32]);
         end else begin
-          read_value = values[counter][31:0];
+          read_value = counter_words[counter][31:0];
         end
       end
     endcase

@@ -27,6 +27,21 @@ module idw_distributor
 
   localparam int CREDIT_W = $clog2(FIFO_DEPTH + 1);
 
+  // Number of set bits, up to three, as a tree of pairs
+  function automatic logic [1:0] count_to_three(input logic [7:0] bits);
+    logic [3:0][1:0] pair;
+    logic [1:0][2:0] quad;
+    logic [3:0]      sum;
+    for (int i = 0; i < 4; i++) begin
+      pair[i] = {1'b0, bits[2*i]} + {1'b0, bits[2*i+1]};
+    end
+    for (int i = 0; i < 2; i++) begin
+      quad[i] = {1'b0, pair[2*i]} + {1'b0, pair[2*i+1]};
+    end
+    sum = {1'b0, quad[0]} + {1'b0, quad[1]};
+    return (sum > 4'd3) ? 2'd3 : sum[1:0];
+  endfunction
+
   //----------------------------------------------------------------
   // Beat register
   //----------------------------------------------------------------
@@ -34,12 +49,17 @@ module idw_distributor
   logic [SLOTS-1:0]             pending_q;
   logic [SLOTS-1:0]             dispatched;
   logic [SLOTS-1:0]             remaining;
+  logic [TILES-1:0]             any_q;
+  logic [TILES-1:0]             several_q;
+  logic [TILES-1:0]             credit_ok;
   logic                         beat_load;
   logic                         beat_clk;
   logic [SLOTS-1:0][SLOT_W-1:0] slots_q;
 
+  // Same as no slot remaining, from flags registered per tile, because the
+  // beat gate's enable is due a clock tree before the edge
   assign remaining = pending_q & ~dispatched;
-  assign beat_take = ~|remaining;
+  assign beat_take = &(~any_q | (~several_q & credit_ok));
   assign beat_load = beat_take & beat_valid;
 
   always_ff @(posedge clk) begin
@@ -72,7 +92,6 @@ module idw_distributor
   logic [TILES-1:0][SLOTS-1:0] candidate;
   logic [TILES-1:0][SLOTS-1:0] first;
   logic [TILES-1:0][SLOTS-1:0] grant;
-  logic [TILES-1:0]            credit_ok;
 
   for (genvar t = 0; t < TILES; t++) begin : g_select
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
@@ -92,6 +111,45 @@ module idw_distributor
   end
 
   //----------------------------------------------------------------
+  // Pending slots per tile
+  //----------------------------------------------------------------
+
+  // A tile with credit sends its lowest slot, so the rest is one fewer
+  logic [TILES-1:0][SLOTS-1:0] arriving;
+  logic [TILES-1:0][1:0]       pending_count;
+  logic [TILES-1:0][1:0]       arriving_count;
+  logic [TILES-1:0]            left_any;
+  logic [TILES-1:0]            left_several;
+
+  for (genvar t = 0; t < TILES; t++) begin : g_pending
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+      assign arriving[t][s] = beat_slot_valid[s] & (beat_slots[s][QUAD_W +: 3] == 3'(t));
+    end
+
+    assign pending_count[t]  = count_to_three(candidate[t]);
+    assign arriving_count[t] = count_to_three(arriving[t]);
+    assign left_any[t]       = credit_ok[t] ? (pending_count[t] >= 2'd2) : (pending_count[t] != 2'd0);
+    assign left_several[t]   = credit_ok[t] ? (pending_count[t] == 2'd3) : (pending_count[t] >= 2'd2);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      any_q     <= '0;
+      several_q <= '0;
+    end else begin
+      for (int t = 0; t < TILES; t++) begin
+        if (beat_take) begin
+          any_q[t]     <= beat_valid & (arriving_count[t] != 2'd0);
+          several_q[t] <= beat_valid & (arriving_count[t] >= 2'd2);
+        end else begin
+          any_q[t]     <= left_any[t];
+          several_q[t] <= left_several[t];
+        end
+      end
+    end
+  end
+
+  //----------------------------------------------------------------
   // Dispatch registers
   //----------------------------------------------------------------
 
@@ -102,7 +160,7 @@ module idw_distributor
     logic              valid_q;
     logic [QUAD_W-1:0] quad_q;
 
-    assign load = |candidate[t];
+    assign load = any_q[t];
 
     always_comb begin
       quad = '0;
@@ -115,7 +173,7 @@ module idw_distributor
       if (!rst_n) begin
         valid_q <= 1'b0;
       end else begin
-        valid_q <= |grant[t];
+        valid_q <= any_q[t] & credit_ok[t];
       end
     end
 
@@ -138,20 +196,35 @@ module idw_distributor
   // Credits
   //----------------------------------------------------------------
 
+  // Whether a credit is left is registered with the count, off the beat path
   for (genvar t = 0; t < TILES; t++) begin : g_credit
     logic [CREDIT_W-1:0] count_q;
+    logic [CREDIT_W-1:0] count_next;
+    logic                ok_q;
     logic                spend;
 
-    assign spend        = |grant[t];
-    assign credit_ok[t] = (count_q != '0);
+    assign spend = any_q[t] & ok_q;
+
+    always_comb begin
+      count_next = count_q;
+      if (spend && !credit_return[t]) begin
+        count_next = count_q - 1'b1;
+      end else if (!spend && credit_return[t]) begin
+        count_next = count_q + 1'b1;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count_q <= CREDIT_W'(FIFO_DEPTH);
-      end else if (spend != credit_return[t]) begin
-        count_q <= spend ? count_q - 1'b1 : count_q + 1'b1;
+        ok_q    <= 1'b1;
+      end else begin
+        count_q <= count_next;
+        ok_q    <= (count_next != '0);
       end
     end
+
+    assign credit_ok[t] = ok_q;
   end
 
 endmodule

@@ -20,7 +20,8 @@ module idw_event_counters
   input  logic                                 stall,
 
   // QUADS, PIXELS, REPEATS, OVERFLOWS, DROPPED, STALLS
-  output logic [COUNTERS-1:0][COUNTER_W-1:0]   counters
+  output logic [COUNTERS-1:0][COUNTER_W-1:0]   counters,
+  output logic                                 settled
 );
 
   localparam int QUAD_SUM_W  = $clog2(TILES + 1);
@@ -100,17 +101,41 @@ module idw_event_counters
   // Counters
   //----------------------------------------------------------------
 
-  logic [COUNTERS-1:0][COUNTER_W-1:0] count_q;
+  // Carries between the segments are registered. The value is whole only while
+  // no carry is pending, so the snapshot waits for that.
+  localparam int SEGMENTS  = 4;
+  localparam int SEGMENT_W = COUNTER_W / SEGMENTS;
+
+  logic [COUNTERS-1:0][COUNTER_W-1:0]               count_q;
+  logic [COUNTERS-1:0][SEGMENTS-2:0]                carry_q;
+  logic [COUNTERS-1:0][SEGMENTS-1:0][SEGMENT_W:0]   segment_sum;
+
+  always_comb begin
+    for (int c = 0; c < COUNTERS; c++) begin
+      segment_sum[c][0] = {1'b0, count_q[c][SEGMENT_W-1:0]} + (SEGMENT_W + 1)'(step_q[c]);
+      for (int g = 1; g < SEGMENTS; g++) begin
+        segment_sum[c][g] = {1'b0, count_q[c][g*SEGMENT_W +: SEGMENT_W]} + (SEGMENT_W + 1)'(carry_q[c][g-1]);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_q <= '0;
+      carry_q <= '0;
     end else begin
       for (int c = 0; c < COUNTERS; c++) begin
-        count_q[c] <= count_q[c] + COUNTER_W'(step_q[c]);
+        for (int g = 0; g < SEGMENTS; g++) begin
+          count_q[c][g*SEGMENT_W +: SEGMENT_W] <= segment_sum[c][g][SEGMENT_W-1:0];
+        end
+        for (int g = 0; g < SEGMENTS - 1; g++) begin
+          carry_q[c][g] <= segment_sum[c][g][SEGMENT_W];
+        end
       end
     end
   end
+
+  assign settled = ~|carry_q;
 
   assign counters = count_q;
 

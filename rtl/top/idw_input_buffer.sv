@@ -61,6 +61,7 @@ module idw_input_buffer
   logic                         px_ready_q;
   logic                         handshake;
   logic                         skid_valid_q;
+  logic                         skid_select_q;
   logic                         skid_valid_next;
   logic                         skid_load;
   logic                         skid_clk;
@@ -76,11 +77,13 @@ module idw_input_buffer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skid_valid_q <= 1'b0;
-      px_ready_q   <= 1'b0;
+      skid_valid_q  <= 1'b0;
+      skid_select_q <= 1'b0;
+      px_ready_q    <= 1'b0;
     end else begin
-      skid_valid_q <= skid_valid_next;
-      px_ready_q   <= ~skid_valid_next & enable_next;
+      skid_valid_q  <= skid_valid_next;
+      skid_select_q <= skid_valid_next;
+      px_ready_q    <= ~skid_valid_next & enable_next;
     end
   end
 
@@ -102,7 +105,13 @@ module idw_input_buffer
 
   assign beat_valid      = skid_valid_q | handshake;
   assign beat_slot_valid = skid_valid_q ? skid_slot_valid_q : px_slot_valid;
-  assign beat_slots      = skid_valid_q ? skid_slots_q : port_slots;
   assign busy            = skid_valid_q;
+
+  // The wide quad select has a twin of the skid flag, so the tile fields that
+  // the distributor decodes see a light load
+  for (genvar s = 0; s < SLOTS; s++) begin : g_beat
+    assign beat_slots[s][SLOT_W-1:QUAD_W] = skid_valid_q ? skid_slots_q[s][SLOT_W-1:QUAD_W] : port_slots[s][SLOT_W-1:QUAD_W];
+    assign beat_slots[s][QUAD_W-1:0]      = skid_select_q ? skid_slots_q[s][QUAD_W-1:0] : port_slots[s][QUAD_W-1:0];
+  end
 
 endmodule

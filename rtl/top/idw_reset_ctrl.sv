@@ -5,14 +5,16 @@
 
 module idw_reset_ctrl
   import idw_pkg::*;
-(
+#(
+  parameter int RENDER_COPIES = 3
+) (
   input  logic render_clk,
   input  logic render_rst_n,
   input  logic fabric_clk,
   input  logic fabric_rst_n,
   input  logic scan_mode,
   output logic tile_rst_n,
-  output logic render_logic_rst_n,
+  output logic [RENDER_COPIES-1:0] render_logic_rst_n,
   output logic render_port_open,
   output logic render_awake,
   output logic fabric_logic_rst_n
@@ -24,12 +26,14 @@ module idw_reset_ctrl
   // Render reset
   //----------------------------------------------------------------
 
-  logic              render_sync_q;
-  logic              render_sync_n;
-  logic [HOLD_W-1:0] hold_count_q;
-  logic              hold_done_q;
-  logic              render_copy_q;
-  logic              render_awake_q;
+  logic                     render_sync_q;
+  logic                     render_sync_n;
+  logic [HOLD_W-1:0]        hold_count_q;
+  logic                     hold_done_q;
+  logic                     hold_gate_q;
+  logic [RENDER_COPIES-1:0] render_copy_q;
+  logic                     render_gate_q;
+  logic                     render_awake_q;
 
   // The pin is the data input, so assertion and release both take two edges
   idw_sync u_render_rst_sync (
@@ -41,20 +45,24 @@ module idw_reset_ctrl
 
   assign render_sync_n = scan_mode ? render_rst_n : render_sync_q;
 
-  // Hold after release
+  // Hold after release, with a twin of the done flag for the port gate
   always_ff @(posedge render_clk) begin
     if (!render_sync_n) begin
       hold_count_q <= '0;
       hold_done_q  <= 1'b0;
+      hold_gate_q  <= 1'b0;
     end else if (!hold_done_q) begin
       hold_count_q <= hold_count_q + 1'b1;
       hold_done_q  <= (hold_count_q == HOLD_W'(RESET_HOLD - 1));
+      hold_gate_q  <= (hold_count_q == HOLD_W'(RESET_HOLD - 1));
     end
   end
 
-  // Copy for the top's render logic, released on the same edge as the tiles' own copy
+  // Copies for the top's render logic, one per reset tree and one for the port
+  // gate, released on the same edge as the tiles' own copy
   always_ff @(posedge render_clk) begin
-    render_copy_q  <= hold_done_q;
+    render_copy_q  <= {RENDER_COPIES{hold_done_q}};
+    render_gate_q  <= hold_done_q;
     render_awake_q <= render_sync_n;
   end
 
@@ -63,13 +71,15 @@ module idw_reset_ctrl
   assign render_awake       = render_awake_q;
 
   // Port gate closes with the synchroniser and opens with the last stage
-  assign render_port_open = render_sync_n & hold_done_q & render_copy_q;
+  assign render_port_open = render_sync_n & hold_gate_q & render_gate_q;
 
   //----------------------------------------------------------------
   // Fabric reset
   //----------------------------------------------------------------
 
   logic fabric_sync_q;
+  logic fabric_sync_n;
+  logic fabric_copy_q;
 
   idw_sync u_fabric_rst_sync (
     .clk   (fabric_clk),
@@ -78,6 +88,13 @@ module idw_reset_ctrl
     .q     (fabric_sync_q)
   );
 
-  assign fabric_logic_rst_n = scan_mode ? fabric_rst_n : fabric_sync_q;
+  assign fabric_sync_n = scan_mode ? fabric_rst_n : fabric_sync_q;
+
+  // Copy that drives the fabric logic's reset tree
+  always_ff @(posedge fabric_clk) begin
+    fabric_copy_q <= fabric_sync_n;
+  end
+
+  assign fabric_logic_rst_n = fabric_copy_q;
 
 endmodule

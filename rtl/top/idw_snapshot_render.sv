@@ -17,6 +17,7 @@ module idw_snapshot_render
   output logic                               snap_ack,
 
   input  logic [COUNTERS-1:0][COUNTER_W-1:0] counters,
+  input  logic                               settled,
   output logic [COUNTERS-1:0][COUNTER_W-1:0] snapshot
 );
 
@@ -31,14 +32,16 @@ module idw_snapshot_render
     .q     (req_sync)
   );
 
-  assign capture = req_sync & ~ack_q;
+  assign capture = req_sync & ~ack_q & settled;
 
-  // ack follows the synchronised request and rises on the capture edge
+  // ack rises on the capture edge and falls after the request
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_q <= 1'b0;
-    end else begin
+    end else if (ack_q) begin
       ack_q <= req_sync;
+    end else begin
+      ack_q <= capture;
     end
   end
 

@@ -34,6 +34,9 @@ module idw_tile_fifo
   logic                   out_valid_q;
   logic                   credit_q;
   logic [COUNT_W-1:0]     count_q;
+  logic [COUNT_W-1:0]     count_next;
+  logic                   store_empty_q;
+  logic                   select_input_q;
   logic [STORE_DEPTH-1:0] write_ptr_q;
   logic [STORE_DEPTH-1:0] read_ptr_q;
   logic                   pop;
@@ -45,24 +48,37 @@ module idw_tile_fifo
 
   assign pop         = out_valid_q & out_ready;
   assign out_free    = ~out_valid_q | pop;
-  assign store_empty = (count_q == '0);
+  assign store_empty = store_empty_q;
   assign refill      = out_free & ~store_empty;
   assign bypass      = out_free & store_empty & in_valid;
   assign push        = in_valid & ~bypass;
 
+  always_comb begin
+    count_next = count_q;
+    if (push && !refill) begin
+      count_next = count_q + 1'b1;
+    end else if (!push && refill) begin
+      count_next = count_q - 1'b1;
+    end
+  end
+
+  // Empty flag registered beside the count, so push and refill start from a
+  // flop, with a twin that drives the wide output select
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid_q <= 1'b0;
-      credit_q    <= 1'b0;
-      count_q     <= '0;
-      write_ptr_q <= STORE_DEPTH'(1);
-      read_ptr_q  <= STORE_DEPTH'(1);
+      out_valid_q    <= 1'b0;
+      credit_q       <= 1'b0;
+      count_q        <= '0;
+      store_empty_q  <= 1'b1;
+      select_input_q <= 1'b1;
+      write_ptr_q    <= STORE_DEPTH'(1);
+      read_ptr_q     <= STORE_DEPTH'(1);
     end else begin
-      out_valid_q <= ~out_free | refill | bypass;
-      credit_q    <= pop;
-      if (push != refill) begin
-        count_q <= push ? count_q + 1'b1 : count_q - 1'b1;
-      end
+      out_valid_q    <= ~out_free | refill | bypass;
+      credit_q       <= pop;
+      count_q        <= count_next;
+      store_empty_q  <= (count_next == '0);
+      select_input_q <= (count_next == '0);
       if (push) begin
         write_ptr_q <= {write_ptr_q[STORE_DEPTH-2:0], write_ptr_q[STORE_DEPTH-1]};
       end
@@ -117,7 +133,7 @@ module idw_tile_fifo
   );
 
   always_ff @(posedge out_clk) begin
-    out_quad_q <= store_empty ? in_quad : head;
+    out_quad_q <= select_input_q ? in_quad : head;
   end
 
   assign out_valid = out_valid_q;
