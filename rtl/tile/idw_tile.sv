@@ -48,8 +48,6 @@ module idw_tile
   output logic [TILE_CHAINS-1:0]         scan_out
 );
 
-  localparam int ROW_W       = $clog2(WINDOW_DEPTH);
-  localparam int SLOT_W      = $clog2(RETURN_DEPTH);
   localparam int WB_W        = $clog2(WRITEBACK_DEPTH);
   localparam int QUAD_ADDR_W = ADDR_W - 2;
 
@@ -67,15 +65,19 @@ module idw_tile
 
   // The logic runs from a registered copy of the reset. Handshakes are
   // gated by both copies, so they close before the logic enters reset
-  // and open only once it has left.
+  // and open only once it has left. The cache handshakes seen inside
+  // leave out the reset, which keeps it off the long paths: while a
+  // port is closed by reset the logic is cleared at the next edge, so
+  // a transfer counted inside then has no effect.
   logic reset_n;
-  logic port_open;
 
   always_ff @(posedge render_clk) begin
     reset_n <= rst_sync_n;
   end
 
-  assign port_open = rst_sync_n & reset_n & ~scan_mode;
+  logic handshake_enable;
+
+  assign handshake_enable = reset_n & ~scan_mode;
 
   // Chains are stitched in layout
   assign scan_out = '0;
@@ -92,9 +94,10 @@ module idw_tile
   logic [QUAD_ADDR_W-1:0] address_quad;
   logic [ID_W-1:0]       address_id;
   logic [QUAD_COV_W-1:0] address_cov;
+  logic [LANES-1:0]      address_lanes;
   logic                  input_busy;
 
-  assign qd_ready      = input_ready & port_open;
+  assign qd_ready      = rst_sync_n & (input_ready & handshake_enable);
   assign quad_accepted = qd_valid & qd_ready;
 
   idw_tile_input u_input (
@@ -114,6 +117,7 @@ module idw_tile
     .address_quad    (address_quad),
     .address_id      (address_id),
     .address_cov     (address_cov),
+    .address_lanes   (address_lanes),
     .busy            (input_busy)
   );
 
@@ -136,15 +140,15 @@ module idw_tile
   logic [LANES-1:0][WINDOW_DEPTH-1:0] link_match;
   logic                               write_valid;
   logic                               write_accepted;
-  logic [ROW_W-1:0]                   send_row;
+  logic [WINDOW_DEPTH-1:0]            send_row;
   logic [QUAD_ADDR_W-1:0]             send_address;
   logic [LANES-1:0]                   send_mask;
   logic                               window_empty;
 
-  assign sc_rd_valid    = read_valid & port_open;
-  assign read_accepted  = sc_rd_valid & sc_rd_ready;
-  assign sc_wr_valid    = write_valid & port_open;
-  assign write_accepted = sc_wr_valid & sc_wr_ready;
+  assign sc_rd_valid    = rst_sync_n & (read_valid & handshake_enable);
+  assign read_accepted  = read_valid & sc_rd_ready;
+  assign sc_wr_valid    = rst_sync_n & (write_valid & handshake_enable);
+  assign write_accepted = write_valid & sc_wr_ready;
 
   idw_tile_window u_window (
     .clk             (render_clk),
@@ -153,7 +157,7 @@ module idw_tile
     .address_valid   (address_valid),
     .address_dropped (address_dropped),
     .address_quad    (address_quad),
-    .address_cov     (address_cov),
+    .address_lanes   (address_lanes),
     .address_take    (address_take),
     .slot_available  (slot_available),
     .allocate        (allocate),
@@ -187,19 +191,19 @@ module idw_tile
 
   logic                                    writeback_free;
   logic [WRITEBACK_DEPTH-1:0]              writeback_used;
-  logic [WRITEBACK_DEPTH-1:0][ROW_W-1:0]   writeback_row;
+  logic [WRITEBACK_DEPTH-1:0][WINDOW_DEPTH-1:0] writeback_row;
   logic [LANES-1:0][RETURN_DEPTH-1:0]      return_write;
   logic [LANES-1:0][RETURN_DEPTH-1:0]      link_write;
   logic [LANES-1:0][RETURN_DEPTH-1:0]      link_from_writeback;
   logic [LANES-1:0][WRITEBACK_DEPTH-1:0]   writeback_select;
-  logic [SLOT_W-1:0]                       head_slot;
-  logic [LANES-1:0]                        head_forward;
+  logic [LANES-1:0][RETURN_DEPTH-1:0]     head_select;
+  logic [LANES-1:0][RETURN_DEPTH-1:0]      slot_filled;
   logic [ID_W-1:0]                         head_id;
   logic [QUAD_COV_W-1:0]                   head_cov;
   logic                                    first_load;
   logic                                    second_load;
   logic                                    second_take;
-  logic [ROW_W-1:0]                        second_row;
+  logic [WINDOW_DEPTH-1:0]                 second_onehot;
   logic [LANES-1:0]                        second_lanes;
 
   idw_tile_return u_return (
@@ -221,14 +225,14 @@ module idw_tile
     .link_write          (link_write),
     .link_from_writeback (link_from_writeback),
     .writeback_select    (writeback_select),
-    .head_slot           (head_slot),
-    .head_forward        (head_forward),
+    .head_select         (head_select),
+    .slot_filled         (slot_filled),
     .head_id             (head_id),
     .head_cov            (head_cov),
     .first_load          (first_load),
     .second_load         (second_load),
     .second_take         (second_take),
-    .second_row          (second_row),
+    .second_onehot       (second_onehot),
     .second_lanes        (second_lanes)
   );
 
@@ -238,20 +242,20 @@ module idw_tile
 
   logic [WB_W-1:0]        writeback_tail;
   logic                   send_load;
-  logic [WB_W-1:0]        send_slot;
+  logic [WRITEBACK_DEPTH-1:0] send_select;
   logic [QUAD_ADDR_W-1:0] write_address;
 
   idw_tile_writeback u_writeback (
     .clk             (render_clk),
     .reset_n         (reset_n),
     .second_take     (second_take),
-    .second_row      (second_row),
+    .second_onehot   (second_onehot),
     .writeback_free  (writeback_free),
     .writeback_used  (writeback_used),
     .writeback_row   (writeback_row),
     .writeback_tail  (writeback_tail),
     .send_load       (send_load),
-    .send_slot       (send_slot),
+    .send_select     (send_select),
     .send_row        (send_row),
     .send_address    (send_address),
     .send_mask       (send_mask),
@@ -281,8 +285,8 @@ module idw_tile
       .link_write          (link_write[k]),
       .link_from_writeback (link_from_writeback[k]),
       .writeback_select    (writeback_select[k]),
-      .head_slot           (head_slot),
-      .head_forward        (head_forward[k]),
+      .head_select         (head_select[k]),
+      .slot_filled         (slot_filled[k]),
       .head_id             (head_id),
       .head_cov            (head_cov[COV_W*k +: COV_W]),
       .first_load          (first_load),
@@ -291,7 +295,7 @@ module idw_tile
       .writeback_write     (second_take),
       .writeback_tail      (writeback_tail),
       .send_load           (send_load),
-      .send_slot           (send_slot),
+      .send_select         (send_select),
       .write_data          (sc_wr_data[REC_W*k +: REC_W])
     );
   end

@@ -26,15 +26,31 @@ module idw_tile_input
   output logic [ADDR_W-3:0]     address_quad,
   output logic [ID_W-1:0]       address_id,
   output logic [QUAD_COV_W-1:0] address_cov,
+  output logic [LANES-1:0]      address_lanes,
 
   output logic                  busy
 );
 
   localparam int QUAD_ADDR_W = ADDR_W - 2;
-  localparam int LOW_LY_W    = LY_W / 2;
-  localparam int HIGH_LY_W   = LY_W - LOW_LY_W;
-  localparam int PARTIAL_W   = HIGH_LY_W + PITCH_W;
+  localparam int CHUNK_W     = 4;
+  localparam int CHUNKS      = LY_W / CHUNK_W;
+  localparam int PARTIAL_W   = CHUNK_W + PITCH_W;
   localparam int SUM_W       = LY_W + PITCH_W;
+  localparam int MULTIPLE_W  = PITCH_W + 2;
+
+  // Partial product of a base-4 digit of ly and the pitch
+  function automatic logic [MULTIPLE_W-1:0] digit_product(
+    input logic [1:0]            digit,
+    input logic [PITCH_W-1:0]    pitch,
+    input logic [MULTIPLE_W-1:0] pitch_times_three
+  );
+    case (digit)
+      2'd0:    return '0;
+      2'd1:    return MULTIPLE_W'(pitch);
+      2'd2:    return {1'b0, pitch, 1'b0};
+      default: return pitch_times_three;
+    endcase
+  endfunction
 
   typedef struct packed {
     logic [ID_W-1:0]       id;
@@ -48,11 +64,14 @@ module idw_tile_input
   // ----------------------------------------------------------------
 
   // The pitch is static while quads are in flight, so one register
-  // stage takes it off the path from the top.
-  logic [PITCH_W-1:0] pitch_q;
+  // stage takes it off the path from the top, and its triple is ready
+  // for the base-4 partial products.
+  logic [PITCH_W-1:0]    pitch_q;
+  logic [MULTIPLE_W-1:0] pitch_times_three;
 
   always_ff @(posedge clk) begin
-    pitch_q <= cfg_pitch;
+    pitch_q           <= cfg_pitch;
+    pitch_times_three <= MULTIPLE_W'(pitch_q) + {1'b0, pitch_q, 1'b0};
   end
 
   // ----------------------------------------------------------------
@@ -128,12 +147,20 @@ module idw_tile_input
   logic [ID_W-1:0]       multiply_id;
   logic [QUAD_COV_W-1:0] multiply_cov;
   logic [LX_W-1:0]       multiply_lx;
-  logic [PARTIAL_W-1:0]  product_low;
-  logic [PARTIAL_W-1:0]  product_high;
+  logic [CHUNKS-1:0][PARTIAL_W-1:0] product;
+  logic [CHUNKS-1:0][PARTIAL_W-1:0] next_product;
   logic                  beyond_pitch;
 
   assign multiply_free = ~multiply_valid | address_free;
   assign multiply_load = input_valid & multiply_free;
+
+  // Each four-bit chunk of ly takes two base-4 partial products
+  always_comb begin
+    for (int c = 0; c < CHUNKS; c++) begin
+      next_product[c] = PARTIAL_W'(digit_product(input_quad.ly[CHUNK_W*c +: 2], pitch_q, pitch_times_three))
+                      + (PARTIAL_W'(digit_product(input_quad.ly[CHUNK_W*c + 2 +: 2], pitch_q, pitch_times_three)) << 2);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n)
@@ -153,8 +180,7 @@ module idw_tile_input
     multiply_id  <= input_quad.id;
     multiply_cov <= input_quad.cov;
     multiply_lx  <= input_quad.lx;
-    product_low  <= PARTIAL_W'(input_quad.ly[LOW_LY_W-1:0]) * PARTIAL_W'(pitch_q);
-    product_high <= PARTIAL_W'(input_quad.ly[LY_W-1:LOW_LY_W]) * PARTIAL_W'(pitch_q);
+    product      <= next_product;
     beyond_pitch <= PITCH_W'(input_quad.lx) >= pitch_q;
   end
 
@@ -168,7 +194,11 @@ module idw_tile_input
 
   assign address_free = ~address_valid | address_take;
   assign address_load = multiply_valid & address_free;
-  assign address_sum  = {product_high, {LOW_LY_W{1'b0}}} + SUM_W'(product_low) + SUM_W'(multiply_lx);
+  always_comb begin
+    address_sum = SUM_W'(multiply_lx);
+    for (int c = 0; c < CHUNKS; c++)
+      address_sum = address_sum + (SUM_W'(product[c]) << (CHUNK_W*c));
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n)
@@ -187,6 +217,8 @@ module idw_tile_input
   always_ff @(posedge address_clk) begin
     address_id      <= multiply_id;
     address_cov     <= multiply_cov;
+    for (int k = 0; k < LANES; k++)
+      address_lanes[k] <= (multiply_cov[COV_W*k +: COV_W] != '0);
     address_quad    <= address_sum[QUAD_ADDR_W-1:0];
     address_dropped <= beyond_pitch | (address_sum[SUM_W-1:QUAD_ADDR_W] != '0);
   end

@@ -20,8 +20,8 @@ module idw_tile_lane
   input  logic [WRITEBACK_DEPTH-1:0]           writeback_select,
 
   // Merge
-  input  logic [$clog2(RETURN_DEPTH)-1:0]      head_slot,
-  input  logic                                 head_forward,
+  input  logic [RETURN_DEPTH-1:0]              head_select,
+  input  logic [RETURN_DEPTH-1:0]              slot_filled,
   input  logic [ID_W-1:0]                      head_id,
   input  logic [COV_W-1:0]                     head_cov,
   input  logic                                 first_load,
@@ -32,7 +32,7 @@ module idw_tile_lane
   input  logic                                 writeback_write,
   input  logic [$clog2(WRITEBACK_DEPTH)-1:0]   writeback_tail,
   input  logic                                 send_load,
-  input  logic [$clog2(WRITEBACK_DEPTH)-1:0]   send_slot,
+  input  logic [WRITEBACK_DEPTH-1:0]           send_select,
   output logic [REC_W-1:0]                     write_data
 );
 
@@ -102,9 +102,23 @@ module idw_tile_lane
   // Merge
   // ----------------------------------------------------------------
 
-  logic [REC_USED-1:0] head_record;
+  // A head slot that is not yet filled takes the second stage's record.
+  // Both selects come straight from registers, which keeps the forward
+  // loop within its two cycles.
+  logic [RETURN_DEPTH-1:0] head_filled;
+  logic                    head_forward;
+  logic [REC_USED-1:0]     head_record;
 
-  assign head_record = head_forward ? merged_record : slot_record[head_slot];
+  assign head_filled  = head_select & slot_filled;
+  assign head_forward = ((head_select & ~slot_filled) != '0);
+
+  always_comb begin
+    head_record = head_forward ? merged_record : '0;
+    for (int j = 0; j < RETURN_DEPTH; j++) begin
+      if (head_filled[j])
+        head_record = head_record | slot_record[j];
+    end
+  end
 
   idw_tile_merge u_merge (
     .clk          (clk),
@@ -154,8 +168,18 @@ module idw_tile_lane
     .clk_gated   (write_clk)
   );
 
+  logic [REC_USED-1:0] send_record;
+
+  always_comb begin
+    send_record = '0;
+    for (int s = 0; s < WRITEBACK_DEPTH; s++) begin
+      if (send_select[s])
+        send_record = send_record | writeback_record[s];
+    end
+  end
+
   always_ff @(posedge write_clk) begin
-    write_record <= writeback_record[send_slot];
+    write_record <= send_record;
   end
 
   assign write_data = {{(REC_W - REC_USED){1'b0}}, write_record};

@@ -27,15 +27,15 @@ module idw_tile_return
   // Write-back queue state
   input  logic                                               writeback_free,
   input  logic [WRITEBACK_DEPTH-1:0]                         writeback_used,
-  input  logic [WRITEBACK_DEPTH-1:0][$clog2(WINDOW_DEPTH)-1:0] writeback_row,
+  input  logic [WRITEBACK_DEPTH-1:0][WINDOW_DEPTH-1:0]       writeback_row,
 
   // Lane controls
   output logic [LANES-1:0][RETURN_DEPTH-1:0]                 return_write,
   output logic [LANES-1:0][RETURN_DEPTH-1:0]                 link_write,
   output logic [LANES-1:0][RETURN_DEPTH-1:0]                 link_from_writeback,
   output logic [LANES-1:0][WRITEBACK_DEPTH-1:0]              writeback_select,
-  output logic [$clog2(RETURN_DEPTH)-1:0]                    head_slot,
-  output logic [LANES-1:0]                                   head_forward,
+  output logic [LANES-1:0][RETURN_DEPTH-1:0]                 head_select,
+  output logic [LANES-1:0][RETURN_DEPTH-1:0]                 slot_filled,
   output logic [ID_W-1:0]                                    head_id,
   output logic [QUAD_COV_W-1:0]                              head_cov,
   output logic                                               first_load,
@@ -43,7 +43,7 @@ module idw_tile_return
 
   // Merge result
   output logic                                               second_take,
-  output logic [$clog2(WINDOW_DEPTH)-1:0]                    second_row,
+  output logic [WINDOW_DEPTH-1:0]                            second_onehot,
   output logic [LANES-1:0]                                   second_lanes
 );
 
@@ -75,6 +75,8 @@ module idw_tile_return
   // Slot pointers
   // ----------------------------------------------------------------
 
+  logic [SLOT_W-1:0]       head_slot;
+  logic [RETURN_DEPTH-1:0] head_onehot;
   logic [SLOT_W-1:0]       tail_slot;
   logic [SLOT_COUNT_W-1:0] slot_count;
   logic [ROW_W-1:0]        merge_row;
@@ -82,20 +84,31 @@ module idw_tile_return
 
   assign slot_available = (slot_count != SLOT_COUNT_W'(RETURN_DEPTH));
 
+  // The head is also kept one-hot, with a copy for each lane, so the
+  // slot reads in front of the merge need no decoder
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      head_slot  <= '0;
-      tail_slot  <= '0;
-      slot_count <= '0;
-      merge_row  <= '0;
+      head_slot   <= '0;
+      head_onehot <= RETURN_DEPTH'(1);
+      head_select <= {LANES{RETURN_DEPTH'(1)}};
+      tail_slot   <= '0;
+      slot_count  <= '0;
+      merge_row   <= '0;
     end else begin
       if (allocate)
         tail_slot <= (tail_slot == SLOT_W'(LAST_SLOT)) ? '0 : tail_slot + 1'b1;
       if (first_load) begin
-        head_slot <= (head_slot == SLOT_W'(LAST_SLOT)) ? '0 : head_slot + 1'b1;
-        merge_row <= (merge_row == ROW_W'(LAST_ROW)) ? '0 : merge_row + 1'b1;
+        head_slot   <= (head_slot == SLOT_W'(LAST_SLOT)) ? '0 : head_slot + 1'b1;
+        head_onehot <= {head_onehot[RETURN_DEPTH-2:0], head_onehot[RETURN_DEPTH-1]};
+        for (int k = 0; k < LANES; k++)
+          head_select[k] <= {head_select[k][RETURN_DEPTH-2:0], head_select[k][RETURN_DEPTH-1]};
+        merge_row   <= (merge_row == ROW_W'(LAST_ROW)) ? '0 : merge_row + 1'b1;
       end
-      slot_count <= slot_count + SLOT_COUNT_W'(allocate) - SLOT_COUNT_W'(first_load);
+      case ({allocate, first_load})
+        2'b10:   slot_count <= slot_count + 1'b1;
+        2'b01:   slot_count <= slot_count - 1'b1;
+        default: slot_count <= slot_count;
+      endcase
     end
   end
 
@@ -109,11 +122,11 @@ module idw_tile_return
   logic [READ_W-1:0]                 read_tail;
   logic                              read_push;
   logic                              return_valid;
-  logic [SLOT_W-1:0]                 return_slot;
+  logic [RETURN_DEPTH-1:0]           return_target;
 
-  assign read_push   = allocate & (allocate_reads != '0);
-  assign return_slot = read_slot[read_head];
+  assign read_push = allocate & (allocate_reads != '0);
 
+  // The slot of a return is picked as the return register loads
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_head    <= '0;
@@ -122,14 +135,21 @@ module idw_tile_return
     end else begin
       if (read_push)
         read_tail <= read_tail + 1'b1;
-      if (return_valid)
+      if (sc_rt_valid)
         read_head <= read_head + 1'b1;
       return_valid <= sc_rt_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_push)
+    if (sc_rt_valid)
+      return_target <= RETURN_DEPTH'(1) << read_slot[read_head];
+  end
+
+  // The entry at the tail is free, so it is written on every
+  // allocation and kept only when the quad reads
+  always_ff @(posedge clk) begin
+    if (allocate)
       read_slot[read_tail] <= tail_slot;
   end
 
@@ -169,8 +189,16 @@ module idw_tile_return
     assign slot_cov[j] = cov_q;
   end
 
-  assign head_id  = slot_id[head_slot];
-  assign head_cov = slot_cov[head_slot];
+  always_comb begin
+    head_id  = '0;
+    head_cov = '0;
+    for (int j = 0; j < RETURN_DEPTH; j++) begin
+      if (head_onehot[j]) begin
+        head_id  = head_id | slot_id[j];
+        head_cov = head_cov | slot_cov[j];
+      end
+    end
+  end
 
   // ----------------------------------------------------------------
   // Link resolution
@@ -200,9 +228,9 @@ module idw_tile_return
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      from_second[k] = second_valid & link_match[k][second_row];
+      from_second[k] = second_valid & ((link_match[k] & second_onehot) != '0);
       for (int s = 0; s < WRITEBACK_DEPTH; s++)
-        from_writeback[k][s] = writeback_used[s] & link_match[k][writeback_row[s]];
+        from_writeback[k][s] = writeback_used[s] & ((link_match[k] & writeback_row[s]) != '0);
       link_found[k]  = from_second[k] | (from_writeback[k] != '0);
       resolve_row[k] = encode_row(link_match[k]);
     end
@@ -220,7 +248,7 @@ module idw_tile_return
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       for (int j = 0; j < RETURN_DEPTH; j++) begin
-        return_write[k][j]        = return_valid & (return_slot == SLOT_W'(j)) & (slot_state[j][k] == RETURN);
+        return_write[k][j]        = return_valid & return_target[j] & (slot_state[j][k] == RETURN);
         broadcast[k][j]           = second_valid & (slot_state[j][k] == LINKED) & (slot_link_row[j][k] == second_row);
         resolve_here[k][j]        = resolve[k] & (link_slot == SLOT_W'(j));
         link_write[k][j]          = broadcast[k][j] | (resolve_here[k][j] & link_found[k]);
@@ -269,8 +297,11 @@ module idw_tile_return
   // record on the forward path. One linked to the first stage waits
   // a cycle, which is the back-to-back repeat case.
   logic [LANES-1:0] head_lane_ready;
+  logic [LANES-1:0][1:0]       head_state;
+  logic [LANES-1:0][ROW_W-1:0] head_link_row;
   logic             first_valid;
   logic [ROW_W-1:0] first_row;
+  logic [ROW_W-1:0] second_row;
   logic [LANES-1:0] first_lanes;
   logic [LANES-1:0] head_lanes;
   logic             second_valid;
@@ -280,9 +311,26 @@ module idw_tile_return
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      head_forward[k]    = (slot_state[head_slot][k] != FILLED);
-      head_lane_ready[k] = (slot_state[head_slot][k] == FILLED)
-                         | (second_valid & (slot_state[head_slot][k] == LINKED) & (slot_link_row[head_slot][k] == second_row));
+      for (int j = 0; j < RETURN_DEPTH; j++)
+        slot_filled[k][j] = (slot_state[j][k] == FILLED);
+    end
+  end
+
+  always_comb begin
+    head_state    = '0;
+    head_link_row = '0;
+    for (int j = 0; j < RETURN_DEPTH; j++) begin
+      if (head_onehot[j]) begin
+        head_state    = head_state | slot_state[j];
+        head_link_row = head_link_row | slot_link_row[j];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      head_lane_ready[k] = (head_state[k] == FILLED)
+                         | (second_valid & (head_state[k] == LINKED) & (head_link_row[k] == second_row));
       head_lanes[k]      = (head_cov[COV_W*k +: COV_W] != '0);
     end
   end
@@ -313,8 +361,9 @@ module idw_tile_return
       first_lanes <= head_lanes;
     end
     if (second_load) begin
-      second_row   <= first_row;
-      second_lanes <= first_lanes;
+      second_row    <= first_row;
+      second_lanes  <= first_lanes;
+      second_onehot <= WINDOW_DEPTH'(1) << first_row;
     end
   end
 

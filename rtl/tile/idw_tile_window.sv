@@ -14,7 +14,7 @@ module idw_tile_window
   input  logic                                         address_valid,
   input  logic                                         address_dropped,
   input  logic [ADDR_W-3:0]                            address_quad,
-  input  logic [QUAD_COV_W-1:0]                        address_cov,
+  input  logic [LANES-1:0]                             address_lanes,
   output logic                                         address_take,
 
   // Return buffer allocation
@@ -38,7 +38,7 @@ module idw_tile_window
 
   // Write side
   input  logic                                         write_accepted,
-  input  logic [$clog2(WINDOW_DEPTH)-1:0]              send_row,
+  input  logic [WINDOW_DEPTH-1:0]                      send_row,
   output logic [ADDR_W-3:0]                            send_address,
   output logic [LANES-1:0]                             send_mask,
   output logic                                         window_empty
@@ -70,6 +70,7 @@ module idw_tile_window
   logic [WINDOW_DEPTH-1:0][LANES-1:0]       row_live;
   logic [WINDOW_DEPTH-1:0][QUAD_ADDR_W-1:0] row_address;
   logic [ROW_W-1:0]                         head_row;
+  logic [WINDOW_DEPTH-1:0]                  head_onehot;
   logic [ROW_W-1:0]                         tail_row;
   logic [COUNT_W-1:0]                       row_count;
   logic [WINDOW_DEPTH-1:0]                  row_load;
@@ -78,23 +79,30 @@ module idw_tile_window
   always_comb begin
     for (int r = 0; r < WINDOW_DEPTH; r++) begin
       row_load[r] = allocate & (tail_row == ROW_W'(r));
-      row_free[r] = write_accepted & (head_row == ROW_W'(r));
+      row_free[r] = write_accepted & head_onehot[r];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      row_valid <= '0;
-      head_row  <= '0;
-      tail_row  <= '0;
-      row_count <= '0;
+      row_valid   <= '0;
+      head_row    <= '0;
+      head_onehot <= WINDOW_DEPTH'(1);
+      tail_row    <= '0;
+      row_count   <= '0;
     end else begin
       row_valid <= (row_valid & ~row_free) | row_load;
       if (allocate)
         tail_row <= (tail_row == ROW_W'(LAST_ROW)) ? '0 : tail_row + 1'b1;
-      if (write_accepted)
-        head_row <= (head_row == ROW_W'(LAST_ROW)) ? '0 : head_row + 1'b1;
-      row_count <= row_count + COUNT_W'(allocate) - COUNT_W'(write_accepted);
+      if (write_accepted) begin
+        head_row    <= (head_row == ROW_W'(LAST_ROW)) ? '0 : head_row + 1'b1;
+        head_onehot <= {head_onehot[WINDOW_DEPTH-2:0], head_onehot[WINDOW_DEPTH-1]};
+      end
+      case ({allocate, write_accepted})
+        2'b10:   row_count <= row_count + 1'b1;
+        2'b01:   row_count <= row_count - 1'b1;
+        default: row_count <= row_count;
+      endcase
     end
   end
 
@@ -123,8 +131,6 @@ module idw_tile_window
   // Address CAM
   // ----------------------------------------------------------------
 
-  // An entry whose write is accepted in this cycle does not match, so
-  // the new read reaches the port after that write.
   logic [WINDOW_DEPTH-1:0]            address_match;
   logic [WINDOW_DEPTH-1:0]            below_tail;
   logic [LANES-1:0][WINDOW_DEPTH-1:0] lane_match;
@@ -133,7 +139,7 @@ module idw_tile_window
 
   always_comb begin
     for (int r = 0; r < WINDOW_DEPTH; r++) begin
-      address_match[r] = row_valid[r] & ~row_free[r] & (row_address[r] == address_quad);
+      address_match[r] = row_valid[r] & (row_address[r] == address_quad);
       below_tail[r]    = ROW_W'(r) < tail_row;
     end
   end
@@ -143,7 +149,6 @@ module idw_tile_window
     for (int k = 0; k < LANES; k++) begin
       for (int r = 0; r < WINDOW_DEPTH; r++)
         lane_match[k][r] = address_match[r] & row_live[r][k];
-      lane_hit[k] = |lane_match[k];
       if (|(lane_match[k] & below_tail))
         youngest_match[k] = highest_onehot(lane_match[k] & below_tail);
       else
@@ -151,49 +156,78 @@ module idw_tile_window
     end
   end
 
+  // A hit on the entry whose write is accepted in this cycle counts as
+  // a miss, so the new read reaches the port after that write. Only the
+  // head row can be accepted, and the late acceptance is applied last.
+  always_comb begin
+    for (int k = 0; k < LANES; k++)
+      lane_hit[k] = ((lane_match[k] & ~head_onehot) != '0) | (((lane_match[k] & head_onehot) != '0) & ~write_accepted);
+  end
+
   // ----------------------------------------------------------------
   // Allocation
   // ----------------------------------------------------------------
 
   logic [LANES-1:0] allocate_lanes;
-  logic             read_port_free;
+  logic             spare_valid;
   logic             space_ok;
   logic             address_ok;
 
-  always_comb begin
-    for (int k = 0; k < LANES; k++)
-      allocate_lanes[k] = ~address_dropped & (address_cov[COV_W*k +: COV_W] != '0);
-  end
+  assign allocate_lanes = address_dropped ? '0 : address_lanes;
 
   assign allocate_reads = allocate_lanes & ~lane_hit;
   assign allocate_links = allocate_lanes & lane_hit;
-  assign read_port_free = ~read_valid | read_accepted;
-  assign space_ok       = (row_count != COUNT_W'(WINDOW_DEPTH)) & slot_available;
-  assign address_ok     = (allocate_lanes == '0) | (space_ok & ((allocate_reads == '0) | read_port_free));
+  // Space is judged on registered state alone, so the cache's ready
+  // signals reach no allocation enable
+  assign space_ok       = (row_count != COUNT_W'(WINDOW_DEPTH)) & slot_available & ~spare_valid;
+  assign address_ok     = (allocate_lanes == '0) | space_ok;
   assign address_take   = address_valid & address_ok;
   assign allocate       = address_take & (allocate_lanes != '0);
 
   // ----------------------------------------------------------------
-  // Read request register
+  // Read request register and spare
   // ----------------------------------------------------------------
 
-  logic read_load;
+  // A read that meets a stalled port waits in the spare register, and
+  // allocation stops until the spare is empty.
+  logic                   read_load;
+  logic                   read_free;
+  logic [LANES-1:0]       spare_mask;
+  logic [QUAD_ADDR_W-1:0] spare_address;
 
   assign read_load = allocate & (allocate_reads != '0);
+  assign read_free = ~read_valid | read_accepted;
 
   always_ff @(posedge clk) begin
-    if (!reset_n)
-      read_valid <= 1'b0;
-    else if (read_load)
-      read_valid <= 1'b1;
-    else if (read_accepted)
-      read_valid <= 1'b0;
+    if (!reset_n) begin
+      read_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      if (read_free)
+        read_valid <= spare_valid | read_load;
+      if (spare_valid)
+        spare_valid <= ~read_free;
+      else
+        spare_valid <= read_load & ~read_free;
+    end
+  end
+
+  // Request fields load on every allocation, and only the valid bits
+  // wait for the late hit decision
+  always_ff @(posedge clk) begin
+    if (read_free & spare_valid) begin
+      read_mask    <= spare_mask;
+      read_address <= spare_address;
+    end else if (read_free & allocate) begin
+      read_mask    <= allocate_reads;
+      read_address <= address_quad;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (read_load) begin
-      read_mask    <= allocate_reads;
-      read_address <= address_quad;
+    if (allocate & ~read_free) begin
+      spare_mask    <= allocate_reads;
+      spare_address <= address_quad;
     end
   end
 
@@ -228,8 +262,16 @@ module idw_tile_window
   // Write address and mask
   // ----------------------------------------------------------------
 
-  assign send_address = row_address[send_row];
-  assign send_mask    = row_live[send_row];
+  always_comb begin
+    send_address = '0;
+    send_mask    = '0;
+    for (int r = 0; r < WINDOW_DEPTH; r++) begin
+      if (send_row[r]) begin
+        send_address = send_address | row_address[r];
+        send_mask    = send_mask | row_live[r];
+      end
+    end
+  end
   assign window_empty = (row_count == '0);
 
 endmodule

@@ -11,18 +11,18 @@ module idw_tile_writeback
 
   // Merge result
   input  logic                                                 second_take,
-  input  logic [$clog2(WINDOW_DEPTH)-1:0]                      second_row,
+  input  logic [WINDOW_DEPTH-1:0]                              second_onehot,
   output logic                                                 writeback_free,
 
   // Queue state for links and lanes
   output logic [WRITEBACK_DEPTH-1:0]                           writeback_used,
-  output logic [WRITEBACK_DEPTH-1:0][$clog2(WINDOW_DEPTH)-1:0] writeback_row,
+  output logic [WRITEBACK_DEPTH-1:0][WINDOW_DEPTH-1:0]         writeback_row,
   output logic [$clog2(WRITEBACK_DEPTH)-1:0]                   writeback_tail,
   output logic                                                 send_load,
-  output logic [$clog2(WRITEBACK_DEPTH)-1:0]                   send_slot,
+  output logic [WRITEBACK_DEPTH-1:0]                           send_select,
 
   // Window row of the next write
-  output logic [$clog2(WINDOW_DEPTH)-1:0]                      send_row,
+  output logic [WINDOW_DEPTH-1:0]                              send_row,
   input  logic [ADDR_W-3:0]                                    send_address,
   input  logic [LANES-1:0]                                     send_mask,
 
@@ -48,12 +48,19 @@ module idw_tile_writeback
 
   assign writeback_free  = (used_count != COUNT_W'(WRITEBACK_DEPTH));
   assign send_load       = (unsent_count != '0) & (~write_valid | write_accepted);
-  assign send_row        = writeback_row[send_slot];
+
+  always_comb begin
+    send_row = '0;
+    for (int s = 0; s < WRITEBACK_DEPTH; s++) begin
+      if (send_select[s])
+        send_row = send_row | writeback_row[s];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       head_slot      <= '0;
-      send_slot      <= '0;
+      send_select    <= WRITEBACK_DEPTH'(1);
       writeback_tail <= '0;
       used_count     <= '0;
       unsent_count   <= '0;
@@ -62,11 +69,19 @@ module idw_tile_writeback
       if (second_take)
         writeback_tail <= writeback_tail + 1'b1;
       if (send_load)
-        send_slot <= send_slot + 1'b1;
+        send_select <= {send_select[WRITEBACK_DEPTH-2:0], send_select[WRITEBACK_DEPTH-1]};
       if (write_accepted)
         head_slot <= head_slot + 1'b1;
-      used_count   <= used_count + COUNT_W'(second_take) - COUNT_W'(write_accepted);
-      unsent_count <= unsent_count + COUNT_W'(second_take) - COUNT_W'(send_load);
+      case ({second_take, write_accepted})
+        2'b10:   used_count <= used_count + 1'b1;
+        2'b01:   used_count <= used_count - 1'b1;
+        default: used_count <= used_count;
+      endcase
+      case ({second_take, send_load})
+        2'b10:   unsent_count <= unsent_count + 1'b1;
+        2'b01:   unsent_count <= unsent_count - 1'b1;
+        default: unsent_count <= unsent_count;
+      endcase
       for (int s = 0; s < WRITEBACK_DEPTH; s++) begin
         if (second_take & (writeback_tail == WB_W'(s)))
           writeback_used[s] <= 1'b1;
@@ -79,7 +94,7 @@ module idw_tile_writeback
   always_ff @(posedge clk) begin
     for (int s = 0; s < WRITEBACK_DEPTH; s++) begin
       if (second_take & (writeback_tail == WB_W'(s)))
-        writeback_row[s] <= second_row;
+        writeback_row[s] <= second_onehot;
     end
   end
 
