@@ -92,11 +92,12 @@ module idw_tile_fifo
   // Storage
   //----------------------------------------------------------------
 
-  logic [STORE_DEPTH-1:0][QUAD_W-1:0] entry_q;
+  logic [STORE_DEPTH-1:0][QUAD_W-1:0] entry;
   logic [QUAD_W-1:0]                  head;
 
   for (genvar e = 0; e < STORE_DEPTH; e++) begin : g_entry
-    logic entry_clk;
+    logic              entry_clk;
+    logic [QUAD_W-1:0] value_q;
 
     idw_clock_gate u_entry_gate (
       .clk         (clk),
@@ -106,14 +107,16 @@ module idw_tile_fifo
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_q[e] <= in_quad;
+      value_q <= in_quad;
     end
+
+    assign entry[e] = value_q;
   end
 
   always_comb begin
     head = '0;
     for (int e = 0; e < STORE_DEPTH; e++) begin
-      head = head | ({QUAD_W{read_ptr_q[e]}} & entry_q[e]);
+      head = head | ({QUAD_W{read_ptr_q[e]}} & entry[e]);
     end
   end
 
