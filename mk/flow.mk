@@ -72,6 +72,9 @@ $(1)_DIR := $(BUILD)/$(1)
 $$(call stamp,$$($(1)_DIR)/stamps/synth,$(SOURCES_$(1)) $(SDC_$(1)) $(SYNTH_SCRIPT) scripts/netlist_cells.py,$(SLOW_LIBS) $(DONT_USE) $(SYNTH_VERSION))
 $$(call stamp,$$($(1)_DIR)/stamps/floorplan,$(SDC_$(1)) $(FLOW_LIB) $(FLOW_HOOK_FILES) $(wildcard flow/$(1)/*.tcl),$(KIT_LEFS) $(SLOW_LIBS) $(LAYOUT_DONT_USE) $(LAYOUT_VERSION))
 $$(call stamp,$$($(1)_DIR)/stamps/place,$(SDC_$(1)) $(FLOW_LIB) $(FLOW_HOOK_FILES) $(wildcard flow/$(1)/*.tcl),$(SLOW_LIBS) $(LAYOUT_DONT_USE) $(LAYOUT_VERSION))
+$$(call stamp,$$($(1)_DIR)/stamps/cts,$(SDC_$(1)) $(FLOW_LIB) $(FLOW_HOOK_FILES) $(wildcard flow/$(1)/*.tcl),$(SLOW_LIBS) $(FAST_LIBS) $(LAYOUT_DONT_USE) $(LAYOUT_VERSION))
+$$(call stamp,$$($(1)_DIR)/stamps/route,$(SDC_$(1)) $(FLOW_LIB) $(FLOW_HOOK_FILES) $(wildcard flow/$(1)/*.tcl),$(SLOW_LIBS) $(FAST_LIBS) $(LAYOUT_DONT_USE) $(LAYOUT_VERSION))
+$$(call stamp,$$($(1)_DIR)/stamps/final,$(SDC_$(1)) $(FLOW_LIB) $(FLOW_HOOK_FILES) $(wildcard flow/$(1)/*.tcl),$(SLOW_LIBS) $(FAST_LIBS) $(LAYOUT_DONT_USE) $(LAYOUT_VERSION))
 
 $$($(1)_DIR)/synth.v: $$($(1)_DIR)/stamps/synth
 	@mkdir -p $$($(1)_DIR)/logs $$($(1)_DIR)/reports
@@ -94,6 +97,27 @@ $$($(1)_DIR)/place.odb: $$($(1)_DIR)/stamps/place $$($(1)_DIR)/floorplan.odb
 	  $(LAYOUT_RUN) flow/lib/place.tcl > $$($(1)_DIR)/logs/place.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/logs/place.log; exit 1; }
 	@cat $$($(1)_DIR)/reports/place_wns.txt
+
+$$($(1)_DIR)/cts.odb: $$($(1)_DIR)/stamps/cts $$($(1)_DIR)/place.odb
+	@echo "cts $(1)"
+	@$(call layout_env,$(1)) \
+	  $(LAYOUT_RUN) flow/lib/cts.tcl > $$($(1)_DIR)/logs/cts.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/logs/cts.log; exit 1; }
+	@cat $$($(1)_DIR)/reports/cts_wns.txt
+
+$$($(1)_DIR)/route.odb: $$($(1)_DIR)/stamps/route $$($(1)_DIR)/cts.odb
+	@echo "route $(1)"
+	@$(call layout_env,$(1)) \
+	  $(LAYOUT_RUN) flow/lib/route.tcl > $$($(1)_DIR)/logs/route.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/logs/route.log; exit 1; }
+	@cat $$($(1)_DIR)/reports/route_wns.txt
+
+$$($(1)_DIR)/final.odb: $$($(1)_DIR)/stamps/final $$($(1)_DIR)/route.odb
+	@echo "finish $(1)"
+	@$(call layout_env,$(1)) \
+	  $(LAYOUT_RUN) flow/lib/finish.tcl > $$($(1)_DIR)/logs/finish.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/logs/finish.log; exit 1; }
+	@cat $$($(1)_DIR)/reports/final_wns.txt
 endef
 
 $(foreach block,$(FLOW_BLOCKS),$(eval $(call flow_block,$(block))))
@@ -102,15 +126,22 @@ $(foreach block,$(FLOW_BLOCKS),$(eval $(call flow_block,$(block))))
 # Targets
 # ==================================================================
 
-.PHONY: synth floorplan place synth-tile floorplan-tile place-tile
+.PHONY: synth floorplan place cts route finish
+.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile finish-tile
 
 synth:     $(BUILD)/$(BLOCK)/synth.v
 floorplan: $(BUILD)/$(BLOCK)/floorplan.odb
 place:     $(BUILD)/$(BLOCK)/place.odb
+cts:       $(BUILD)/$(BLOCK)/cts.odb
+route:     $(BUILD)/$(BLOCK)/route.odb
+finish:    $(BUILD)/$(BLOCK)/final.odb
 
 synth-tile:     $(BUILD)/idw_tile/synth.v
 floorplan-tile: $(BUILD)/idw_tile/floorplan.odb
 place-tile:     $(BUILD)/idw_tile/place.odb
+cts-tile:       $(BUILD)/idw_tile/cts.odb
+route-tile:     $(BUILD)/idw_tile/route.odb
+finish-tile:    $(BUILD)/idw_tile/final.odb
 
 # ==================================================================
 # Floorplan and scan check

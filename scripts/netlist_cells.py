@@ -27,8 +27,10 @@ def macro_areas(lef_paths):
 
 
 def unit_of(instance, depth):
-    path = instance.lstrip("\\").split(".")[:-1]
-    return ".".join(path[:depth]) if path else "(top)"
+    """Unit path to a depth; below the first level, generate indices are merged."""
+    path = instance.lstrip("\\").split(".")[:-1][:depth]
+    path = path[:1] + [re.sub(r"\[\d+\]", "[*]", part) for part in path[1:]]
+    return ".".join(path) if path else "(top)"
 
 
 def main():
@@ -57,7 +59,7 @@ def main():
     print()
 
     # Units
-    for depth in (1, 2):
+    for depth in (1, 3):
         count = Counter()
         flop_count = Counter()
         area_by = defaultdict(float)

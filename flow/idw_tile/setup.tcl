@@ -15,6 +15,7 @@ set layout_free_ports   {scan_en}
 # Floorplan
 # ==================================================================
 
+set floorplan_corners       {slow}
 set floorplan_site          asap7sc7p5t
 set floorplan_utilization   0.64
 set floorplan_aspect        [expr {116.0 / 125.0}]
@@ -49,4 +50,31 @@ set scan_domains            {{render_clk 48 0}}
 # Placement
 # ==================================================================
 
+set place_corners           {slow}
 set place_density           0.70
+
+# ==================================================================
+# Clock tree
+# ==================================================================
+
+# Hold is repaired at the fast corner from here on
+set cts_corners             {slow fast}
+set cts_root_buffer         BUFx12_ASAP7_75t_L
+set cts_buffers             {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_max_skew            25
+set cts_hold_margin         10
+
+# ==================================================================
+# Routing
+# ==================================================================
+
+set route_corners           {slow fast}
+set route_layer_adjustment  0.25
+set route_hold_margin       5
+
+# ==================================================================
+# Finish
+# ==================================================================
+
+set finish_corners          {slow fast}
+set finish_fillers          {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

@@ -33,9 +33,19 @@ proc flow_hook {name} {
 # Loading
 # ==================================================================
 
-proc load_libraries {} {
-  foreach lib $::env(FLOW_SLOW_LIBS) {
-    read_liberty $lib
+# Liberty of each corner; one corner is read plain, as the SDC's units come from it
+proc load_libraries {corners} {
+  if {[llength $corners] == 1} {
+    foreach lib $::env(FLOW_[string toupper $corners]_LIBS) {
+      read_liberty $lib
+    }
+  } else {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach lib $::env(FLOW_[string toupper $corner]_LIBS) {
+        read_liberty -corner $corner $lib
+      }
+    }
   }
   set_dont_use $::env(FLOW_DONT_USE)
 }
@@ -54,8 +64,8 @@ proc load_constraints {} {
   flow_hook after_constraints
 }
 
-proc load_stage {stage} {
-  load_libraries
+proc load_stage {stage corners} {
+  load_libraries $corners
   read_db [file join $::results $stage.odb]
   load_constraints
   set_routing_layers -signal $::route_signal_layers -clock $::route_clock_layers

@@ -8,7 +8,7 @@ source [file join [file dirname [file normalize [info script]]] common.tcl]
 foreach lef $::env(FLOW_LEFS) {
   read_lef $lef
 }
-load_libraries
+load_libraries $floorplan_corners
 read_verilog $::env(FLOW_NETLIST)
 link_design $design_top
 load_constraints

@@ -5,7 +5,7 @@
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 
-load_stage floorplan
+load_stage floorplan $place_corners
 
 # ==================================================================
 # Scan chains

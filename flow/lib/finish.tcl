@@ -1,0 +1,22 @@
+# ------------------------------------------------------------------
+# finish.tcl
+# Fillers, the block's ECO and the final views
+# ------------------------------------------------------------------
+
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+
+set ::clock_tree_built 1
+load_stage route $finish_corners
+set_propagated_clock [all_clocks]
+
+# Late fixes of the block on the routed database
+source [file join $block_dir eco.tcl]
+
+filler_placement $finish_fillers
+global_connect
+check_placement
+
+extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
+write_verilog [file join $results final.v]
+write_spef    [file join $results final.spef]
+save_stage final

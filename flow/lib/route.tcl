@@ -1,0 +1,35 @@
+# ------------------------------------------------------------------
+# route.tcl
+# Global route, repair on its wires, detailed route
+# ------------------------------------------------------------------
+
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+
+set ::clock_tree_built 1
+load_stage cts $route_corners
+set_propagated_clock [all_clocks]
+
+# ==================================================================
+# Global route
+# ==================================================================
+
+set_global_routing_layer_adjustment $route_signal_layers $route_layer_adjustment
+global_route -congestion_report_file [file join $reports route_congestion.rpt]
+
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin $route_hold_margin
+
+# Cells moved by the repair get their routes again
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# ==================================================================
+# Detailed route
+# ==================================================================
+
+detailed_route -output_drc [file join $reports route_drc.rpt] -verbose 0
+check_placement
+
+save_stage route
