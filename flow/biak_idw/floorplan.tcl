@@ -3,8 +3,8 @@
 # Strip outline, tile row, taps and pins of biak_idw
 # ------------------------------------------------------------------
 
-set block [ord::get_db_block]
-set dbu   [$block getDefUnits]
+set block_db [ord::get_db_block]
+set dbu      [$block_db getDefUnits]
 
 proc to_um {value} {
   upvar #0 dbu dbu
@@ -21,7 +21,7 @@ proc snap_um {value} {
 # ==================================================================
 
 set tiles {}
-foreach inst [$block getInsts] {
+foreach inst [$block_db getInsts] {
   if {[[$inst getMaster] getName] eq $tile_master} {
     lappend tiles $inst
   }
@@ -54,9 +54,8 @@ set tile_height   [to_um [$tile_lib_cell getHeight]]
 # Outline
 # ==================================================================
 
-set site_name asap7sc7p5t
 foreach lib [[ord::get_db] getLibs] {
-  set found [$lib findSite $site_name]
+  set found [$lib findSite $floorplan_site]
   if {$found ne "NULL"} {
     set site $found
   }
@@ -65,7 +64,7 @@ set site_width [to_um [$site getWidth]]
 set row_height [to_um [$site getHeight]]
 
 # Step between tile origins and the channel it leaves
-set tile_step [expr {ceil(($tile_width + $tile_channel_um) / $tile_step_grid_um) * $tile_step_grid_um}]
+set tile_step [expr {ceil(($tile_width + $tile_channel) / $tile_step_grid) * $tile_step_grid}]
 set channel   [expr {$tile_step - $tile_width}]
 if {$channel > $tile_channel_max} {
   error "floorplan: channel of [format %.3f $channel] um exceeds $tile_channel_max um"
@@ -73,21 +72,23 @@ if {$channel > $tile_channel_max} {
 
 # Tile row flush with the core's south, west and east edges, band on top
 set tile_rows [expr {int(ceil($tile_height / $row_height - 1e-6))}]
-set band_rows [expr {int(ceil($band_height_um / $row_height - 1e-6))}]
-set core_width  [expr {($tile_count - 1) * $tile_step + $tile_width}]
+set band_rows [expr {int(ceil($band_height / $row_height - 1e-6))}]
+set core_width  [expr {($tile_count - 1) * $tile_step + $tile_width + $tile_step_grid}]
 set core_width  [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
 set core_height [expr {($tile_rows + $band_rows) * $row_height}]
 
 # Margins are whole multiples of the tile step grid across and of the rows upward
-set margin_x  [expr {round($core_margin_um / $tile_step_grid_um) * $tile_step_grid_um}]
-set margin_y  [expr {round($core_margin_um / $row_height) * $row_height}]
+set margin_x  [expr {round($floorplan_margin / $tile_step_grid) * $tile_step_grid}]
+set margin_y  [expr {round($floorplan_margin / $row_height) * $row_height}]
 set die_width  [snap_um [expr {$core_width + 2 * $margin_x}]]
 set die_height [snap_um [expr {$core_height + 2 * $margin_y}]]
 
-initialize_floorplan -site $site_name \
+initialize_floorplan -site $floorplan_site \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [snap_um [expr {$margin_x + $core_width}]] [snap_um [expr {$margin_y + $core_height}]]]
-source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+source [file join $::env(PLATFORM_DIR) openRoad make_tracks.tcl]
+flow_hook after_tracks
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 
 set band_bottom [expr {$margin_y + $tile_rows * $row_height}]
 puts [format "floorplan: die %.3f x %.3f um, tile %.3f x %.3f um, step %.3f um, channel %.3f um, band %.3f um" \
@@ -97,18 +98,110 @@ puts [format "floorplan: die %.3f x %.3f um, tile %.3f x %.3f um, step %.3f um, 
 # Tile placement
 # ==================================================================
 
+# A shift under one step grid puts the tile's vertical pins on the top's tracks, layer by layer
+set pin_offsets [dict create]
+foreach mterm [$tile_lib_cell getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+  set layer [$shape getTechLayer]
+  if {[$layer getDirection] ne "VERTICAL" || [dict exists $pin_offsets [$layer getName]]} {
+    continue
+  }
+  set grid    [$block_db findTrackGrid $layer]
+  lassign [$grid getGridPatternX 0] track_origin track_count track_pitch
+  dict set pin_offsets [$layer getName] [list [expr {([$shape xMin] + [$shape xMax]) / 2 - $track_origin}] $track_pitch]
+}
+set step_dbu  [expr {round($tile_step_grid * $dbu)}]
+set shift_dbu 0
+for {set shift 0} {$shift < $step_dbu} {incr shift} {
+  set aligned 1
+  dict for {layer offset} $pin_offsets {
+    lassign $offset centre pitch
+    if {(round($margin_x * $dbu) + $shift + $centre) % $pitch != 0} {
+      set aligned 0
+    }
+  }
+  if {$aligned} {
+    set shift_dbu $shift
+    break
+  }
+}
+if {!$aligned} {
+  puts "floorplan: no shift puts the tile pins of [dict keys $pin_offsets] on tracks together"
+}
+
 dict for {index inst} $tile_by_index {
-  set x [snap_um [expr {$margin_x + $index * $tile_step}]]
+  set x [snap_um [expr {$margin_x + $shift_dbu / double($dbu) + $index * $tile_step}]]
   place_macro -macro_name [$inst getName] -location [list $x $margin_y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
+}
+
+# ==================================================================
+# Fences by tile
+# ==================================================================
+
+# A FIFO pulls equally towards the trunk and its tile, and a trunk stage towards the centre and the
+# FIFO, so regions hold each FIFO over its tile and each trunk stage halfway out
+proc fence {name x_min y_min x_max y_max} {
+  upvar #0 block_db block_db dbu dbu
+  set region [odb::dbRegion_create $block_db $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value [list $x_min $y_min $x_max $y_max] {expr {round($value * $dbu)}}]
+  odb::dbGroup_create $region $name
+}
+
+set band_top    [expr {$margin_y + $core_height}]
+set fifo_top    [expr {$band_bottom + $fifo_fence_height}]
+set band_centre [expr {$die_width / 2}]
+dict for {index inst} $tile_by_index {
+  set west   [to_um [[$inst getBBox] xMin]]
+  set east   [to_um [[$inst getBBox] xMax]]
+  set midway [expr {($band_centre + ($west + $east) / 2) / 2}]
+  fence "fifo_$index"  $west $band_bottom $east $fifo_top
+  fence "trunk_$index" [expr {$midway - $trunk_fence_width / 2}] $fifo_top [expr {$midway + $trunk_fence_width / 2}] $band_top
+}
+
+# Membership goes by instance name, so it can be given again to cells that are rebuilt
+proc fence_units {} {
+  upvar #0 block_db block_db tile_count count fifo_unit fifo_unit trunk_unit trunk_unit
+  set members 0
+  foreach inst [$block_db getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    for {set index 0} {$index < $count} {incr index} {
+      foreach {group unit} [list fifo $fifo_unit trunk $trunk_unit] {
+        if {[string match "[string map {[ \\[ ] \\]} [format $unit $index]].*" $name]} {
+          [$block_db findGroup "${group}_$index"] addInst $inst
+          incr members
+        }
+      }
+    }
+  }
+  puts "floorplan: $members cells fenced by their tiles"
+}
+fence_units
+
+# ==================================================================
+# Channels
+# ==================================================================
+
+# The channels carry grid and clock only. The blockages are soft because the channel rows hold fixed taps.
+dict for {index inst} $tile_by_index {
+  if {$index == $tile_count - 1} {
+    continue
+  }
+  set west [to_um [[$inst getBBox] xMax]]
+  set east [to_um [[[dict get $tile_by_index [expr {$index + 1}]] getBBox] xMin]]
+  create_blockage -soft -region [list $west $margin_y $east $band_bottom]
 }
 
 # ==================================================================
 # Taps
 # ==================================================================
 
-tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance_um \
-  -halo_width_x $tile_row_halo_um -halo_width_y $tile_row_halo_um
+tapcell -tapcell_master $floorplan_tap_cell -endcap_master $floorplan_tap_cell -distance $floorplan_tap_distance \
+  -halo_width_x $tile_row_halo -halo_width_y $tile_row_halo
 
 # ==================================================================
 # Cache pins under their tile
@@ -151,7 +244,7 @@ dict for {index inst} $tile_by_index {
     set width [to_um [expr {[$shape xMax] - [$shape xMin]}]]
     set x     [expr {$origin_x + [to_um [expr {([$shape xMin] + [$shape xMax]) / 2}]]}]
     place_pin -pin_name [cache_port $inst $index $pin_name] -layer $layer \
-      -location [list [snap_um $x] [expr {$pin_depth_um / 2}]] -pin_size [list $width $pin_depth_um]
+      -location [list [snap_um $x] [expr {$pin_depth / 2}]] -pin_size [list $width $pin_depth]
   }
 }
 
@@ -175,17 +268,17 @@ set half     [expr {[llength $px_order] / 2}]
 set px_order [concat [lrange $px_order 0 [expr {$half - 1}]] render_clk render_rst_n [lrange $px_order $half end]]
 
 set pin_track  [[[ord::get_db] getTech] findLayer $pin_layer]
-set track_grid [$block findTrackGrid $pin_track]
+set track_grid [$block_db findTrackGrid $pin_track]
 set track_step [to_um [lindex [$track_grid getGridPatternX 0] 2]]
 set track_base [to_um [lindex [$track_grid getGridPatternX 0] 0]]
-set pin_steps  [expr {round($pin_spacing_um / $track_step)}]
-set first      [expr {$die_width / 2 - [llength $px_order] * $pin_spacing_um / 2}]
+set pin_steps  [expr {round($pin_spacing / $track_step)}]
+set first      [expr {$die_width / 2 - [llength $px_order] * $pin_spacing / 2}]
 set first      [expr {$track_base + round(($first - $track_base) / $track_step) * $track_step}]
-set y          [expr {$die_height - $pin_depth_um / 2}]
+set y          [expr {$die_height - $pin_depth / 2}]
 set position   0
 foreach port $px_order {
   set x [snap_um [expr {$first + $position * $pin_steps * $track_step}]]
-  place_pin -pin_name $port -layer $pin_layer -location [list $x $y] -pin_size [list 0.024 $pin_depth_um]
+  place_pin -pin_name $port -layer $pin_layer -location [list $x $y] -pin_size [list 0.024 $pin_depth]
   incr position
 }
 
@@ -194,7 +287,7 @@ foreach port $px_order {
 # ==================================================================
 
 set ahb_ports {}
-foreach bterm [$block getBTerms] {
+foreach bterm [$block_db getBTerms] {
   if {[string match ahb_* [$bterm getName]]} {
     lappend ahb_ports [$bterm getName]
   }
@@ -202,4 +295,10 @@ foreach bterm [$block getBTerms] {
 set_io_pin_constraint -pin_names [concat fabric_clk fabric_rst_n [lsort -dictionary $ahb_ports]] -group -order
 set_io_pin_constraint -direction input  -region top:*
 set_io_pin_constraint -direction output -region top:*
-place_pins -ver_layers $pin_layer -hor_layers M4 -min_distance $pin_spacing_um
+place_pins -ver_layers $pin_layer -hor_layers M4 -min_distance $pin_spacing
+
+# ==================================================================
+# Power grid
+# ==================================================================
+
+source [file join $block_dir grid.tcl]

@@ -29,10 +29,10 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4  -offs
 # ==================================================================
 
 # Both layers carry nothing else, so the straps take most of the area at the wide-metal spacing
-add_pdn_stripe -grid top -layer M8 -width $grid_upper_width_um -spacing $grid_upper_spacing_um \
-  -pitch $grid_upper_pitch_um -offset $grid_upper_offset_um -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width $grid_upper_width_um -spacing $grid_upper_spacing_um \
-  -pitch $grid_upper_pitch_um -offset $grid_upper_offset_um -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width $grid_upper_width -spacing $grid_upper_spacing \
+  -pitch $grid_upper_pitch -offset $grid_upper_offset -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $grid_upper_width -spacing $grid_upper_spacing \
+  -pitch $grid_upper_pitch -offset $grid_upper_offset -extend_to_boundary
 
 # ==================================================================
 # Vias
@@ -52,16 +52,16 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # ==================================================================
 
 # Each tile brings its own grid up to M7 supply pins, which the M8 straps cross
-define_pdn_grid -name tiles -voltage_domains CORE -macro -cells $tile_master -halo $tile_row_halo_um
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells $tile_master -halo $tile_row_halo
 add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch 0.078
 
 # The tiles' M7 straps are their supply pins, so the band's M7 straps stop at the tile outline
 set m7 [[[ord::get_db] getTech] findLayer M7]
 set m7_blocks {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block_db getInsts] {
   if {[[$inst getMaster] getName] eq $tile_master} {
     set box [$inst getBBox]
-    lappend m7_blocks [odb::dbObstruction_create [ord::get_db_block] $m7 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend m7_blocks [odb::dbObstruction_create $block_db $m7 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
 

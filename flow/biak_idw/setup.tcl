@@ -1,56 +1,130 @@
 # ------------------------------------------------------------------
 # setup.tcl
-# Settings of the biak_idw top by flow stage
+# Layout settings of the biak_idw top by stage
 # ------------------------------------------------------------------
 
-set block_name        biak_idw
-set block_threads     4
-set_thread_count      $block_threads
+# ==================================================================
+# Design
+# ==================================================================
+
+set design_top          biak_idw
+set design_sdc          constraints/biak_idw_func.sdc
+# Only scan_en toggles within a test; scan_mode stays at 0 so that the reset bypass and the port
+# gates it selects are not timed as functional paths
+set layout_free_ports   {scan_en}
+
+# Tile views from the tile's own flow; TILE_VIEWS points elsewhere for a trial
+set tile_master         idw_tile
+set tile_count          8
+if {[info exists ::env(TILE_VIEWS)]} {
+  set tile_views        $::env(TILE_VIEWS)
+} else {
+  set tile_views        [file join [file dirname $::env(FLOW_RESULTS)] idw_tile]
+}
+set tile_lef            [file join $tile_views idw_tile.lef]
+set tile_slow_lib       [file join $tile_views idw_tile_slow.lib]
+set tile_fast_lib       [file join $tile_views idw_tile_fast.lib]
+
+# The stages read every LEF and Liberty named in these lists, so the tile joins them after the kit
+foreach {list view} [list FLOW_LEFS $tile_lef FLOW_SLOW_LIBS $tile_slow_lib FLOW_FAST_LIBS $tile_fast_lib] {
+  if {$view ni $::env($list)} {
+    set ::env($list) [concat $::env($list) $view]
+  }
+}
 
 # ==================================================================
 # Floorplan
 # ==================================================================
 
-# Tiles and the north band
-set tile_master       idw_tile
-set tile_count        8
-set tile_channel_um   10.0
-set tile_channel_max  12.0
-set band_height_um    17.0
-set core_margin_um    1.08
+set floorplan_corners       {slow}
+set floorplan_site          asap7sc7p5t
+set floorplan_margin        1.08
+set floorplan_tap_cell      TAPCELL_ASAP7_75t_L
+set floorplan_tap_distance  25
 
-# Tile steps are whole multiples of this, so tiles share the top's sites and M3 and M5 tracks
-set tile_step_grid_um 0.432
+# Tile row and the north band
+set tile_channel            10.0
+set tile_channel_max        12.0
+set band_height             17.0
 
-# Rows stop this far from a tile, and taps keep the kit's 25 um spacing
-set tile_row_halo_um  1.08
-set tap_master        TAPCELL_ASAP7_75t_R
-set tap_distance_um   25
+# Tile steps are whole multiples of this, so every tile meets the same sites and M3 and M5 tracks
+set tile_step_grid          0.432
+
+# Rows stop this far from a tile
+set tile_row_halo           1.08
+
+# Units held in the band by their tile, the tile index in place of %d. The FIFO takes the band's
+# lower part over its tile, the trunk stage the upper part halfway from the centre. The placer keeps
+# other cells out of a region, so each stays small.
+set fifo_unit               {g_feed[%d].u_fifo}
+set fifo_fence_height       8.1
+set trunk_unit              {g_feed[%d].u_trunk}
+set trunk_fence_width       40.0
 
 # Pins
-set pin_layer         M5
-set pin_depth_um      0.5
-set pin_spacing_um    0.096
+set pin_layer               M5
+set pin_depth               0.5
+set pin_spacing             0.096
 
-# ==================================================================
-# Routing layers
-# ==================================================================
-
-set signal_layers     M2-M7
-set clock_layers      M4-M7
-
-# ==================================================================
-# Placement
-# ==================================================================
-
-set place_density     0.55
+# Signals up to M7, M8 and M9 for power only; M1 holds the cells' own pins
+set route_signal_layers     M2-M7
+set route_clock_layers      M4-M7
+set clock_wire_layer        M5
 
 # ==================================================================
 # Power grid
 # ==================================================================
 
 # M8 and M9 straps, one VDD and one VSS in each pitch
-set grid_upper_width_um   1.600
-set grid_upper_spacing_um 1.000
-set grid_upper_pitch_um   5.200
-set grid_upper_offset_um  1.000
+set grid_upper_width        1.600
+set grid_upper_spacing      1.000
+set grid_upper_pitch        5.200
+set grid_upper_offset       1.000
+
+# ==================================================================
+# Scan
+# ==================================================================
+
+set scan_twin_pattern       {^DFFHQN(x[0-9]+)_(ASAP7_75t_[A-Z]+)$}
+set scan_twin_name          {SDFH\1_\2}
+set scan_enable             scan_en
+set scan_in_port            scan_in
+set scan_out_port           scan_out
+set scan_first_stage        {*stage1_q*}
+set scan_max_length         500
+set scan_out_buffer         BUFx2_ASAP7_75t_L
+
+# Clock, chain count and first port bit of each domain; the tiles' chains take bits 0 to 383
+set scan_domains            {{render_clk 20 384} {fabric_clk 2 404}}
+
+# ==================================================================
+# Placement
+# ==================================================================
+
+set place_corners           {slow}
+set place_density           0.55
+
+# ==================================================================
+# Clock tree
+# ==================================================================
+
+set cts_corners             {slow fast}
+set cts_root_buffer         BUFx12_ASAP7_75t_L
+set cts_buffers             {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_max_skew            25
+set cts_hold_margin         10
+
+# ==================================================================
+# Routing
+# ==================================================================
+
+set route_corners           {slow fast}
+set route_layer_adjustment  0.25
+set route_hold_margin       5
+
+# ==================================================================
+# Finish
+# ==================================================================
+
+set finish_corners          {slow fast}
+set finish_fillers          {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
