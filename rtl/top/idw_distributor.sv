@@ -154,13 +154,10 @@ module idw_distributor
   //----------------------------------------------------------------
 
   for (genvar t = 0; t < TILES; t++) begin : g_dispatch
-    logic              load;
     logic              quad_clk;
     logic [QUAD_W-1:0] quad;
     logic              valid_q;
     logic [QUAD_W-1:0] quad_q;
-
-    assign load = any_q[t];
 
     always_comb begin
       quad = '0;
@@ -179,7 +176,7 @@ module idw_distributor
 
     idw_clock_gate u_quad_gate (
       .clk         (clk),
-      .enable      (load),
+      .enable      (any_q[t]),
       .test_enable (scan_en),
       .clk_gated   (quad_clk)
     );

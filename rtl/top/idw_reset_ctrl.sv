@@ -8,16 +8,16 @@ module idw_reset_ctrl
 #(
   parameter int RENDER_COPIES = 3
 ) (
-  input  logic render_clk,
-  input  logic render_rst_n,
-  input  logic fabric_clk,
-  input  logic fabric_rst_n,
-  input  logic scan_mode,
-  output logic tile_rst_n,
+  input  logic                     render_clk,
+  input  logic                     render_rst_n,
+  input  logic                     fabric_clk,
+  input  logic                     fabric_rst_n,
+  input  logic                     scan_mode,
+  output logic                     tile_rst_n,
   output logic [RENDER_COPIES-1:0] render_logic_rst_n,
-  output logic render_port_open,
-  output logic render_awake,
-  output logic fabric_logic_rst_n
+  output logic                     render_port_open,
+  output logic                     render_awake,
+  output logic                     fabric_logic_rst_n
 );
 
   localparam int HOLD_W = $clog2(RESET_HOLD);
