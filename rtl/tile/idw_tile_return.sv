@@ -75,20 +75,25 @@ module idw_tile_return
   // Slot pointers
   // ----------------------------------------------------------------
 
-  logic [SLOT_W-1:0]       head_slot;
   logic [RETURN_DEPTH-1:0] head_onehot;
   logic [SLOT_W-1:0]       tail_slot;
   logic [SLOT_COUNT_W-1:0] slot_count;
   logic [ROW_W-1:0]        merge_row;
   logic                    head_ready;
 
+  // Merge stage state
+  logic                    first_valid;
+  logic [ROW_W-1:0]        first_row;
+  logic [LANES-1:0]        first_lanes;
+  logic                    second_valid;
+  logic [ROW_W-1:0]        second_row;
+
   assign slot_available = (slot_count != SLOT_COUNT_W'(RETURN_DEPTH));
 
-  // The head is also kept one-hot, with a copy for each lane, so the
-  // slot reads in front of the merge need no decoder
+  // The head is kept one-hot, with a copy for each lane, so the slot
+  // reads in front of the merge need no decoder
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      head_slot   <= '0;
       head_onehot <= RETURN_DEPTH'(1);
       head_select <= {LANES{RETURN_DEPTH'(1)}};
       tail_slot   <= '0;
@@ -98,7 +103,6 @@ module idw_tile_return
       if (allocate)
         tail_slot <= (tail_slot == SLOT_W'(LAST_SLOT)) ? '0 : tail_slot + 1'b1;
       if (first_load) begin
-        head_slot   <= (head_slot == SLOT_W'(LAST_SLOT)) ? '0 : head_slot + 1'b1;
         head_onehot <= {head_onehot[RETURN_DEPTH-2:0], head_onehot[RETURN_DEPTH-1]};
         for (int k = 0; k < LANES; k++)
           head_select[k] <= {head_select[k][RETURN_DEPTH-2:0], head_select[k][RETURN_DEPTH-1]};
@@ -296,18 +300,13 @@ module idw_tile_return
   // A pixel linked to the quad in the second stage takes the merged
   // record on the forward path. One linked to the first stage waits
   // a cycle, which is the back-to-back repeat case.
-  logic [LANES-1:0] head_lane_ready;
   logic [LANES-1:0][1:0]       head_state;
   logic [LANES-1:0][ROW_W-1:0] head_link_row;
-  logic             first_valid;
-  logic [ROW_W-1:0] first_row;
-  logic [ROW_W-1:0] second_row;
-  logic [LANES-1:0] first_lanes;
-  logic [LANES-1:0] head_lanes;
-  logic             second_valid;
-  logic             first_take;
-  logic             first_free;
-  logic             second_free;
+  logic [LANES-1:0]            head_lane_ready;
+  logic [LANES-1:0]            head_lanes;
+  logic                        first_take;
+  logic                        first_free;
+  logic                        second_free;
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin

@@ -69,12 +69,12 @@ module idw_tile_window
   logic [WINDOW_DEPTH-1:0]                  row_valid;
   logic [WINDOW_DEPTH-1:0][LANES-1:0]       row_live;
   logic [WINDOW_DEPTH-1:0][QUAD_ADDR_W-1:0] row_address;
-  logic [ROW_W-1:0]                         head_row;
   logic [WINDOW_DEPTH-1:0]                  head_onehot;
   logic [ROW_W-1:0]                         tail_row;
   logic [COUNT_W-1:0]                       row_count;
   logic [WINDOW_DEPTH-1:0]                  row_load;
   logic [WINDOW_DEPTH-1:0]                  row_free;
+  logic [LANES-1:0]                         allocate_lanes;
 
   always_comb begin
     for (int r = 0; r < WINDOW_DEPTH; r++) begin
@@ -86,7 +86,6 @@ module idw_tile_window
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       row_valid   <= '0;
-      head_row    <= '0;
       head_onehot <= WINDOW_DEPTH'(1);
       tail_row    <= '0;
       row_count   <= '0;
@@ -94,10 +93,8 @@ module idw_tile_window
       row_valid <= (row_valid & ~row_free) | row_load;
       if (allocate)
         tail_row <= (tail_row == ROW_W'(LAST_ROW)) ? '0 : tail_row + 1'b1;
-      if (write_accepted) begin
-        head_row    <= (head_row == ROW_W'(LAST_ROW)) ? '0 : head_row + 1'b1;
+      if (write_accepted)
         head_onehot <= {head_onehot[WINDOW_DEPTH-2:0], head_onehot[WINDOW_DEPTH-1]};
-      end
       case ({allocate, write_accepted})
         2'b10:   row_count <= row_count + 1'b1;
         2'b01:   row_count <= row_count - 1'b1;
@@ -168,21 +165,20 @@ module idw_tile_window
   // Allocation
   // ----------------------------------------------------------------
 
-  logic [LANES-1:0] allocate_lanes;
-  logic             spare_valid;
-  logic             space_ok;
-  logic             address_ok;
+  logic spare_valid;
+  logic space_ok;
+  logic address_ok;
 
   assign allocate_lanes = address_dropped ? '0 : address_lanes;
-
   assign allocate_reads = allocate_lanes & ~lane_hit;
   assign allocate_links = allocate_lanes & lane_hit;
+
   // Space is judged on registered state alone, so the cache's ready
   // signals reach no allocation enable
-  assign space_ok       = (row_count != COUNT_W'(WINDOW_DEPTH)) & slot_available & ~spare_valid;
-  assign address_ok     = (allocate_lanes == '0) | space_ok;
-  assign address_take   = address_valid & address_ok;
-  assign allocate       = address_take & (allocate_lanes != '0);
+  assign space_ok     = (row_count != COUNT_W'(WINDOW_DEPTH)) & slot_available & ~spare_valid;
+  assign address_ok   = (allocate_lanes == '0) | space_ok;
+  assign address_take = address_valid & address_ok;
+  assign allocate     = address_take & (allocate_lanes != '0);
 
   // ----------------------------------------------------------------
   // Read request register and spare
