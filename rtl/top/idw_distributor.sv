@@ -72,6 +72,12 @@ module idw_distributor
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (beat_take == ~|remaining);
+    end
+  end
+
   idw_clock_gate u_beat_gate (
     .clk         (clk),
     .enable      (beat_load),

@@ -88,6 +88,13 @@ module idw_tile_fifo
     end
   end
 
+  // Credits keep a full FIFO from taking another quad
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && !refill && (count_q == COUNT_W'(STORE_DEPTH))));
+    end
+  end
+
   //----------------------------------------------------------------
   // Storage
   //----------------------------------------------------------------
