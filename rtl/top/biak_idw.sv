@@ -56,9 +56,9 @@ module biak_idw
   output logic [SCAN_CHAINS-1:0]          scan_out
 );
 
-  localparam int SLOT_W    = QUAD_W + 3;
-  localparam int COUNTERS  = 6;
-  localparam int COUNTER_W = 48;
+  localparam int SLOT_W     = QUAD_W + 3;
+  localparam int COUNTERS   = 6;
+  localparam int COUNTER_W  = 48;
   localparam int TOP_CHAINS = TOP_RENDER_CHAINS + TOP_FABRIC_CHAINS;
 
   //----------------------------------------------------------------
@@ -180,13 +180,13 @@ module biak_idw
   // Tiles
   //----------------------------------------------------------------
 
-  logic [TILES-1:0]                tile_ev_quad;
-  logic [TILES-1:0]                tile_ev_drop;
-  logic [TILES-1:0][2:0]           tile_ev_pixels;
-  logic [TILES-1:0][2:0]           tile_ev_repeats;
-  logic [TILES-1:0][2:0]           tile_ev_overflows;
-  logic [TILES-1:0]                tile_ev_idle;
-  logic [TILES-1:0][PITCH_W-1:0]   tile_pitch;
+  logic [TILES-1:0]              tile_ev_quad;
+  logic [TILES-1:0]              tile_ev_drop;
+  logic [TILES-1:0][2:0]         tile_ev_pixels;
+  logic [TILES-1:0][2:0]         tile_ev_repeats;
+  logic [TILES-1:0][2:0]         tile_ev_overflows;
+  logic [TILES-1:0]              tile_ev_idle;
+  logic [TILES-1:0][PITCH_W-1:0] tile_pitch;
 
   // Quad word fields
   localparam int ID_LSB  = 0;
