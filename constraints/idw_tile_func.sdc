@@ -62,9 +62,10 @@ set_output_delay {*}$render_io -min 0   [get_ports qd_ready]
 set_input_delay  {*}$render_io -max 300 [get_ports cfg_pitch*]
 set_input_delay  {*}$render_io -min 0   [get_ports cfg_pitch*]
 
-# rst_sync_n passes one gate to the handshake outputs (350 ps budget), so it must arrive by 250 ps,
-# which the top meets with a copy of its reset register within about 500 um of wire
-set_input_delay  {*}$render_io -max 250 [get_ports rst_sync_n]
+# rst_sync_n passes one gate and the tile's height to the handshake outputs (350 ps budget), and
+# the late and early tree latencies of its budgets differ by about 35 ps, so it must arrive by 200 ps.
+# The top meets that with a copy of its reset register in the band over each tile.
+set_input_delay  {*}$render_io -max 200 [get_ports rst_sync_n]
 set_input_delay  {*}$render_io -min 0   [get_ports rst_sync_n]
 
 # ==================================================================

@@ -9,6 +9,7 @@ load_stage place $cts_corners
 
 # Tree of the block
 source [file join $block_dir clock.tcl]
+source [file join $flow_lib scan_order.tcl]
 
 # Port budgets count from the tree's mean arrival, so the constraints
 # are read again once it is built

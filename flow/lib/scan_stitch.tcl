@@ -52,6 +52,7 @@ foreach inst [$block_db getInsts] {
 
 set link_cell [[ord::get_db] findMaster $scan_out_buffer]
 set summary   [open [file join $reports scan_chains.tsv] w]
+set orders    [open [file join $results scan_chains.txt] w]
 puts $summary "chain\tclock\tflops\tfirst\tlast"
 
 foreach domain $scan_domains {
@@ -117,8 +118,10 @@ foreach domain $scan_domains {
     $buffer setPlacementStatus PLACED
 
     puts $summary "$bit\t$clock\t[llength $order]\t[[lindex $order 0] getName]\t[[lindex $order end] getName]"
+    puts $orders [list $bit {*}[lmap flop $order {$flop getName}]]
   }
 }
 
 close $summary
+close $orders
 global_connect
