@@ -92,6 +92,7 @@ module idw_tile
   logic                  address_valid;
   logic                  address_dropped;
   logic [QUAD_ADDR_W-1:0] address_quad;
+  logic [QUAD_ADDR_W-1:0] address_compare;
   logic [ID_W-1:0]       address_id;
   logic [QUAD_COV_W-1:0] address_cov;
   logic [LANES-1:0]      address_lanes;
@@ -115,6 +116,7 @@ module idw_tile
     .address_valid   (address_valid),
     .address_dropped (address_dropped),
     .address_quad    (address_quad),
+    .address_compare (address_compare),
     .address_id      (address_id),
     .address_cov     (address_cov),
     .address_lanes   (address_lanes),
@@ -157,6 +159,7 @@ module idw_tile
     .address_valid   (address_valid),
     .address_dropped (address_dropped),
     .address_quad    (address_quad),
+    .address_compare (address_compare),
     .address_lanes   (address_lanes),
     .address_take    (address_take),
     .slot_available  (slot_available),

@@ -24,6 +24,7 @@ module idw_tile_input
   output logic                  address_valid,
   output logic                  address_dropped,
   output logic [ADDR_W-3:0]     address_quad,
+  output logic [ADDR_W-3:0]     address_compare,
   output logic [ID_W-1:0]       address_id,
   output logic [QUAD_COV_W-1:0] address_cov,
   output logic [LANES-1:0]      address_lanes,
@@ -37,27 +38,36 @@ module idw_tile_input
   localparam int PARTIAL_W   = CHUNK_W + PITCH_W;
   localparam int SUM_W       = LY_W + PITCH_W;
   localparam int MULTIPLE_W  = PITCH_W + 2;
+  localparam int DIGITS      = LY_W / 2;
 
-  // Partial product of a base-4 digit of ly and the pitch
+  // ly is held as base-4 digits decoded to selects of P, 2P and 3P,
+  // so the partial products need no decoder after the input register
+  typedef struct packed {
+    logic [ID_W-1:0]        id;
+    logic [QUAD_COV_W-1:0]  cov;
+    logic [LX_W-1:0]        lx;
+    logic [DIGITS-1:0][2:0] ly_digits;
+  } quad_t;
+
+  function automatic logic [2:0] digit_select(input logic [1:0] digit);
+    return {digit == 2'd3, digit == 2'd2, digit == 2'd1};
+  endfunction
+
   function automatic logic [MULTIPLE_W-1:0] digit_product(
-    input logic [1:0]            digit,
+    input logic [2:0]            select,
     input logic [PITCH_W-1:0]    pitch,
     input logic [MULTIPLE_W-1:0] pitch_times_three
   );
-    case (digit)
-      2'd0:    return '0;
-      2'd1:    return MULTIPLE_W'(pitch);
-      2'd2:    return {1'b0, pitch, 1'b0};
-      default: return pitch_times_three;
-    endcase
+    logic [MULTIPLE_W-1:0] result;
+    result = '0;
+    if (select[0])
+      result = result | MULTIPLE_W'(pitch);
+    if (select[1])
+      result = result | {1'b0, pitch, 1'b0};
+    if (select[2])
+      result = result | pitch_times_three;
+    return result;
   endfunction
-
-  typedef struct packed {
-    logic [ID_W-1:0]       id;
-    logic [QUAD_COV_W-1:0] cov;
-    logic [LX_W-1:0]       lx;
-    logic [LY_W-1:0]       ly;
-  } quad_t;
 
   // ----------------------------------------------------------------
   // Pitch
@@ -93,7 +103,11 @@ module idw_tile_input
   assign incoming.id  = qd_id;
   assign incoming.cov = qd_cov;
   assign incoming.lx  = qd_lx;
-  assign incoming.ly  = qd_ly;
+
+  always_comb begin
+    for (int d = 0; d < DIGITS; d++)
+      incoming.ly_digits[d] = digit_select(qd_ly[2*d +: 2]);
+  end
 
   assign input_free  = ~input_valid | multiply_free;
   assign input_load  = input_free & (skid_valid | quad_accepted);
@@ -146,7 +160,6 @@ module idw_tile_input
   logic                  multiply_clk;
   logic [ID_W-1:0]       multiply_id;
   logic [QUAD_COV_W-1:0] multiply_cov;
-  logic [LX_W-1:0]       multiply_lx;
   logic [CHUNKS-1:0][PARTIAL_W-1:0] product;
   logic [CHUNKS-1:0][PARTIAL_W-1:0] next_product;
   logic                  beyond_pitch;
@@ -154,12 +167,14 @@ module idw_tile_input
   assign multiply_free = ~multiply_valid | address_free;
   assign multiply_load = input_valid & multiply_free;
 
-  // Each four-bit chunk of ly takes two base-4 partial products
+  // Each four-bit chunk of ly takes two base-4 partial products, and
+  // the lowest chunk also takes lx, which still fits its width
   always_comb begin
     for (int c = 0; c < CHUNKS; c++) begin
-      next_product[c] = PARTIAL_W'(digit_product(input_quad.ly[CHUNK_W*c +: 2], pitch_q, pitch_times_three))
-                      + (PARTIAL_W'(digit_product(input_quad.ly[CHUNK_W*c + 2 +: 2], pitch_q, pitch_times_three)) << 2);
+      next_product[c] = PARTIAL_W'(digit_product(input_quad.ly_digits[2*c], pitch_q, pitch_times_three))
+                      + (PARTIAL_W'(digit_product(input_quad.ly_digits[2*c + 1], pitch_q, pitch_times_three)) << 2);
     end
+    next_product[0] = next_product[0] + PARTIAL_W'(input_quad.lx);
   end
 
   always_ff @(posedge clk) begin
@@ -179,7 +194,6 @@ module idw_tile_input
   always_ff @(posedge multiply_clk) begin
     multiply_id  <= input_quad.id;
     multiply_cov <= input_quad.cov;
-    multiply_lx  <= input_quad.lx;
     product      <= next_product;
     beyond_pitch <= PITCH_W'(input_quad.lx) >= pitch_q;
   end
@@ -191,14 +205,17 @@ module idw_tile_input
   logic             address_load;
   logic             address_clk;
   logic [SUM_W-1:0] address_sum;
+  logic             dropped;
 
   assign address_free = ~address_valid | address_take;
   assign address_load = multiply_valid & address_free;
   always_comb begin
-    address_sum = SUM_W'(multiply_lx);
+    address_sum = '0;
     for (int c = 0; c < CHUNKS; c++)
       address_sum = address_sum + (SUM_W'(product[c]) << (CHUNK_W*c));
   end
+
+  assign dropped = beyond_pitch | (address_sum[SUM_W-1:QUAD_ADDR_W] != '0);
 
   always_ff @(posedge clk) begin
     if (!reset_n)
@@ -214,13 +231,16 @@ module idw_tile_input
     .clk_gated   (address_clk)
   );
 
+  // The CAM takes its own copy of the address, so each bit drives only
+  // the twenty comparators
   always_ff @(posedge address_clk) begin
     address_id      <= multiply_id;
     address_cov     <= multiply_cov;
     for (int k = 0; k < LANES; k++)
-      address_lanes[k] <= (multiply_cov[COV_W*k +: COV_W] != '0);
+      address_lanes[k] <= ~dropped & (multiply_cov[COV_W*k +: COV_W] != '0);
     address_quad    <= address_sum[QUAD_ADDR_W-1:0];
-    address_dropped <= beyond_pitch | (address_sum[SUM_W-1:QUAD_ADDR_W] != '0);
+    address_compare <= address_sum[QUAD_ADDR_W-1:0];
+    address_dropped <= dropped;
   end
 
   assign busy = input_valid | skid_valid | multiply_valid | address_valid;

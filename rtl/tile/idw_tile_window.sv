@@ -14,6 +14,7 @@ module idw_tile_window
   input  logic                                         address_valid,
   input  logic                                         address_dropped,
   input  logic [ADDR_W-3:0]                            address_quad,
+  input  logic [ADDR_W-3:0]                            address_compare,
   input  logic [LANES-1:0]                             address_lanes,
   output logic                                         address_take,
 
@@ -49,16 +50,12 @@ module idw_tile_window
   localparam int COUNT_W     = $clog2(WINDOW_DEPTH + 1);
   localparam int LAST_ROW    = WINDOW_DEPTH - 1;
 
-  // Highest set bit as a one-hot vector
+  // Highest set bit as a one-hot vector, each bit from its own
+  // reduction so that no carry chain forms
   function automatic logic [WINDOW_DEPTH-1:0] highest_onehot(input logic [WINDOW_DEPTH-1:0] bits);
     logic [WINDOW_DEPTH-1:0] result;
-    logic                    above;
-    result = '0;
-    above  = 1'b0;
-    for (int r = WINDOW_DEPTH - 1; r >= 0; r--) begin
-      result[r] = bits[r] & ~above;
-      above     = above | bits[r];
-    end
+    for (int r = 0; r < WINDOW_DEPTH; r++)
+      result[r] = bits[r] & ((bits >> (r + 1)) == '0);
     return result;
   endfunction
 
@@ -136,7 +133,7 @@ module idw_tile_window
 
   always_comb begin
     for (int r = 0; r < WINDOW_DEPTH; r++) begin
-      address_match[r] = row_valid[r] & (row_address[r] == address_quad);
+      address_match[r] = row_valid[r] & (row_address[r] == address_compare);
       below_tail[r]    = ROW_W'(r) < tail_row;
     end
   end
@@ -169,7 +166,7 @@ module idw_tile_window
   logic space_ok;
   logic address_ok;
 
-  assign allocate_lanes = address_dropped ? '0 : address_lanes;
+  assign allocate_lanes = address_lanes;
   assign allocate_reads = allocate_lanes & ~lane_hit;
   assign allocate_links = allocate_lanes & lane_hit;
 
