@@ -80,6 +80,7 @@ proc save_stage {stage} {
   write_def [file join $::results $stage.def]
   report_wns -digits 1                     > [file join $::reports ${stage}_wns.txt]
   report_tns -digits 1                    >> [file join $::reports ${stage}_wns.txt]
+  report_worst_slack -min -digits 1       >> [file join $::reports ${stage}_wns.txt]
   report_design_area                      >> [file join $::reports ${stage}_wns.txt]
   report_checks -path_delay max -group_path_count 20 -digits 1 \
                 -fields {slew cap fanout} > [file join $::reports ${stage}_setup.txt]
