@@ -142,8 +142,8 @@ dict for {index inst} $tile_by_index {
 # Fences by tile
 # ==================================================================
 
-# A FIFO pulls equally towards the trunk and its tile, and a trunk stage towards the centre and the
-# FIFO, so regions hold each FIFO over its tile and each trunk stage halfway out
+# A FIFO pulls equally towards the trunk and its tile, so a region holds it over its tile. The
+# distributor and the counters spread along their long wires unless held.
 proc fence {name x_min y_min x_max y_max} {
   upvar #0 block_db block_db dbu dbu
   set region [odb::dbRegion_create $block_db $name]
@@ -152,35 +152,80 @@ proc fence {name x_min y_min x_max y_max} {
   odb::dbGroup_create $region $name
 }
 
-set band_top    [expr {$margin_y + $core_height}]
-set fifo_top    [expr {$band_bottom + $fifo_fence_height}]
-set band_centre [expr {$die_width / 2}]
+set band_top      [expr {$margin_y + $core_height}]
+set fifo_top      [expr {$band_bottom + $fifo_fence_height}]
+set centre_west   [expr {$die_width / 2 - $centre_fence_width / 2}]
+set centre_east   [expr {$die_width / 2 + $centre_fence_width / 2}]
+set register_east [expr {$centre_east + $register_fence_width}]
+fence centre    $centre_west $fifo_top $centre_east   $band_top
+fence registers $centre_east $fifo_top $register_east $band_top
 dict for {index inst} $tile_by_index {
-  set west   [to_um [[$inst getBBox] xMin]]
-  set east   [to_um [[$inst getBBox] xMax]]
-  set midway [expr {($band_centre + ($west + $east) / 2) / 2}]
-  fence "fifo_$index"  $west $band_bottom $east $fifo_top
-  fence "trunk_$index" [expr {$midway - $trunk_fence_width / 2}] $fifo_top [expr {$midway + $trunk_fence_width / 2}] $band_top
+  fence "fifo_$index" [to_um [[$inst getBBox] xMin]] $band_bottom [to_um [[$inst getBBox] xMax]] $fifo_top
 }
 
 # Membership goes by instance name, so it can be given again to cells that are rebuilt
 proc fence_units {} {
-  upvar #0 block_db block_db tile_count count fifo_unit fifo_unit trunk_unit trunk_unit
+  upvar #0 block_db block_db tile_count count fifo_unit fifo_unit centre_units centre_units register_units register_units
+  set patterns [concat [lmap unit $centre_units {list centre "$unit.*"}] [lmap unit $register_units {list registers "$unit.*"}]]
+  for {set index 0} {$index < $count} {incr index} {
+    lappend patterns [list "fifo_$index" "[format $fifo_unit $index].*"]
+  }
   set members 0
   foreach inst [$block_db getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    for {set index 0} {$index < $count} {incr index} {
-      foreach {group unit} [list fifo $fifo_unit trunk $trunk_unit] {
-        if {[string match "[string map {[ \\[ ] \\]} [format $unit $index]].*" $name]} {
-          [$block_db findGroup "${group}_$index"] addInst $inst
-          incr members
-        }
+    foreach pattern $patterns {
+      lassign $pattern group unit
+      if {[string match [string map {[ \\[ ] \\]} $unit] $name]} {
+        [$block_db findGroup $group] addInst $inst
+        incr members
+        break
       }
     }
   }
-  puts "floorplan: $members cells fenced by their tiles"
+  puts "floorplan: $members cells fenced"
 }
 fence_units
+
+# ==================================================================
+# Long nets
+# ==================================================================
+
+# Where a cell is kept: over a tile, in a trunk stage, or else near the centre
+proc home {inst} {
+  upvar #0 tile_lib_cell tile_lib_cell tile_index_of tile_index_of
+  if {[$inst getMaster] eq $tile_lib_cell} {
+    return "fifo_$tile_index_of([$inst getName])"
+  }
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    return [$group getName]
+  }
+  return centre
+}
+
+# A tile and its FIFO abut, so they count as one place
+dict for {index inst} $tile_by_index {
+  set tile_index_of([$inst getName]) $index
+}
+
+# The trunk, credit, event, reset and configuration wires cross the band, and the upper layers' lower
+# resistance takes a third off their delay at placement
+set long_nets {}
+foreach net [$block_db getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] > $long_net_fanout + 1} {
+    continue
+  }
+  set homes [lsort -unique [lmap iterm $iterms {home [$iterm getInst]}]]
+  if {[llength $homes] > 1} {
+    lappend long_nets [get_nets [$net getName]]
+  }
+}
+set_net_routing -layers $long_net_layers $long_nets
+puts "floorplan: [llength $long_nets] nets between tiles, trunk stages and the centre on $long_net_layers"
 
 # ==================================================================
 # Channels
@@ -267,19 +312,86 @@ foreach {field width} {px_id 24 px_cov 32 px_qx 12 px_qy 12} {
 set half     [expr {[llength $px_order] / 2}]
 set px_order [concat [lrange $px_order 0 [expr {$half - 1}]] render_clk render_rst_n [lrange $px_order $half end]]
 
-set pin_track  [[[ord::get_db] getTech] findLayer $pin_layer]
-set track_grid [$block_db findTrackGrid $pin_track]
-set track_step [to_um [lindex [$track_grid getGridPatternX 0] 2]]
-set track_base [to_um [lindex [$track_grid getGridPatternX 0] 0]]
-set pin_steps  [expr {round($pin_spacing / $track_step)}]
-set first      [expr {$die_width / 2 - [llength $px_order] * $pin_spacing / 2}]
-set first      [expr {$track_base + round(($first - $track_base) / $track_step) * $track_step}]
-set y          [expr {$die_height - $pin_depth / 2}]
-set position   0
+# A pin on the north edge, on the nearest track of the pin layer that keeps the pin spacing to the others
+set pin_tracks [$block_db findTrackGrid [[[ord::get_db] getTech] findLayer $pin_layer]]
+lassign [$pin_tracks getGridPatternX 0] track_base track_count track_step
+set pin_track_gap [expr {round($pin_spacing * $dbu / $track_step)}]
+set used_tracks   [dict create]
+proc north_pin {port x} {
+  upvar #0 track_base base track_step step pin_track_gap gap used_tracks used dbu dbu \
+           pin_layer layer pin_depth depth die_height height
+  set wanted [expr {round(($x * $dbu - $base) / double($step))}]
+  for {set shift 0} {1} {incr shift} {
+    set track [expr {$wanted + (($shift % 2) ? ($shift + 1) / 2 : -$shift / 2)}]
+    set free 1
+    for {set near [expr {$track - $gap + 1}]} {$near < $track + $gap} {incr near} {
+      if {[dict exists $used $near]} {
+        set free 0
+      }
+    }
+    if {$free} {
+      break
+    }
+  }
+  dict set used $track 1
+  set x [expr {($base + $track * $step) / double($dbu)}]
+  place_pin -pin_name $port -layer $layer -location [list [snap_um $x] [expr {$height - $depth / 2}]] -pin_size [list 0.024 $depth]
+}
+
+set first [expr {$die_width / 2 - ([llength $px_order] - 1) * $pin_spacing / 2}]
+set position 0
 foreach port $px_order {
-  set x [snap_um [expr {$first + $position * $pin_steps * $track_step}]]
-  place_pin -pin_name $port -layer $pin_layer -location [list $x $y] -pin_size [list 0.024 $pin_depth]
+  north_pin $port [expr {$first + $position * $pin_spacing}]
   incr position
+}
+
+# ==================================================================
+# Scan pins of the top's own chains
+# ==================================================================
+
+# The chains cut each domain's flops into columns of equal count, west to east, and run down the
+# west half of a column and back up its east half. A flop is expected anywhere in its fence, or in
+# the band if it has none, and each chain's pins go over the quarter points of its column.
+proc expected_places {clock} {
+  upvar #0 block_db block_db die_width die_width dbu dbu
+  set homes [dict create]
+  foreach cell [all_registers -clock $clock -edge_triggered] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set group [$inst getGroup]
+    dict lappend homes [expr {$group eq "NULL" ? "" : [$group getName]}] $inst
+  }
+  set places {}
+  dict for {home insts} $homes {
+    if {$home eq ""} {
+      set west 0.0
+      set east $die_width
+    } else {
+      set box  [lindex [[[$block_db findGroup $home] getRegion] getBoundaries] 0]
+      set west [expr {[$box xMin] / double($dbu)}]
+      set east [expr {[$box xMax] / double($dbu)}]
+    }
+    set count [llength $insts]
+    for {set index 0} {$index < $count} {incr index} {
+      lappend places [expr {$west + ($east - $west) * ($index + 0.5) / $count}]
+    }
+  }
+  return [lsort -real $places]
+}
+
+foreach domain $scan_domains {
+  lassign $domain clock chains first_bit
+  set places [expected_places $clock]
+  set count  [llength $places]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set start [expr {($chain * $count) / $chains}]
+    set size  [expr {(($chain + 1) * $count) / $chains - $start}]
+    set bit   [expr {$first_bit + $chain}]
+    north_pin "$scan_in_port\[$bit\]"  [lindex $places [expr {$start + $size / 4}]]
+    north_pin "$scan_out_port\[$bit\]" [expr {[lindex $places [expr {$start + (3 * $size) / 4}]] + $pin_spacing}]
+  }
 }
 
 # ==================================================================
@@ -292,7 +404,9 @@ foreach bterm [$block_db getBTerms] {
     lappend ahb_ports [$bterm getName]
   }
 }
-set_io_pin_constraint -pin_names [concat fabric_clk fabric_rst_n [lsort -dictionary $ahb_ports]] -group -order
+set ahb_pins [concat fabric_clk fabric_rst_n [lsort -dictionary $ahb_ports]]
+set_io_pin_constraint -pin_names $ahb_pins -group -order
+set_io_pin_constraint -pin_names $ahb_pins -region [format "top:%.3f-%.3f" $centre_east $register_east]
 set_io_pin_constraint -direction input  -region top:*
 set_io_pin_constraint -direction output -region top:*
 place_pins -ver_layers $pin_layer -hor_layers M4 -min_distance $pin_spacing

@@ -53,13 +53,20 @@ set tile_step_grid          0.432
 # Rows stop this far from a tile
 set tile_row_halo           1.08
 
-# Units held in the band by their tile, the tile index in place of %d. The FIFO takes the band's
-# lower part over its tile, the trunk stage the upper part halfway from the centre. The placer keeps
-# other cells out of a region, so each stays small.
+# Units held in the band. Each FIFO (tile index in place of %d) takes the band's lower part over its
+# tile. The distributor and input buffer take the upper part at the centre, and the counters and
+# register slave the upper part just east of them. The placer keeps other cells out of a region,
+# so each stays small.
 set fifo_unit               {g_feed[%d].u_fifo}
 set fifo_fence_height       8.1
-set trunk_unit              {g_feed[%d].u_trunk}
-set trunk_fence_width       40.0
+set centre_units            {u_distributor u_input_buffer}
+set centre_fence_width      280.0
+set register_units          {u_counters u_snapshot_render u_snapshot_fabric u_ahb_slave u_config_fabric}
+set register_fence_width    130.0
+
+# Nets that join a tile, its FIFO, its trunk stage and the centre run on the upper layers, up to this fanout
+set long_net_layers         M6-M7
+set long_net_fanout         32
 
 # Pins
 set pin_layer               M5
