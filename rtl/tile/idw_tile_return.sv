@@ -284,6 +284,25 @@ module idw_tile_return
     end
   end
 
+  // The filled bits repeat the FILLED state in registers of their own,
+  // because they select the head record at the start of the merge loop
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slot_filled <= '1;
+    end else begin
+      for (int j = 0; j < RETURN_DEPTH; j++) begin
+        for (int k = 0; k < LANES; k++) begin
+          if (slot_load[j])
+            slot_filled[k][j] <= ~allocate_reads[k] & ~allocate_links[k];
+          else if (return_write[k][j] | link_write[k][j])
+            slot_filled[k][j] <= 1'b1;
+          else if (resolve_here[k][j])
+            slot_filled[k][j] <= 1'b0;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int j = 0; j < RETURN_DEPTH; j++) begin
       for (int k = 0; k < LANES; k++) begin
@@ -307,13 +326,6 @@ module idw_tile_return
   logic                        first_take;
   logic                        first_free;
   logic                        second_free;
-
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      for (int j = 0; j < RETURN_DEPTH; j++)
-        slot_filled[k][j] = (slot_state[j][k] == FILLED);
-    end
-  end
 
   always_comb begin
     head_state    = '0;
