@@ -90,7 +90,7 @@ The findings are listed below.
      - Serious
      - Three lanes are never used. The rule that followed was itself replaced
        by the lane count fixed at 4 (IR2-6).
-     - Planned: the first synthesis run record, with cells by unit
+     - The first synthesis run record (tile-synth-1), with cells by unit
    * - DR-7
      - With tile {qy[0], qx[1:0]}, a row beat puts two quads in each of four
        tiles and takes two cycles, so 16 quads take 4 cycles, and a column
@@ -140,7 +140,8 @@ The findings are listed below.
      - Start from about 9,300 um2 of cells, a 14,500 um2 core and a die of
        about 1,090 x 136 um, and take the real figures from the first
        synthesis (specification, section 8).
-     - Planned: the first synthesis and floorplan run records
+     - The first synthesis and placement run records of the tile
+       (tile-synth-1, tile-place-1). The top's floorplan record is planned.
    * - DR-12
      - ``px_ready`` and the cache valids toggle with their flops during scan
        shift at 100 MHz, so neighbours that are not shifting see random
@@ -217,5 +218,5 @@ The findings are listed below.
      - The lane count is fixed at 4, rule replaced. A four-lane tile must fit
        the ceiling of 76,000 cells, and the size estimate is corrected, not
        met by changing lanes (specification, section 7).
-     - Planned: the first synthesis run record, checking the tile against
-       76,000 cells
+     - The first synthesis run record (tile-synth-1): 41,189 cells against
+       the ceiling of 76,000, with four lanes

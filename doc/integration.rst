@@ -7,8 +7,8 @@
 Biak-IDW integration notes
 ======================================
 
-Biak-IDW is a hard block of about 1,090 x 136 um (estimate, fixed at the
-first synthesis) in ASAP7. It sits between pixel export on its north edge and
+Biak-IDW is a hard block of about 1,063 x 134 um in ASAP7 (from the first
+tile synthesis, fixed at RTL freeze). It sits between pixel export on its north edge and
 the surface cache on its south edge, and it holds eight hardened copies of
 the tile ``idw_tile`` and the top's logic. Its ports, handshakes and
 registers are given in the Biak-IDW interface description, and its design in
@@ -149,7 +149,7 @@ bumps must follow this grid.
 The static drop limit is 3% per rail at 1.25 times the power-virus power,
 which is 2.4% at the virus power. It is shared out between the levels as
 1.9% at the top and 0.5% in each tile instance. The virus power is estimated
-at 2.5 W/mm2, about 0.37 W for the block. Each tile instance sits at a
+at 2.5 W/mm2, about 0.36 W for the block. Each tile instance sits at a
 different offset to the bumps, so the hand-off gives a drop map for every
 instance, with the top's drop at that instance's supply pins added to the
 tile's own.

@@ -256,8 +256,8 @@ first sampled high again at b + 18.
 
 For the fabric reset, let f be the first edge at which ``fabric_rst_n`` is
 sampled low and g the first edge after it at which it is sampled high. The
-synchronised fabric reset is asserted in the cycles from edge f + 1 to edge
-g + 1. CTRL, PITCH and the counter read registers are 0 after it. The AHB
+fabric logic's reset, the synchronised pin registered once more, is asserted
+in the cycles from edge f + 2 to edge g + 2. CTRL, PITCH and the counter read registers are 0 after it. The AHB
 behaviour is given in section 8.
 
 The effect of each reset on the configuration and the snapshot, and on the
@@ -347,12 +347,13 @@ the cycle that completes a read. With no transfer in its data phase,
 ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0, in reset too.
 
 The address phase is held in flops that the fabric reset does not clear. A
-data phase that has not been performed when the synchronised fabric reset is
+data phase that has not been performed when the fabric logic's reset is
 asserted keeps ``ahb_hreadyout`` at 0 until the reset ends and is then
 performed as the table gives. A write is therefore never both acknowledged
 and lost. The second cycle of a read or of an ERROR already under way
-completes. At power-on the fabric reset must meet the render reset (section
-10), which gives these flops a value.
+completes. While both reset pins are low, as seen in the fabric domain, the
+slave drops any access, which then completes with OKAY and no effect. This
+joint reset is what gives the flops a value at power-on (section 10).
 
 
 9 Requests that meet
@@ -440,8 +441,9 @@ The block relies on its surroundings for the following.
   cycles of its clock.
 - At power-on both reset pins are low together for at least 8
   ``fabric_clk`` cycles, and ``ahb_hready`` is 1 at some ``fabric_clk`` edge
-  in that time. The crossing's request registers are cleared only when both
-  domains are in reset, and the address-phase flops only capture when
-  ``ahb_hready`` is 1.
+  in that time. The crossing's request registers and the slave's pending
+  access are cleared only when both domains are in reset, and the
+  address-phase flops only capture when ``ahb_hready`` is 1.
+- The bus does not access the slave while both reset pins are low.
 - Pixel export does not depend on progress while the block is disabled.
 - The bus does not select the slave while ``scan_mode`` is 1.

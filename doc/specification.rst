@@ -34,8 +34,8 @@ ID fill rate                   44.8 Gpixel/s (8 tiles x 4 pixels x 1.40 GHz)
 Export to read request         7 cycles, the specification's limit 8
 Record return to write         5 cycles, the specification's limit 7
 Tiles, lanes a tile            8, 4
-Cells, tile and top            about 43,000 and 21,000 (estimate)
-Die                            about 1,090 x 136 um (estimate)
+Cells, tile and top            41,189 (first synthesis) and about 21,000 (estimate)
+Die                            about 1,063 x 134 um (from the first tile synthesis)
 =============================  ====================================
 
 
@@ -459,11 +459,11 @@ return_to_write_cycles``, each the maximum over its quads.
 
 A tile has exactly four lanes (``LANES`` = 4). A tile with fewer lanes takes
 a quad in several cycles, and two lanes would halve the fill rate to 22.4
-Gpixel/s against the required 44.8. The four-lane tile is estimated at 43,000
-cells, well inside the tile's ceiling of 76,000. The lane count is not chosen
-by closeness to the hand-off's size estimate. If the first synthesis comes
-out above that estimate, the planned size in this document is corrected and
-the design is neither padded nor cut.
+Gpixel/s against the required 44.8. The lane count is therefore not chosen by
+closeness to the hand-off's size estimate. A four-lane tile only has to fit
+the tile's ceiling of 76,000 cells. It synthesises to 41,189 cells (run
+record tile-synth-1), 8% above the hand-off's 38,000, and the sizes in this
+document follow the synthesis rather than padding or cutting the design.
 
 
 8 Sizes and margins
@@ -518,25 +518,42 @@ Top                                                    about 8,700
 8.3 Cells and area
 ------------------
 
-A lane's multiplexers, CAM and merge logic come to about 6,000 cells, so a
-tile has about 18,500 + 4 x 6,000 = 42,500 cells, taken as 43,000. The top's
-slot selection, FIFO read multiplexers and counters add about 12,000 cells to
-its flops, about 21,000 in all. These are estimates, within the ceilings of
-76,000 and 50,000. Hold buffers add several thousand placed cells a tile.
+A lane's multiplexers, CAM and merge logic were planned at about 6,000 cells,
+so a tile at about 18,500 + 4 x 6,000 = 42,500 cells, taken as 43,000. The
+top's slot selection, FIFO read multiplexers and counters add about 12,000
+cells to its flops, about 21,000 in all (estimate). Both lie well within the
+ceilings of 76,000 and 50,000. Hold buffers add several thousand placed cells
+a tile.
 
 A scan flop (``SDFHx1_ASAP7_75t_L``) is 1.35 x 0.27 um = 0.3645 um2, and the
-tile's other cells average about 0.105 um2 (estimate). The tile's cell area
-with scan is therefore 18,500 x 0.3645 + 24,500 x 0.105 = 9,300 um2. At the
-starting utilization of 64% its core is 14,500 um2, for example 125 x 116 um,
-and its outline adds 0.5 um all round (126 x 117 um).
+tile's other cells were taken to average about 0.105 um2. The planned tile
+cell area with scan was therefore 18,500 x 0.3645 + 24,500 x 0.105 = 9,300
+um2, and its core at the starting utilization of 64% about 14,500 um2.
+
+The first synthesis of the tile (run record tile-synth-1) replaces these
+figures, as the next table shows. The tile has fewer flops than planned, and
+its logic is close to the plan.
+
+=======================  ===========  =================
+Tile figure              Plan         First synthesis
+=======================  ===========  =================
+Cells                    43,000       41,189
+Flops                    18,500       15,227
+Cell area with scan      9,300 um2    8,763 um2
+Core at 64%              14,500 um2   121.34 x 112.86 um
+Outline                  \-           123.50 x 115.02 um
+=======================  ===========  =================
 
 8.4 Die and north band
 ----------------------
 
-The die is the tile row with 10 um channels and 5 um at each end, 8 x 126 +
-7 x 10 + 2 x 5 = 1,088 um wide, about 1,090. Its height is 2 um below the
-tiles for the pin wires, 117 um of tile and a 17 um north band, 136 um in
-all, so the strip is 8:1 and covers about 0.148 mm2.
+The die is the tile row with channels of about 10.4 um (the tile pitch is
+kept on a 0.432 um grid) and a 1.08 um margin at each end. With the
+synthesised tile it is 8 x 123.50 + 7 x 10.42 + 2 x 1.08 = 1,063 um wide.
+Its height is 115.02 um of tile, a 17.01 um north band (63 rows) and the two
+margins, 134.2 um in all. The strip is therefore 7.9:1 and covers about
+0.143 mm2. These figures hold until the top's floorplan is run and RTL
+freeze declares the outline.
 
 The band's height is set by the trunk rather than by the top's cells, which
 fill about a quarter of it (4,500 um2, estimate). West of the centre it
@@ -582,8 +599,8 @@ clocks, resets                            top    north centre  4
 
 A tile's 1,197 cache pins need 9.6 pin positions an um along 125 um. Every
 other track of M3 and M5 gives 24 an um, so they take about 40% of the
-positions. Each top-level cache pin lies on the same layer as its tile pin, 2 um
-below it.
+positions. Each top-level cache pin lies on the same layer as its tile pin,
+about 1 um below it.
 
 Tiles route signals on M1 to M6 and have their supply pins on M7. The top
 routes signals on M1 to M7. M8 and M9 carry power only.
@@ -606,7 +623,7 @@ Sum    2.4%                    16.8 mV
 =====  ======================  ==========================  ===============
 
 The virus power is estimated at 2.5 W/mm2, mostly clocked flops, which is
-about 0.37 W over the die (estimate). The split is checked against the first
+about 0.36 W over the die (estimate). The split is checked against the first
 power figures.
 
 Each rail has bumps on its own 50 um grid over the whole outline. The VDD
@@ -647,18 +664,18 @@ synchroniser's first stage. The chain counts are set in ``idw_pkg`` and can
 change after the first synthesis.
 
 ===================  ======  ==================  =====================
-Chains               Count   Flops (estimate)    Flops a chain
+Chains               Count   Flops               Flops a chain
 ===================  ======  ==================  =====================
-Tile                 48      18,500              about 385
-Top, render domain   20      8,300               about 415
-Top, fabric domain   2       400                 about 200
-Block                406     156,700
+Tile                 48      15,227              317 or 318
+Top, render domain   20      about 8,300         about 415
+Top, fabric domain   2       about 400           about 200
+Block                406     about 130,500
 ===================  ======  ==================  =====================
 
-A tile needs at least 37 chains for its 18,500 flops, and 48 leave room for
-24,000. The top's scan ports carry every tile's chains and then its own, 406
-inputs and 406 outputs. ``scan_out`` is tied to 0 in the RTL, and the
-chains are stitched in layout.
+The 48 chains were set for the planned 18,500 flops, which need at least 37,
+and leave room for 24,000. The top's scan ports carry every tile's chains
+and then its own, 406 inputs and 406 outputs. ``scan_out`` is tied to 0 in
+the RTL, and the chains are stitched in layout.
 
 Clock gates are the kit's ``ICGx1_ASAP7_75t_L`` behind the wrapper
 ``idw_clock_gate``, with the test enable on ``scan_en``. A clock-gated
