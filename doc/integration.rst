@@ -8,12 +8,12 @@ Biak-IDW integration notes
 ======================================
 
 Biak-IDW is a hard block of about 1,063 x 134 um in ASAP7 (from the first
-tile synthesis, fixed at RTL freeze). It sits between pixel export on its north edge and
-the surface cache on its south edge, and it holds eight hardened copies of
-the tile ``idw_tile`` and the top's logic. Its ports, handshakes and
-registers are given in the Biak-IDW interface description, and its design in
-the Biak-IDW specification. These notes give what the surrounding chip must
-provide and what it receives.
+tile synthesis, fixed at RTL freeze). It sits between pixel export on its
+north edge and the surface cache on its south edge, and it holds eight
+hardened copies of the tile ``idw_tile`` and the top's logic. Its ports,
+handshakes and registers are given in the Biak-IDW interface description,
+and its design in the Biak-IDW specification. These notes give what the
+surrounding chip must provide and what it receives.
 
 
 1 Clocks
@@ -72,8 +72,8 @@ The following sequence starts the block.
 
 1. Hold both reset pins low together, with both clocks running, for at least
    8 ``fabric_clk`` cycles. Keep ``ahb_hready`` at 1 at some ``fabric_clk``
-   edge in that time. This gives the crossing's handshake and the slave's
-   address-phase flops a known value.
+   edge in that time and start no access to the slave. This gives the
+   crossing's handshake and the slave's address-phase flops a known value.
 2. Release the pins in either order.
 3. Write PITCH, then write CTRL with ENABLE at 1. STATUS.UPDATE reads 0 once
    both have reached the render domain.
