@@ -210,7 +210,7 @@ dict for {index inst} $tile_by_index {
 
 # The trunk, credit, event, reset and configuration wires cross the band, and the upper layers' lower
 # resistance takes a third off their delay at placement
-set long_nets {}
+set long_nets [get_nets -of_objects [get_ports $long_net_ports]]
 foreach net [$block_db getNets] {
   if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
     continue
@@ -297,7 +297,7 @@ dict for {index inst} $tile_by_index {
 # Pixel export and render clock at the north centre
 # ==================================================================
 
-# Handshake first, then each slot's quad, with the render clock and reset in the middle
+# Handshake first, then each slot's quad, with the render clock, reset and scan enable in the middle
 set px_order [list px_valid px_ready]
 for {set slot 0} {$slot < 8} {incr slot} {
   lappend px_order "px_slot_valid\[$slot\]"
@@ -310,7 +310,7 @@ foreach {field width} {px_id 24 px_cov 32 px_qx 12 px_qy 12} {
   }
 }
 set half     [expr {[llength $px_order] / 2}]
-set px_order [concat [lrange $px_order 0 [expr {$half - 1}]] render_clk render_rst_n [lrange $px_order $half end]]
+set px_order [concat [lrange $px_order 0 [expr {$half - 1}]] render_clk render_rst_n $long_net_ports [lrange $px_order $half end]]
 
 # A pin on the north edge, on the nearest track of the pin layer that keeps the pin spacing to the others
 set pin_tracks [$block_db findTrackGrid [[[ord::get_db] getTech] findLayer $pin_layer]]

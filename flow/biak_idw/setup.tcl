@@ -54,12 +54,12 @@ set tile_step_grid          0.432
 set tile_row_halo           1.08
 
 # Units held in the band. Each FIFO (tile index in place of %d) takes the band's lower part over its
-# tile. The distributor and input buffer take the upper part at the centre, and the counters and
-# register slave the upper part just east of them. The placer keeps other cells out of a region,
-# so each stays small.
+# tile. The distributor, input buffer, reset, idle and configuration logic take the upper part at
+# the centre, and the counters and register slave the upper part just east of them. The placer
+# keeps other cells out of a region, so each stays small.
 set fifo_unit               {g_feed[%d].u_fifo}
 set fifo_fence_height       8.1
-set centre_units            {u_distributor u_input_buffer}
+set centre_units            {u_distributor u_input_buffer u_config_render u_idle_detect u_reset_ctrl}
 set centre_fence_width      280.0
 set register_units          {u_counters u_snapshot_render u_snapshot_fabric u_ahb_slave u_config_fabric}
 set register_fence_width    130.0
@@ -67,6 +67,9 @@ set register_fence_width    130.0
 # Nets that join a tile, its FIFO, its trunk stage and the centre run on the upper layers, up to this fanout
 set long_net_layers         M6-M7
 set long_net_fanout         32
+
+# The scan enable spans the band too, and enters at the centre beside the render clock
+set long_net_ports          {scan_en}
 
 # Pins
 set pin_layer               M5
