@@ -33,9 +33,6 @@ module idw_tile_input
 );
 
   localparam int QUAD_ADDR_W = ADDR_W - 2;
-  localparam int CHUNK_W     = 4;
-  localparam int CHUNKS      = LY_W / CHUNK_W;
-  localparam int PARTIAL_W   = CHUNK_W + PITCH_W;
   localparam int SUM_W       = LY_W + PITCH_W;
   localparam int MULTIPLE_W  = PITCH_W + 2;
   localparam int DIGITS      = LY_W / 2;
@@ -78,10 +75,17 @@ module idw_tile_input
   // for the base-4 partial products.
   logic [PITCH_W-1:0]    pitch_q;
   logic [MULTIPLE_W-1:0] pitch_times_three;
+  logic                  pitch_settled;
 
   always_ff @(posedge clk) begin
     pitch_q           <= cfg_pitch;
     pitch_times_three <= MULTIPLE_W'(pitch_q) + {1'b0, pitch_q, 1'b0};
+  end
+
+  // The triple lags the pitch by a cycle, so the multiply holds for the
+  // cycle after a change
+  always_ff @(posedge clk) begin
+    pitch_settled <= (cfg_pitch == pitch_q);
   end
 
   // ----------------------------------------------------------------
@@ -97,6 +101,7 @@ module idw_tile_input
   logic  input_load;
   logic  skid_load;
   logic  multiply_free;
+  logic  input_take;
   logic  input_clk;
   logic  skid_clk;
 
@@ -109,7 +114,7 @@ module idw_tile_input
       incoming.ly_digits[d] = digit_select(qd_ly[2*d +: 2]);
   end
 
-  assign input_free  = ~input_valid | multiply_free;
+  assign input_free  = ~input_valid | input_take;
   assign input_load  = input_free & (skid_valid | quad_accepted);
   assign skid_load   = quad_accepted & ~input_free;
   assign input_ready = ~skid_valid;
@@ -154,34 +159,33 @@ module idw_tile_input
   // Address multiply, first stage
   // ----------------------------------------------------------------
 
-  logic                  multiply_valid;
-  logic                  multiply_load;
-  logic                  address_free;
-  logic                  multiply_clk;
-  logic [ID_W-1:0]       multiply_id;
-  logic [QUAD_COV_W-1:0] multiply_cov;
-  logic [CHUNKS-1:0][PARTIAL_W-1:0] product;
-  logic [CHUNKS-1:0][PARTIAL_W-1:0] next_product;
-  logic                  beyond_pitch;
+  logic                              multiply_valid;
+  logic                              multiply_load;
+  logic                              address_free;
+  logic                              multiply_clk;
+  logic [ID_W-1:0]                   multiply_id;
+  logic [QUAD_COV_W-1:0]             multiply_cov;
+  logic [LX_W-1:0]                   multiply_lx;
+  logic [DIGITS-1:0][MULTIPLE_W-1:0] product;
+  logic [DIGITS-1:0][MULTIPLE_W-1:0] next_product;
+  logic                              beyond_pitch;
 
   assign multiply_free = ~multiply_valid | address_free;
-  assign multiply_load = input_valid & multiply_free;
+  assign input_take    = multiply_free & pitch_settled;
+  assign multiply_load = input_valid & input_take;
 
-  // Each four-bit chunk of ly takes two base-4 partial products, and
-  // the lowest chunk also takes lx, which still fits its width
+  // The first stage selects the base-4 partial products, and the second
+  // adds them with lx
   always_comb begin
-    for (int c = 0; c < CHUNKS; c++) begin
-      next_product[c] = PARTIAL_W'(digit_product(input_quad.ly_digits[2*c], pitch_q, pitch_times_three))
-                      + (PARTIAL_W'(digit_product(input_quad.ly_digits[2*c + 1], pitch_q, pitch_times_three)) << 2);
-    end
-    next_product[0] = next_product[0] + PARTIAL_W'(input_quad.lx);
+    for (int d = 0; d < DIGITS; d++)
+      next_product[d] = digit_product(input_quad.ly_digits[d], pitch_q, pitch_times_three);
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n)
       multiply_valid <= 1'b0;
     else if (multiply_free)
-      multiply_valid <= input_valid;
+      multiply_valid <= input_valid & pitch_settled;
   end
 
   idw_clock_gate u_multiply_gate (
@@ -195,6 +199,7 @@ module idw_tile_input
     multiply_id  <= input_quad.id;
     multiply_cov <= input_quad.cov;
     product      <= next_product;
+    multiply_lx  <= input_quad.lx;
     beyond_pitch <= PITCH_W'(input_quad.lx) >= pitch_q;
   end
 
@@ -210,9 +215,9 @@ module idw_tile_input
   assign address_free = ~address_valid | address_take;
   assign address_load = multiply_valid & address_free;
   always_comb begin
-    address_sum = '0;
-    for (int c = 0; c < CHUNKS; c++)
-      address_sum = address_sum + (SUM_W'(product[c]) << (CHUNK_W*c));
+    address_sum = SUM_W'(multiply_lx);
+    for (int d = 0; d < DIGITS; d++)
+      address_sum = address_sum + (SUM_W'(product[d]) << (2*d));
   end
 
   assign dropped = beyond_pitch | (address_sum[SUM_W-1:QUAD_ADDR_W] != '0);

@@ -42,11 +42,11 @@ module idw_tile_merge
   // Stage 1: equal entry and samples left per entry
   // ----------------------------------------------------------------
 
-  logic [ENTRY_W-1:0]                    count_in;
-  logic [ENTRIES-1:0]                    equal_in;
-  logic [ENTRIES-1:0][SAMPLES-1:0]       owned_in;
-  logic [ENTRIES-1:0][LEFT_W-1:0]        left_in;
-  logic [ENTRIES-1:0]                    empty_in;
+  logic [ENTRY_W-1:0]              count_in;
+  logic [ENTRIES-1:0]              equal_in;
+  logic [ENTRIES-1:0][SAMPLES-1:0] owned_in;
+  logic [ENTRIES-1:0][LEFT_W-1:0]  left_in;
+  logic [ENTRIES-1:0]              empty_in;
 
   assign count_in = record_in[COUNT_LSB +: ENTRY_W];
 
