@@ -11,7 +11,7 @@ package idw_pkg;
   localparam int SLOTS             = 8;
 
   // Scan chains
-  localparam int TILE_CHAINS       = 48;
+  localparam int TILE_CHAINS       = 36;
   localparam int TOP_RENDER_CHAINS = 20;
   localparam int TOP_FABRIC_CHAINS = 2;
   localparam int SCAN_CHAINS       = TILES * TILE_CHAINS + TOP_RENDER_CHAINS + TOP_FABRIC_CHAINS;
