@@ -387,9 +387,17 @@ begin
   move := stage1.valid & (!stage2.valid | finish);
   next_merge := OldestUnmerged();
   load := false;
-  if next_merge < WINDOW_DEPTH then
-    if window[next_merge].state = Filled & (!stage1.valid | move) then
+  if next_merge < WINDOW_DEPTH & (!stage1.valid | move) then
+    if window[next_merge].state = Filled then
       load := true;
+    end;
+
+    -- Forward from stage 2 to a linked head, so a back-to-back repeat waits one cycle
+    if window[next_merge].state = Linked & finish then
+      if window[next_merge].link = stage2.entry then
+        load := true;
+        cover "back-to-back repeat forwarded from stage 2" next_merge = stage2.entry + 1;
+      end;
     end;
   end;
 
@@ -428,7 +436,7 @@ begin
     end;
   end;
 
-  -- Merge stage 2 finishes and forwards to its linked slot
+  -- Merge stage 2 finishes and fills its linked slot
   if finish then
     finished := stage2.entry;
     assert window[finished].state = Merging "stage 2 holds an entry that is not merging";
@@ -448,7 +456,6 @@ begin
             slots[window[c].slot].data := result;
             window[c].state := Filled;
             undefine window[c].link;
-            cover "back-to-back repeat forwarded from stage 2" c = finished + 1;
           end;
         end;
       end;
@@ -464,7 +471,7 @@ begin
     stage2.valid := false;
   end;
 
-  -- Merge stage 1 takes the oldest record from the return buffer
+  -- Merge stage 1 takes the oldest record, forwarded or from the return buffer
   if load then
     assert window[next_merge].slot = 0 "return buffer out of entry order";
     assert slots[0].filled "merge of an empty slot";
