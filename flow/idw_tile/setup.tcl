@@ -44,7 +44,7 @@ set scan_max_length         500
 set scan_out_buffer         BUFx2_ASAP7_75t_L
 
 # Clock, chain count and first port bit of each domain
-set scan_domains            {{render_clk 48 0}}
+set scan_domains            {{render_clk 36 0}}
 
 # ==================================================================
 # Placement
@@ -77,4 +77,10 @@ set route_hold_margin       5
 # ==================================================================
 
 set finish_corners          {slow fast}
-set finish_fillers          {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Fillers of both flavours, since a row's implant must match its neighbours
+set finish_fillers          {}
+foreach flavour {L SL} {
+  foreach filler {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend finish_fillers ${filler}_ASAP7_75t_$flavour
+  }
+}
