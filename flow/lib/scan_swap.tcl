@@ -16,6 +16,7 @@ foreach inst [$block_db getInsts] {
 
   # The twin has two more pins, so the cell is built anew under the same name
   set name  [$inst getName]
+  set group [$inst getGroup]
   set links {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
@@ -30,6 +31,9 @@ foreach inst [$block_db getInsts] {
     [$scan_inst findITerm $pin] connect $net
   }
   [$scan_inst findITerm SE] connect $enable_net
+  if {$group ne "NULL"} {
+    $group addInst $scan_inst
+  }
   incr swapped
 }
 
