@@ -118,6 +118,18 @@ $$($(1)_DIR)/final.odb: $$($(1)_DIR)/stamps/final $$($(1)_DIR)/route.odb
 	  $(LAYOUT_RUN) flow/lib/finish.tcl > $$($(1)_DIR)/logs/finish.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/logs/finish.log; exit 1; }
 	@cat $$($(1)_DIR)/reports/final_wns.txt
+
+$$($(1)_DIR)/$(1)_slow.lib $$($(1)_DIR)/$(1).lef: $$($(1)_DIR)/final.odb flow/lib/views.tcl
+	@echo "views $(1) slow"
+	@$(call layout_env,$(1)) FLOW_VIEW_CORNER=slow \
+	  $(LAYOUT_RUN) flow/lib/views.tcl > $$($(1)_DIR)/logs/views_slow.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/logs/views_slow.log; exit 1; }
+
+$$($(1)_DIR)/$(1)_fast.lib: $$($(1)_DIR)/final.odb flow/lib/views.tcl
+	@echo "views $(1) fast"
+	@$(call layout_env,$(1)) FLOW_VIEW_CORNER=fast \
+	  $(LAYOUT_RUN) flow/lib/views.tcl > $$($(1)_DIR)/logs/views_fast.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/logs/views_fast.log; exit 1; }
 endef
 
 $(foreach block,$(FLOW_BLOCKS),$(eval $(call flow_block,$(block))))
@@ -126,8 +138,8 @@ $(foreach block,$(FLOW_BLOCKS),$(eval $(call flow_block,$(block))))
 # Targets
 # ==================================================================
 
-.PHONY: synth floorplan place cts route finish
-.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile finish-tile
+.PHONY: synth floorplan place cts route finish views
+.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile finish-tile views-tile
 
 synth:     $(BUILD)/$(BLOCK)/synth.v
 floorplan: $(BUILD)/$(BLOCK)/floorplan.odb
@@ -135,6 +147,7 @@ place:     $(BUILD)/$(BLOCK)/place.odb
 cts:       $(BUILD)/$(BLOCK)/cts.odb
 route:     $(BUILD)/$(BLOCK)/route.odb
 finish:    $(BUILD)/$(BLOCK)/final.odb
+views:     $(BUILD)/$(BLOCK)/$(BLOCK).lef $(BUILD)/$(BLOCK)/$(BLOCK)_slow.lib $(BUILD)/$(BLOCK)/$(BLOCK)_fast.lib
 
 synth-tile:     $(BUILD)/idw_tile/synth.v
 floorplan-tile: $(BUILD)/idw_tile/floorplan.odb
@@ -142,6 +155,7 @@ place-tile:     $(BUILD)/idw_tile/place.odb
 cts-tile:       $(BUILD)/idw_tile/cts.odb
 route-tile:     $(BUILD)/idw_tile/route.odb
 finish-tile:    $(BUILD)/idw_tile/final.odb
+views-tile:     $(BUILD)/idw_tile/idw_tile.lef $(BUILD)/idw_tile/idw_tile_slow.lib $(BUILD)/idw_tile/idw_tile_fast.lib
 
 # ==================================================================
 # Floorplan and scan check
