@@ -36,6 +36,9 @@ cache_port_release.expect        := invariant "one reader per address" failed
 # ------------------------------------------------------------------
 
 .PHONY: model model-pass model-faults
+
+# One checker at a time, so a parallel make keeps to two threads
+.NOTPARALLEL: model model-pass model-faults
 .PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.bin
 
 model: model-pass model-faults
