@@ -38,8 +38,8 @@ The findings are listed below.
        order. A linked pixel's slot is filled with its match's merged record,
        and the write-back queue is a plain in-order queue freed at acceptance
        (specification, section 3.2, rules 2 and 3).
-     - ``make model`` (pipeline model at a size where 2Q + 1 <= W),
-       ``tile:repeat_links``
+     - ``make model`` (pipeline model at a size where 2Q + 1 <= W, passes,
+       Biak-IDW protocol model check), ``tile:repeat_links``
    * - DR-2
      - A link made on the edge its match's write is accepted reads a freed
        slot. Pixel C at address X links to the entry whose write to X is
@@ -50,7 +50,8 @@ The findings are listed below.
      - A CAM hit on an entry whose write is accepted in the same cycle counts
        as a miss, and the new read reaches the port after the write
        (rule 4).
-     - ``make model`` (same-edge link), ``tile:repeat_sweep`` (repeat
+     - ``make model`` (same-edge link reached and passing, and two fault
+       variants without rule 4 that fail), ``tile:repeat_sweep`` (repeat
        distance over the whole window at latencies 1, 4, 7 and 10)
    * - DR-3
      - A linked pixel without its own entry loses its update. O reads X, Y
@@ -60,7 +61,8 @@ The findings are listed below.
      - Serious
      - Every pixel that passes the CAM takes a window entry, live until its
        own write is accepted (rule 2).
-     - ``make model`` (write port that stalls), ``tile:stalled_write``
+     - ``make model`` (write port that stalls, passes, and a fault variant
+       that releases the entry early and fails), ``tile:stalled_write``
    * - DR-4
      - Returns for reads made before a short render reset reach the tile
        after it. The top leaves reset first, a new read goes out, and the

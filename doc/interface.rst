@@ -186,7 +186,9 @@ port, which the testbench may check as assertions.
 - A read of an address is offered only after every write to that address by
   an older pixel has been accepted, at least two edges earlier.
 - Between two reads of one address, at least one write to it is accepted.
-- A read and a write to one address are never accepted at the same edge.
+- No write to an address is offered while a read of it is outstanding
+  (taken and not yet returned), so a read and a write to one address are
+  never accepted at the same edge.
 
 The cache must in turn meet these requirements.
 

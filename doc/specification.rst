@@ -166,25 +166,30 @@ repeat of the first.
 Let L be the cache latency, from the edge that accepts a read to the edge
 that samples its return (1 to 10). Without back-pressure a pixel takes its
 window entry at tile edge 6 (section 6.1), its read is accepted at edge 8,
-the return is sampled at 8 + L and the write is accepted at 14 + L. The entry
-is therefore held for 8 + L cycles, 18 at L = 10. One quad a cycle needs 18
-entries a lane, and the window has 20, a margin of two.
+the return is sampled at 8 + L and the write is accepted at 14 + L, which
+frees the entry. The CAM stage decides from the counts at the start of its
+cycle, so an entry or slot freed on an edge is taken again one edge later,
+at 15 + L. Each entry therefore serves one pixel every 9 + L cycles, 19 at
+L = 10. One quad a cycle needs 19 entries a lane, and the window has 20, a
+margin of one.
 
-A return slot is reserved at edge 6 and released when merge stage 1 takes
-the record at 10 + L. Its credit loop is 4 + L cycles, 14 at L = 10, and the
-return buffer has 15 slots. Reads are issued only into reserved slots, so the
-return channel needs no ready.
+A return slot is reserved at edge 6 and freed when merge stage 1 takes the
+record at 10 + L, so it is reserved again at 11 + L. Its credit loop is
+5 + L cycles, 15 at L = 10, and the return buffer has 15 slots. It runs the
+full rate at the 10-cycle latency with no margin, so a longer latency or an
+added stage between the return register and merge stage 1 lowers the rate.
+Reads are issued only into reserved slots, so the return channel needs no
+ready.
 
 Each cycle that a record waits in the write-back queue beyond its normal
 passage also holds its window entry. At the full rate the window therefore
-allows 20 - (8 + L) cycles of waiting, which is 2 at L = 10 and 8 at L = 4.
+allows 20 - (9 + L) cycles of waiting, which is 1 at L = 10 and 8 at L = 3.
 The write-back queue cannot run full at the full rate and the 10-cycle
-latency, because eight waiting records would hold each entry for 26 cycles,
+latency, because eight waiting records would hold each entry for 27 cycles,
 beyond the window's 20. Its depth of 8 serves write stalls at latencies up to
-4, where the window can cover a full queue. In the power-virus workload the
+3, where the window can cover a full queue. In the power-virus workload the
 FIFOs, the window and the return buffer run full, and the write-back queue
-holds at most three records.
-
+holds at most two records.
 
 4 Top
 =====
@@ -420,8 +425,9 @@ Return to write     5     7                      2
 
 The spare cycle of export to read is kept for a second trunk register if the
 strip's wires need one. A stage added on the return path lengthens both the
-window entry life and the return-buffer loop by one cycle, which the margins
-of section 3.3 absorb once.
+window entry's cycle and the return-buffer loop by one cycle. The window's
+margin absorbs it, but the return buffer would need a sixteenth slot to keep
+the full rate at the 10-cycle latency.
 
 6.2 Rate of each beat shape
 ---------------------------
@@ -478,9 +484,9 @@ derive them.
 =========================  =====  ===============================================
 Queue                      Depth  Set by
 =========================  =====  ===============================================
-Window                     20     entry life 8 + L = 18 cycles at L = 10, 2 spare
-Return buffer              15     credit loop 4 + L = 14 cycles at L = 10, 1 spare
-Write-back queue           8      write stalls at L up to 4, within the window
+Window                     20     entry cycle 9 + L = 19 at L = 10, 1 spare
+Return buffer              15     credit loop 5 + L = 15 at L = 10, none spare
+Write-back queue           8      write stalls at L up to 3, within the window
 Tile FIFO and credits      8      credit loop of about 6 cycles, 2 spare
 Render reset hold          16     10-cycle returns inside the hold, 7 spare
 =========================  =====  ===============================================
@@ -727,14 +733,93 @@ The tile's share of the IR drop is 0.5% at the virus power (section 10).
 
 The window, return buffer, merge forwarding and write-back queue form a
 read-modify-write ordering protocol against the surface cache, so they are
-model-checked in Murphi, outside CI, by ``make model``. One model covers the
-messages on a cache port, where a message that a state does not expect is an
-error. The other covers the tile pipeline cycle by cycle, with all its
-tables and only the stalls and bypasses of section 3. It runs at the
-smallest size at which requests collide: one lane, two or three addresses, a
-few window, return-buffer and write-back entries, latencies of 1 to 3 and a
-write port that can stall. The models check ownership, data (every address
-ends with the in-order merge of all its pixels), order and freedom from
-deadlock, including the sequences of findings DR-1, DR-2 and DR-3. The
-models, their sizes, what they leave out and their results are described in
-the protocol model check document.
+model-checked in Murphi by ``make model``, outside CI. A message model covers
+one lane's cache port, where a message that a state does not expect is an
+error. A pipeline model covers one lane cycle by cycle, with all its tables
+and only the stalls and bypasses of section 3. The models, their sizes, their
+properties and their runs are described in the Biak-IDW protocol model check.
+
+14.1 Result
+-----------
+
+Both models pass. The pipeline model runs with a window of 5 entries, 4
+return slots, a write-back queue of 2 and the write register, 3 addresses,
+latencies of 1 to 3 and stalls on both ports, and reaches 123,244 states. It
+proves ownership, order, data (every address ends with the in-order merge of
+all its pixels) and that the lane can always drain. The sequences of
+findings DR-1, DR-2 and DR-3 are reached and do not fail. Three fault
+variants each end in their expected counterexample, so the checks are not
+vacuous. Rules 1 to 6 hold as written at this size.
+
+14.2 Findings
+-------------
+
+The models give the following rules, which the RTL must keep.
+
+- Rule 4 is needed because a link is resolved one cycle after the CAM.
+  Without it, a repeat whose CAM cycle ends with the acceptance of its
+  match's write links to a freed entry and the lane hangs. A design that
+  resolved links through a write-back position would instead merge a
+  foreign record.
+- At most one linked slot a cycle is filled from the write-back queue or
+  the write register, and at most one entry links to a given entry. One read
+  port on the write-back queue serves the link fills.
+- A read and a write of one address are never in flight together on a port,
+  which the interface description states as a promise to the cache.
+- A back-to-back repeat waits exactly one cycle only if merge stage 2 forwards
+  its result into stage 1 for a linked head. Without the forward it waits
+  two. A repeat two pixels back does not wait while stage 1 is moving.
+- An entry must stay live until its own write is accepted. Releasing it at
+  its last merge lets a second read of the address reach the port while the
+  write is queued, which is finding DR-3 at the message level.
+- Every return finds its reserved slot and the oldest reading entry, so the
+  return channel needs no ready.
+
+14.3 Decisions taken for the models
+-----------------------------------
+
+The models fix the following points, which this specification adopts.
+
+- A link is a window index, held in the younger entry and naming the
+  youngest live match. It is made on the CAM edge.
+- A linked slot is filled by merge stage 2 on the edge its match leaves it,
+  or, if the match has already left, in the next cycle from the write-back
+  queue or the write register.
+- A write counts as accepted in the CAM's cycle when ``sc_wr_valid`` and
+  ``sc_wr_ready`` are both 1 in the cycle whose closing edge registers the
+  CAM result, so ``sc_wr_ready`` reaches the CAM hit logic (section 13).
+- An entry or slot freed on an edge is taken again from the next cycle
+  (section 3.3), and a return slot is freed when merge stage 1 takes its
+  record.
+- A miss needs the read request register empty or accepted in the same
+  cycle. A hit needs no read register, so hits pass a stalled read.
+- Merge stage 2 waits while the write-back queue has no room, and the write
+  register is loaded only from the queue's head.
+
+14.4 Tests from the counterexamples
+-----------------------------------
+
+Each counterexample is a directed test of the tile's testbench.
+
+==============================  ========================================  ===============================
+Counterexample                  Case                                      Tile testbench run
+==============================  ========================================  ===============================
+Link to a freed entry           repeat whose CAM cycle ends with the      ``repeat_sweep``, at a repeat
+                                acceptance of its match's write           distance of 8 + L cycles
+Lane hangs without rule 4       the same edge with a held read            ``repeat_sweep``
+Entry released at last merge    second read while the write is queued     ``stalled_write``
+==============================  ========================================  ===============================
+
+The passing models' witnesses of findings DR-1 and DR-3 are the sequences of
+the runs ``repeat_links`` and ``stalled_write``.
+
+14.5 What the models leave out
+------------------------------
+
+The models leave out the other three lanes, the input stage and address
+multiply, dropped quads and zero coverage, the record's contents and the
+merge rule, the return register, reset, and the cache's own structure. Their
+read request register loads on the CAM edge, one edge earlier than in the
+RTL. The full sizes (20, 15 and 8 at the 10-cycle latency) and the
+throughput are not model-checked. They are derived in section 3.3 and
+measured by the testbench run ``workload``.
