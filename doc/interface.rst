@@ -183,8 +183,9 @@ Each port's 20-bit address names a record of that tile only, so the surface
 address is {t, address}. The block makes the following promises on each
 port, which the testbench may check as assertions.
 
-- A read of an address is offered only after every write to that address by
-  an older pixel has been accepted, at least two edges earlier.
+- A read of an address is offered only after every write to it by an older
+  pixel has been accepted, and is taken at least two edges after the last of
+  them.
 - Between two reads of one address, at least one write to it is accepted.
 - No write to an address is offered while a read of it is outstanding
   (taken and not yet returned), so a read and a write to one address are
