@@ -143,7 +143,8 @@ dict for {index inst} $tile_by_index {
 # ==================================================================
 
 # A FIFO pulls equally towards the trunk and its tile, so a region holds it over its tile. The
-# distributor and the counters spread along their long wires unless held.
+# distributor and the counters spread along their long wires unless held. The distributor's crossbar
+# needs the band's whole height, so the middle tiles' FIFOs share its region.
 proc fence {name x_min y_min x_max y_max} {
   upvar #0 block_db block_db dbu dbu
   set region [odb::dbRegion_create $block_db $name]
@@ -157,10 +158,14 @@ set fifo_top      [expr {$band_bottom + $fifo_fence_height}]
 set centre_west   [expr {$die_width / 2 - $centre_fence_width / 2}]
 set centre_east   [expr {$die_width / 2 + $centre_fence_width / 2}]
 set register_east [expr {$centre_east + $register_fence_width}]
-fence centre    $centre_west $fifo_top $centre_east   $band_top
-fence registers $centre_east $fifo_top $register_east $band_top
+fence centre    $centre_west $band_bottom $centre_east   $band_top
+fence registers $centre_east $fifo_top    $register_east $band_top
 dict for {index inst} $tile_by_index {
-  fence "fifo_$index" [to_um [[$inst getBBox] xMin]] $band_bottom [to_um [[$inst getBBox] xMax]] $fifo_top
+  set west [to_um [[$inst getBBox] xMin]]
+  set east [to_um [[$inst getBBox] xMax]]
+  if {$east < $centre_west || $west > $centre_east} {
+    fence "fifo_$index" $west $band_bottom $east $fifo_top
+  }
 }
 
 # Membership goes by instance name, so it can be given again to cells that are rebuilt
@@ -168,7 +173,8 @@ proc fence_units {} {
   upvar #0 block_db block_db tile_count count fifo_unit fifo_unit centre_units centre_units register_units register_units
   set patterns [concat [lmap unit $centre_units {list centre "$unit.*"}] [lmap unit $register_units {list registers "$unit.*"}]]
   for {set index 0} {$index < $count} {incr index} {
-    lappend patterns [list "fifo_$index" "[format $fifo_unit $index].*"]
+    set group [expr {[$block_db findGroup "fifo_$index"] eq "NULL" ? "centre" : "fifo_$index"}]
+    lappend patterns [list $group "[format $fifo_unit $index].*"]
   }
   set members 0
   foreach inst [$block_db getInsts] {
@@ -226,6 +232,18 @@ foreach net [$block_db getNets] {
 }
 set_net_routing -layers $long_net_layers $long_nets
 puts "floorplan: [llength $long_nets] nets between tiles, trunk stages and the centre on $long_net_layers"
+
+# A port wired straight to a tile pin, as every cache pin is, stays a bare wire of a micron or two.
+# The estimates see the tile as closed on every layer and would buffer it round through the band.
+set direct_nets 0
+foreach net [$block_db getNets] {
+  set iterms [$net getITerms]
+  if {[llength [$net getBTerms]] == 1 && [llength $iterms] == 1 && [[[lindex $iterms 0] getInst] getMaster] eq $tile_lib_cell} {
+    $net setDoNotTouch 1
+    incr direct_nets
+  }
+}
+puts "floorplan: $direct_nets nets from ports straight to tile pins left unbuffered"
 
 # ==================================================================
 # Channels

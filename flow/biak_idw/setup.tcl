@@ -45,7 +45,7 @@ set floorplan_tap_distance  25
 # Tile row and the north band
 set tile_channel            10.0
 set tile_channel_max        12.0
-set band_height             17.0
+set band_height             27.0
 
 # Tile steps are whole multiples of this, so every tile meets the same sites and M3 and M5 tracks
 set tile_step_grid          0.432
@@ -54,9 +54,9 @@ set tile_step_grid          0.432
 set tile_row_halo           1.08
 
 # Units held in the band. Each FIFO (tile index in place of %d) takes the band's lower part over its
-# tile. The distributor, input buffer, reset, idle and configuration logic take the upper part at
-# the centre, and the counters and register slave the upper part just east of them. The placer
-# keeps other cells out of a region, so each stays small.
+# tile. The distributor, input buffer, reset, idle and configuration logic take the band's whole
+# height at the centre, and the counters and register slave the upper part just east of them. The
+# placer keeps other cells out of a region, so each stays small.
 set fifo_unit               {g_feed[%d].u_fifo}
 set fifo_fence_height       8.1
 set centre_units            {u_distributor u_input_buffer u_config_render u_idle_detect u_reset_ctrl}
