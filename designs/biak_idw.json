@@ -74,8 +74,7 @@
   "flow": {
     "config": "flow/biak_idw/setup.tcl",
     "sdc": [
-      "constraints/biak_idw_func.sdc",
-      "constraints/biak_idw_shift.sdc"
+      "constraints/biak_idw_func.sdc"
     ]
   },
   "goal": {

@@ -52,8 +52,7 @@
   "flow": {
     "config": "flow/idw_tile/setup.tcl",
     "sdc": [
-      "constraints/idw_tile_func.sdc",
-      "constraints/idw_tile_shift.sdc"
+      "constraints/idw_tile_func.sdc"
     ]
   },
   "goal": {

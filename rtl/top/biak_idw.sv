@@ -148,6 +148,7 @@ module biak_idw
   logic [TILES-1:0]             qd_valid;
   logic [TILES-1:0]             qd_ready;
   logic [TILES-1:0][QUAD_W-1:0] qd_quad;
+  logic [TILES-1:0]             tile_rst_q_n;
 
   for (genvar t = 0; t < TILES; t++) begin : g_feed
     idw_trunk_stage u_trunk (
@@ -172,7 +173,9 @@ module biak_idw
       .out_quad  (qd_quad[t]),
       .out_ready (qd_ready[t]),
       .credit    (fifo_credit[t]),
-      .empty     (fifo_empty[t])
+      .empty     (fifo_empty[t]),
+      .tile_rst_in_n (tile_rst_n),
+      .tile_rst_n    (tile_rst_q_n[t])
     );
   end
 
@@ -196,7 +199,7 @@ module biak_idw
 
   idw_tile u_tile0 (
     .render_clk   (render_clk),
-    .rst_sync_n   (tile_rst_n),
+    .rst_sync_n   (tile_rst_q_n[0]),
     .qd_valid     (qd_valid[0]),
     .qd_ready     (qd_ready[0]),
     .qd_id        (qd_quad[0][ID_LSB +: ID_W]),
@@ -229,7 +232,7 @@ module biak_idw
 
   idw_tile u_tile1 (
     .render_clk   (render_clk),
-    .rst_sync_n   (tile_rst_n),
+    .rst_sync_n   (tile_rst_q_n[1]),
     .qd_valid     (qd_valid[1]),
     .qd_ready     (qd_ready[1]),
     .qd_id        (qd_quad[1][ID_LSB +: ID_W]),
@@ -262,7 +265,7 @@ module biak_idw
 
   idw_tile u_tile2 (
     .render_clk   (render_clk),
-    .rst_sync_n   (tile_rst_n),
+    .rst_sync_n   (tile_rst_q_n[2]),
     .qd_valid     (qd_valid[2]),
     .qd_ready     (qd_ready[2]),
     .qd_id        (qd_quad[2][ID_LSB +: ID_W]),
@@ -295,7 +298,7 @@ module biak_idw
 
   idw_tile u_tile3 (
     .render_clk   (render_clk),
-    .rst_sync_n   (tile_rst_n),
+    .rst_sync_n   (tile_rst_q_n[3]),
     .qd_valid     (qd_valid[3]),
     .qd_ready     (qd_ready[3]),
     .qd_id        (qd_quad[3][ID_LSB +: ID_W]),
@@ -328,7 +331,7 @@ module biak_idw
 
   idw_tile u_tile4 (
     .render_clk   (render_clk),
-    .rst_sync_n   (tile_rst_n),
+    .rst_sync_n   (tile_rst_q_n[4]),
     .qd_valid     (qd_valid[4]),
     .qd_ready     (qd_ready[4]),
     .qd_id        (qd_quad[4][ID_LSB +: ID_W]),
@@ -361,7 +364,7 @@ module biak_idw
 
   idw_tile u_tile5 (
     .render_clk   (render_clk),
-    .rst_sync_n   (tile_rst_n),
+    .rst_sync_n   (tile_rst_q_n[5]),
     .qd_valid     (qd_valid[5]),
     .qd_ready     (qd_ready[5]),
     .qd_id        (qd_quad[5][ID_LSB +: ID_W]),
@@ -394,7 +397,7 @@ module biak_idw
 
   idw_tile u_tile6 (
     .render_clk   (render_clk),
-    .rst_sync_n   (tile_rst_n),
+    .rst_sync_n   (tile_rst_q_n[6]),
     .qd_valid     (qd_valid[6]),
     .qd_ready     (qd_ready[6]),
     .qd_id        (qd_quad[6][ID_LSB +: ID_W]),
@@ -427,7 +430,7 @@ module biak_idw
 
   idw_tile u_tile7 (
     .render_clk   (render_clk),
-    .rst_sync_n   (tile_rst_n),
+    .rst_sync_n   (tile_rst_q_n[7]),
     .qd_valid     (qd_valid[7]),
     .qd_ready     (qd_ready[7]),
     .qd_id        (qd_quad[7][ID_LSB +: ID_W]),

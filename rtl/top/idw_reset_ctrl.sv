@@ -59,7 +59,8 @@ module idw_reset_ctrl
   end
 
   // Copies for the top's render logic, one per reset tree and one for the port
-  // gate, released on the same edge as the tiles' own copy
+  // gate, released on the same edge as the tiles' reset pins, whose copies sit
+  // in the tile FIFOs
   always_ff @(posedge render_clk) begin
     render_copy_q  <= {RENDER_COPIES{hold_done_q}};
     render_gate_q  <= hold_done_q;

@@ -20,8 +20,22 @@ module idw_tile_fifo
   input  logic              out_ready,
 
   output logic              credit,
-  output logic              empty
+  output logic              empty,
+
+  // Reset of the tile below
+  input  logic              tile_rst_in_n,
+  output logic              tile_rst_n
 );
+
+  // A copy of the tile's reset is kept here, over the tile, because the tile wants it
+  // at its pin within 200 ps and one register at the centre cannot reach every tile
+  logic tile_rst_q_n;
+
+  always_ff @(posedge clk) begin
+    tile_rst_q_n <= tile_rst_in_n;
+  end
+
+  assign tile_rst_n = tile_rst_q_n;
 
   // The output register is one of the FIFO_DEPTH entries
   localparam int STORE_DEPTH = FIFO_DEPTH - 1;
