@@ -1,0 +1,154 @@
+# ------------------------------------------------------------------
+# verify.mk
+# Own checks beside sign-off: equivalence, scan, X, SLVT
+# ------------------------------------------------------------------
+
+VERIFY          := $(BUILD)/verify
+VERIFY_THREADS  := 2
+SLVT_LIMIT_PCT  := 32
+OPENROAD        ?= openroad
+YOSYS           ?= yosys
+
+.PHONY: equiv-tile equiv-top scan-flush-tile slvt-share verify-cases
+
+# ==================================================================
+# Netlists of the layout
+# ==================================================================
+
+# $(1) block, $(2) extra LEF files. Sets the shell variable netlist to
+# a Verilog netlist of the newest placed or routed DEF of the block.
+define layout_netlist
+def=$$(ls -t $(addprefix $(BUILD)/$(1)/,final.def route.def cts.def place.def) 2>/dev/null | head -1); \
+if [ -z "$$def" ]; then echo "FAIL  $(1): no placed or routed DEF under $(BUILD)/$(1)"; exit 1; fi; \
+mkdir -p $(VERIFY)/$(1); \
+netlist=$(VERIFY)/$(1)/layout.v; \
+NETLIST_DEF=$$def NETLIST_OUT=$$netlist NETLIST_LEFS="$(KIT_LEFS) $(2)" \
+  $(OPENROAD) -no_init -no_splash -exit -threads $(VERIFY_THREADS) scripts/scan_flush_netlist.tcl \
+  > $(VERIFY)/$(1)/layout.log 2>&1 \
+  || { tail -5 $(VERIFY)/$(1)/layout.log; echo "FAIL  $(1): no netlist written from $$def"; exit 1; }; \
+echo "netlist of $$def"
+endef
+
+# The flow's own final netlist when it is the newest, else one from the DEF
+define last_netlist
+if [ -f $(BUILD)/$(1)/final.v ] && ! [ $(BUILD)/$(1)/route.def -nt $(BUILD)/$(1)/final.v ]; then \
+  netlist=$(BUILD)/$(1)/final.v; \
+else \
+  $(call layout_netlist,$(1),$(2)); \
+fi
+endef
+
+# ==================================================================
+# Equivalence
+# ==================================================================
+
+# $(1) block, $(2) clocks, $(3) black boxes, $(4) extra LEF files, $(5) netlist
+# to use instead of the flow's last one
+define equiv_check
+	@start=$$(date +%s); \
+	if [ -n "$(5)" ]; then netlist=$(5); else $(call last_netlist,$(1),$(4)); fi; \
+	$(call EQUIV_RUN,$(1),$$netlist,$(VERIFY)/$(1)/equiv,$(2),$(3),$(BUILD)/$(1)/stages,$(SOURCES_$(1))); \
+	status=$$?; \
+	echo "equiv $(1) took $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+endef
+
+equiv-tile:
+	$(call equiv_check,idw_tile,render_clk,,,$(NETLIST))
+
+# Tiles are compared at their pins, as black boxes in both designs
+equiv-top:
+	$(call equiv_check,biak_idw,render_clk fabric_clk,idw_tile,$(BUILD)/idw_tile/idw_tile.lef,$(NETLIST))
+
+# ==================================================================
+# Scan shift flush
+# ==================================================================
+
+$(VERIFY)/cells/asap7_cells.v: scripts/scan_flush_cells.tcl
+	@mkdir -p $(dir $@)
+	CELLS_OUT=$@ CELLS_LIBS="$(SLOW_LIBS)" $(YOSYS) -q -c $< > $(VERIFY)/cells/cells.log 2>&1 \
+	  || { tail -5 $(VERIFY)/cells/cells.log; exit 1; }
+
+# $(1) block, $(2) extra LEF files, $(3) netlist to use instead of the layout's
+define scan_flush
+	@start=$$(date +%s); \
+	work=$(VERIFY)/$(1)/scan; \
+	mkdir -p $$work; \
+	if [ -n "$(3)" ]; then netlist=$(3); else $(call layout_netlist,$(1),$(2)); fi; \
+	$(PYTHON) scripts/scan_flush.py --block $(1) --netlist $$netlist --chains $(BUILD)/$(1)/scan_chains.txt \
+	  --out $$work/scan_chains.svh || exit 1; \
+	printf '%s\n' $(abspath rtl/common/idw_pkg.sv $(VERIFY)/cells/asap7_cells.v) $$(realpath $$netlist) \
+	  $(abspath tb/scan/$(1)_scan_tb.sv) > $$work/files.f; \
+	$(call GATE_SIM_RUN,$$work/files.f,$(1)_scan_tb,$(abspath $(VERIFY)/$(1)/scan)) > $$work/sim.log 2>&1; \
+	status=$$?; \
+	grep -m10 'ERROR' $$work/sim.log; \
+	if [ $$status -eq 0 ] && grep -q '^PASS  scan flush' $$work/sim.log && ! grep -q '^FAIL' $$work/sim.log; then \
+	  grep '^PASS' $$work/sim.log; \
+	else \
+	  grep '^FAIL' $$work/sim.log || echo "FAIL  scan flush $(1): simulator exit $$status, see $$work/sim.log"; \
+	  status=1; \
+	fi; \
+	echo "scan flush $(1) took $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+endef
+
+scan-flush-tile: $(VERIFY)/cells/asap7_cells.v
+	$(call scan_flush,idw_tile,,$(NETLIST))
+
+# ==================================================================
+# SLVT share
+# ==================================================================
+
+# BLOCK names the level; LAYOUT may name a DEF or netlist instead of the newest DEF
+slvt-share:
+	@layout="$(LAYOUT)"; \
+	if [ -z "$$layout" ]; then \
+	  layout=$$(ls -t $(addprefix $(BUILD)/$(BLOCK)/,final.def route.def cts.def place.def) 2>/dev/null | head -1); \
+	fi; \
+	$(PYTHON) scripts/slvt_share.py --limit $(SLVT_LIMIT_PCT) --block $(BLOCK) "$${layout:-$(BUILD)/$(BLOCK)/final.def}"
+
+# ==================================================================
+# Bad inputs
+# ==================================================================
+
+# Each case runs a check on a bad input in a folder of its own and must
+# see that check fail with the line named here
+CASES := $(VERIFY)/cases
+
+# $(1) case, $(2) command, $(3) expected failure line
+define expect_failure
+	@output=$$($(2) 2>&1); \
+	status=$$?; \
+	echo "$$output" | grep -E '^(PASS|FAIL)'; \
+	if [ $$status -ne 0 ] && echo "$$output" | grep -Eq '$(3)'; then \
+	  echo "PASS  case $(1): refused as expected"; \
+	else \
+	  echo "FAIL  case $(1): not refused as expected (exit $$status)"; \
+	  exit 1; \
+	fi
+endef
+
+# $(1) case, $(2) sed script, $(3) source netlist, $(4) result
+define edited_netlist
+	@mkdir -p $(CASES)
+	@sed -f $(2) $(3) > $(4)
+	@if cmp -s $(3) $(4); then echo "FAIL  case $(1): $(2) changed nothing in $(3)"; exit 1; fi
+endef
+
+.PHONY: verify-case-equiv verify-case-scan verify-case-slvt
+verify-cases: verify-case-equiv verify-case-scan verify-case-slvt
+
+verify-case-equiv:
+	@mkdir -p $(CASES)
+	@$(call last_netlist,idw_tile,); cp $$netlist $(CASES)/equiv_source.v
+	$(call edited_netlist,equiv gate swap,tests/cases/verify_equiv_gate_swap.sed,$(CASES)/equiv_source.v,$(CASES)/equiv_gate_swap.v)
+	$(call expect_failure,equiv gate swap,$(MAKE) -s equiv-tile VERIFY=$(CASES) NETLIST=$(CASES)/equiv_gate_swap.v,^FAIL  equiv idw_tile: not equivalent)
+
+verify-case-scan: $(VERIFY)/cells/asap7_cells.v
+	@mkdir -p $(CASES)
+	@$(call layout_netlist,idw_tile,); cp $$netlist $(CASES)/scan_source.v
+	$(call edited_netlist,scan broken chain,tests/cases/verify_scan_broken_chain.sed,$(CASES)/scan_source.v,$(CASES)/scan_broken_chain.v)
+	$(call expect_failure,scan broken chain,$(MAKE) -s scan-flush-tile VERIFY=$(CASES) NETLIST=$(CASES)/scan_broken_chain.v,^FAIL  scan flush idw_tile: [1-9][0-9]* wrong bits)
+
+verify-case-slvt:
+	$(call expect_failure,slvt over limit,$(MAKE) -s slvt-share BLOCK=verify_slvt_over LAYOUT=tests/cases/verify_slvt_over.def,^FAIL  slvt share verify_slvt_over: [0-9]+ SLVT of)
