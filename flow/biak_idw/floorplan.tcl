@@ -246,25 +246,35 @@ foreach net [$block_db getNets] {
 puts "floorplan: $direct_nets nets from ports straight to tile pins left unbuffered"
 
 # ==================================================================
-# Channels
-# ==================================================================
-
-# The channels carry grid and clock only. The blockages are soft because the channel rows hold fixed taps.
-dict for {index inst} $tile_by_index {
-  if {$index == $tile_count - 1} {
-    continue
-  }
-  set west [to_um [[$inst getBBox] xMax]]
-  set east [to_um [[[dict get $tile_by_index [expr {$index + 1}]] getBBox] xMin]]
-  create_blockage -soft -region [list $west $margin_y $east $band_bottom]
-}
-
-# ==================================================================
 # Taps
 # ==================================================================
 
 tapcell -tapcell_master $floorplan_tap_cell -endcap_master $floorplan_tap_cell -distance $floorplan_tap_distance \
   -halo_width_x $tile_row_halo -halo_width_y $tile_row_halo
+
+# ==================================================================
+# Channels
+# ==================================================================
+
+# The channels carry grid and clock only. Their rows keep the rails but lose their taps and take no cells.
+set channel_taps 0
+dict for {index inst} $tile_by_index {
+  if {$index == $tile_count - 1} {
+    continue
+  }
+  set west [[$inst getBBox] xMax]
+  set east [[[dict get $tile_by_index [expr {$index + 1}]] getBBox] xMin]
+  set top  [expr {round($band_bottom * $dbu)}]
+  foreach cell [$block_db getInsts] {
+    set box [$cell getBBox]
+    if {[[$cell getMaster] getType] eq "CORE_WELLTAP" && [$box xMin] >= $west && [$box xMax] <= $east && [$box yMax] <= $top} {
+      odb::dbInst_destroy $cell
+      incr channel_taps
+    }
+  }
+  create_blockage -region [list [to_um $west] $margin_y [to_um $east] $band_bottom]
+}
+puts "floorplan: $channel_taps taps taken out of the channels"
 
 # ==================================================================
 # Cache pins under their tile
