@@ -9,7 +9,7 @@ SLVT_LIMIT_PCT  := 32
 OPENROAD        ?= openroad
 YOSYS           ?= yosys
 
-.PHONY: equiv-tile equiv-top scan-flush-tile slvt-share verify-cases
+.PHONY: equiv-tile equiv-top scan-flush-tile xcheck-tile slvt-share verify-cases
 
 # ==================================================================
 # Netlists of the layout
@@ -96,6 +96,32 @@ scan-flush-tile: $(VERIFY)/cells/asap7_cells.v
 	$(call scan_flush,idw_tile,,$(NETLIST))
 
 # ==================================================================
+# Four-state runs of the RTL
+# ==================================================================
+
+# $(1) block, $(2) argument file of a bad case or nothing
+define xcheck
+	@start=$$(date +%s); \
+	work=$(VERIFY)/$(1)/xcheck; \
+	mkdir -p $$work; \
+	printf '%s\n' $(abspath $(SOURCES_$(1)) tb/models/ICGx1_ASAP7_75t_L.sv tb/xcheck/$(1)_xcheck_tb.sv) > $$work/files.f; \
+	$(call RTL_XSIM_RUN,$$work/files.f,$(1)_xcheck_tb,$(2)) > $$work/sim.log 2>&1; \
+	status=$$?; \
+	grep -m10 'ERROR' $$work/sim.log; \
+	if [ $$status -eq 0 ] && grep -q '^PASS  xcheck' $$work/sim.log && ! grep -q '^FAIL' $$work/sim.log; then \
+	  grep '^PASS' $$work/sim.log; \
+	else \
+	  grep '^FAIL' $$work/sim.log || echo "FAIL  xcheck $(1): simulator exit $$status, see $$work/sim.log"; \
+	  status=1; \
+	fi; \
+	echo "xcheck $(1) took $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+endef
+
+xcheck-tile:
+	$(call xcheck,idw_tile,$(XCHECK_ARGS))
+
+# ==================================================================
 # SLVT share
 # ==================================================================
 
@@ -135,8 +161,8 @@ define edited_netlist
 	@if cmp -s $(3) $(4); then echo "FAIL  case $(1): $(2) changed nothing in $(3)"; exit 1; fi
 endef
 
-.PHONY: verify-case-equiv verify-case-scan verify-case-slvt
-verify-cases: verify-case-equiv verify-case-scan verify-case-slvt
+.PHONY: verify-case-equiv verify-case-scan verify-case-slvt verify-case-xcheck
+verify-cases: verify-case-equiv verify-case-scan verify-case-slvt verify-case-xcheck
 
 verify-case-equiv:
 	@mkdir -p $(CASES)
@@ -152,3 +178,6 @@ verify-case-scan: $(VERIFY)/cells/asap7_cells.v
 
 verify-case-slvt:
 	$(call expect_failure,slvt over limit,$(MAKE) -s slvt-share BLOCK=verify_slvt_over LAYOUT=tests/cases/verify_slvt_over.def,^FAIL  slvt share verify_slvt_over: [0-9]+ SLVT of)
+
+verify-case-xcheck:
+	$(call expect_failure,xcheck reset unknown,$(MAKE) -s xcheck-tile VERIFY=$(CASES) XCHECK_ARGS=tests/cases/verify_xcheck_reset_x.f,^FAIL  xcheck idw_tile: .*unknown: qd_ready)
