@@ -9,7 +9,7 @@ SLVT_LIMIT_PCT  := 32
 OPENROAD        ?= openroad
 YOSYS           ?= yosys
 
-.PHONY: equiv-tile equiv-top scan-flush-tile xcheck-tile slvt-share verify-cases
+.PHONY: equiv-tile equiv-top scan-flush-tile xcheck-tile xcheck-top slvt-share verify-cases
 
 # ==================================================================
 # Netlists of the layout
@@ -121,6 +121,9 @@ endef
 xcheck-tile:
 	$(call xcheck,idw_tile,$(XCHECK_ARGS))
 
+xcheck-top:
+	$(call xcheck,biak_idw,$(XCHECK_ARGS))
+
 # ==================================================================
 # SLVT share
 # ==================================================================
@@ -161,8 +164,8 @@ define edited_netlist
 	@if cmp -s $(3) $(4); then echo "FAIL  case $(1): $(2) changed nothing in $(3)"; exit 1; fi
 endef
 
-.PHONY: verify-case-equiv verify-case-scan verify-case-slvt verify-case-xcheck
-verify-cases: verify-case-equiv verify-case-scan verify-case-slvt verify-case-xcheck
+.PHONY: verify-case-equiv verify-case-scan verify-case-slvt verify-case-xcheck verify-case-xcheck-top
+verify-cases: verify-case-equiv verify-case-scan verify-case-slvt verify-case-xcheck verify-case-xcheck-top
 
 verify-case-equiv:
 	@mkdir -p $(CASES)
@@ -181,3 +184,6 @@ verify-case-slvt:
 
 verify-case-xcheck:
 	$(call expect_failure,xcheck reset unknown,$(MAKE) -s xcheck-tile VERIFY=$(CASES) XCHECK_ARGS=tests/cases/verify_xcheck_reset_x.f,^FAIL  xcheck idw_tile: .*unknown: qd_ready)
+
+verify-case-xcheck-top:
+	$(call expect_failure,xcheck top reset unknown,$(MAKE) -s xcheck-top VERIFY=$(CASES) XCHECK_ARGS=tests/cases/verify_xcheck_top_reset_x.f,^FAIL  xcheck biak_idw: .*unknown: px_ready)
