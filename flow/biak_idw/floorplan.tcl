@@ -144,7 +144,7 @@ dict for {index inst} $tile_by_index {
 
 # A FIFO pulls equally towards the trunk and its tile, so a region holds it over its tile. The
 # distributor and the counters spread along their long wires unless held. The distributor's crossbar
-# needs the band's whole height, so the middle tiles' FIFOs share its region.
+# needs the band's whole height, so the middle tiles' FIFOs and trunk stages share its region.
 proc fence {name x_min y_min x_max y_max} {
   upvar #0 block_db block_db dbu dbu
   set region [odb::dbRegion_create $block_db $name]
@@ -155,26 +155,53 @@ proc fence {name x_min y_min x_max y_max} {
 
 set band_top      [expr {$margin_y + $core_height}]
 set fifo_top      [expr {$band_bottom + $fifo_fence_height}]
-set centre_west   [expr {$die_width / 2 - $centre_fence_width / 2}]
-set centre_east   [expr {$die_width / 2 + $centre_fence_width / 2}]
-set register_east [expr {$centre_east + $register_fence_width}]
-fence centre    $centre_west $band_bottom $centre_east   $band_top
-fence registers $centre_east $fifo_top    $register_east $band_top
+# The centre region spans the tiles whose middle lies within half its width of the die's middle
+set centre_west $die_width
+set centre_east 0.0
+set side_tiles  {}
 dict for {index inst} $tile_by_index {
   set west [to_um [[$inst getBBox] xMin]]
   set east [to_um [[$inst getBBox] xMax]]
-  if {$east < $centre_west || $west > $centre_east} {
-    fence "fifo_$index" $west $band_bottom $east $fifo_top
+  if {abs(($west + $east) / 2 - $die_width / 2) < $centre_fence_width / 2} {
+    set centre_west [expr {min($centre_west, $west)}]
+    set centre_east [expr {max($centre_east, $east)}]
+  } else {
+    lappend side_tiles $index $west $east
+  }
+}
+# The counters and register slave sit at the east end, clear of the trunk stages' way
+set register_east [expr {$margin_x + $core_width}]
+set register_west [expr {$register_east - $register_fence_width}]
+fence centre    $centre_west   $band_bottom $centre_east   $band_top
+fence registers $register_west $fifo_top    $register_east $band_top
+foreach {index west east} $side_tiles {
+  fence "fifo_$index" $west $band_bottom $east $fifo_top
+}
+
+# A trunk stage belongs halfway out, and one whose halfway point lies in the centre region joins it
+set centre_trunks {}
+dict for {index inst} $tile_by_index {
+  set middle [to_um [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]]
+  set midway [expr {($die_width / 2 + $middle) / 2}]
+  if {$midway > $centre_west && $midway < $centre_east} {
+    lappend centre_trunks $index
   }
 }
 
 # Membership goes by instance name, so it can be given again to cells that are rebuilt
 proc fence_units {} {
-  upvar #0 block_db block_db tile_count count fifo_unit fifo_unit centre_units centre_units register_units register_units
+  upvar #0 block_db block_db tile_count count fifo_unit fifo_unit trunk_unit trunk_unit \
+           centre_units centre_units register_units register_units centre_trunks centre_trunks
   set patterns [concat [lmap unit $centre_units {list centre "$unit.*"}] [lmap unit $register_units {list registers "$unit.*"}]]
   for {set index 0} {$index < $count} {incr index} {
-    set group [expr {[$block_db findGroup "fifo_$index"] eq "NULL" ? "centre" : "fifo_$index"}]
-    lappend patterns [list $group "[format $fifo_unit $index].*"]
+    if {[$block_db findGroup "fifo_$index"] ne "NULL"} {
+      lappend patterns [list "fifo_$index" "[format $fifo_unit $index].*"]
+    } else {
+      lappend patterns [list centre "[format $fifo_unit $index].*"]
+    }
+    if {$index in $centre_trunks} {
+      lappend patterns [list centre "[format $trunk_unit $index].*"]
+    }
   }
   set members 0
   foreach inst [$block_db getInsts] {
@@ -434,7 +461,7 @@ foreach bterm [$block_db getBTerms] {
 }
 set ahb_pins [concat fabric_clk fabric_rst_n [lsort -dictionary $ahb_ports]]
 set_io_pin_constraint -pin_names $ahb_pins -group -order
-set_io_pin_constraint -pin_names $ahb_pins -region [format "top:%.3f-%.3f" $centre_east $register_east]
+set_io_pin_constraint -pin_names $ahb_pins -region [format "top:%.3f-%.3f" $register_west $register_east]
 set_io_pin_constraint -direction input  -region top:*
 set_io_pin_constraint -direction output -region top:*
 place_pins -ver_layers $pin_layer -hor_layers M4 -min_distance $pin_spacing

@@ -55,9 +55,11 @@ set tile_row_halo           1.08
 
 # Units held in the band. Each FIFO (tile index in place of %d) takes the band's lower part over its
 # tile. The distributor, input buffer, reset, idle and configuration logic take the band's whole
-# height at the centre, and the counters and register slave the upper part just east of them. The
-# placer keeps other cells out of a region, so each stays small.
+# height at the centre, with the middle tiles' FIFOs and the trunk stages that belong there. The
+# counters and register slave take the upper part at the east end. The placer keeps other cells out
+# of a region, so each stays small.
 set fifo_unit               {g_feed[%d].u_fifo}
+set trunk_unit              {g_feed[%d].u_trunk}
 set fifo_fence_height       8.1
 set centre_units            {u_distributor u_input_buffer u_config_render u_idle_detect u_reset_ctrl}
 set centre_fence_width      280.0
@@ -104,8 +106,17 @@ set scan_first_stage        {*stage1_q*}
 set scan_max_length         500
 set scan_out_buffer         BUFx2_ASAP7_75t_L
 
-# Clock, chain count and first port bit of each domain; the tiles' chains take bits 0 to 383
-set scan_domains            {{render_clk 20 384} {fabric_clk 2 404}}
+# Clock, chain count and first port bit of each domain, from the package's chain counts. The
+# tiles' chains come first on the scan ports.
+set package [open rtl/common/idw_pkg.sv]
+set package_text [read $package]
+close $package
+foreach name {TILES TILE_CHAINS TOP_RENDER_CHAINS TOP_FABRIC_CHAINS} {
+  regexp "$name\\s*=\\s*(\\d+)" $package_text -> chain_sizes($name)
+}
+set tile_chain_bits         [expr {$chain_sizes(TILES) * $chain_sizes(TILE_CHAINS)}]
+set scan_domains            [list [list render_clk $chain_sizes(TOP_RENDER_CHAINS) $tile_chain_bits] \
+                                  [list fabric_clk $chain_sizes(TOP_FABRIC_CHAINS) [expr {$tile_chain_bits + $chain_sizes(TOP_RENDER_CHAINS)}]]]
 
 # ==================================================================
 # Placement
