@@ -9,7 +9,7 @@ SLVT_LIMIT_PCT  := 32
 OPENROAD        ?= openroad
 YOSYS           ?= yosys
 
-.PHONY: equiv-tile equiv-top scan-flush-tile xcheck-tile xcheck-top slvt-share verify-cases
+.PHONY: equiv-tile equiv-top scan-flush-tile scan-flush-top xcheck-tile xcheck-top slvt-share verify-cases
 
 # ==================================================================
 # Netlists of the layout
@@ -69,15 +69,19 @@ $(VERIFY)/cells/asap7_cells.v: scripts/scan_flush_cells.tcl
 	CELLS_OUT=$@ CELLS_LIBS="$(SLOW_LIBS)" $(YOSYS) -q -c $< > $(VERIFY)/cells/cells.log 2>&1 \
 	  || { tail -5 $(VERIFY)/cells/cells.log; exit 1; }
 
-# $(1) block, $(2) extra LEF files, $(3) netlist to use instead of the layout's
+# $(1) block, $(2) extra LEF files, $(3) netlist to use instead of the layout's,
+# $(4) chain list to use instead of the layout's, $(5) shell commands that set
+# blocks to the netlists of the hardened blocks, $(6) options for their chains
 define scan_flush
 	@start=$$(date +%s); \
 	work=$(VERIFY)/$(1)/scan; \
 	mkdir -p $$work; \
+	blocks=""; \
+	$(or $(5),true); \
 	if [ -n "$(3)" ]; then netlist=$(3); else $(call layout_netlist,$(1),$(2)); fi; \
-	$(PYTHON) scripts/scan_flush.py --block $(1) --netlist $$netlist --chains $(BUILD)/$(1)/scan_chains.txt \
-	  --out $$work/scan_chains.svh || exit 1; \
-	printf '%s\n' $(abspath rtl/common/idw_pkg.sv $(VERIFY)/cells/asap7_cells.v) $$(realpath $$netlist) \
+	$(PYTHON) scripts/scan_flush.py --block $(1) --netlist $$netlist --chains $(or $(4),$(BUILD)/$(1)/scan_chains.txt) \
+	  $(6) --out $$work/scan_chains.svh || exit 1; \
+	printf '%s\n' $(abspath rtl/common/idw_pkg.sv $(VERIFY)/cells/asap7_cells.v) $$(realpath $$blocks $$netlist) \
 	  $(abspath tb/scan/$(1)_scan_tb.sv) > $$work/files.f; \
 	$(call GATE_SIM_RUN,$$work/files.f,$(1)_scan_tb,$(abspath $(VERIFY)/$(1)/scan)) > $$work/sim.log 2>&1; \
 	status=$$?; \
@@ -93,7 +97,13 @@ define scan_flush
 endef
 
 scan-flush-tile: $(VERIFY)/cells/asap7_cells.v
-	$(call scan_flush,idw_tile,,$(NETLIST))
+	$(call scan_flush,idw_tile,,$(NETLIST),$(CHAIN_LIST),,)
+
+# The tiles run from their own layout netlist, and their chains lead the top's ports
+scan-flush-top: $(VERIFY)/cells/asap7_cells.v
+	$(call scan_flush,biak_idw,$(BUILD)/idw_tile/idw_tile.lef,$(NETLIST),$(CHAIN_LIST),\
+	  if [ -n "$(TILE_NETLIST)" ]; then netlist=$(TILE_NETLIST); else $(call layout_netlist,idw_tile,); fi; blocks=$$netlist,\
+	  --macro idw_tile --macro-chains $(BUILD)/idw_tile/scan_chains.txt)
 
 # ==================================================================
 # Four-state runs of the RTL
@@ -164,20 +174,40 @@ define edited_netlist
 	@if cmp -s $(3) $(4); then echo "FAIL  case $(1): $(2) changed nothing in $(3)"; exit 1; fi
 endef
 
-.PHONY: verify-case-equiv verify-case-scan verify-case-slvt verify-case-xcheck verify-case-xcheck-top
-verify-cases: verify-case-equiv verify-case-scan verify-case-slvt verify-case-xcheck verify-case-xcheck-top
+.PHONY: verify-case-equiv verify-case-equiv-top verify-case-scan verify-case-scan-top
+.PHONY: verify-case-slvt verify-case-xcheck verify-case-xcheck-top
+verify-cases: verify-case-equiv verify-case-scan verify-case-slvt verify-case-xcheck \
+              verify-case-equiv-top verify-case-scan-top verify-case-xcheck-top
+
+# $(1) block, $(2) check target, $(3) extra LEF files. NETLIST may name the source netlist.
+define equiv_case
+	@mkdir -p $(CASES)
+	@if [ -n "$(NETLIST)" ]; then netlist=$(NETLIST); else $(call last_netlist,$(1),$(3)); fi; \
+	cp $$netlist $(CASES)/$(1)_equiv_source.v
+	$(call edited_netlist,equiv gate swap $(1),tests/cases/verify_equiv_gate_swap.sed,$(CASES)/$(1)_equiv_source.v,$(CASES)/$(1)_gate_swap.v)
+	$(call expect_failure,equiv gate swap $(1),$(MAKE) -s $(2) VERIFY=$(CASES) NETLIST=$(CASES)/$(1)_gate_swap.v,^FAIL  equiv $(1): not equivalent)
+endef
+
+# $(1) block, $(2) check target, $(3) extra LEF files
+define scan_case
+	@mkdir -p $(CASES)
+	@if [ -n "$(NETLIST)" ]; then netlist=$(NETLIST); else $(call layout_netlist,$(1),$(3)); fi; \
+	cp $$netlist $(CASES)/$(1)_scan_source.v
+	$(call edited_netlist,scan broken chain $(1),tests/cases/verify_scan_broken_chain.sed,$(CASES)/$(1)_scan_source.v,$(CASES)/$(1)_broken_chain.v)
+	$(call expect_failure,scan broken chain $(1),$(MAKE) -s $(2) VERIFY=$(CASES) NETLIST=$(CASES)/$(1)_broken_chain.v,^FAIL  scan flush $(1): [1-9][0-9]* wrong bits)
+endef
 
 verify-case-equiv:
-	@mkdir -p $(CASES)
-	@$(call last_netlist,idw_tile,); cp $$netlist $(CASES)/equiv_source.v
-	$(call edited_netlist,equiv gate swap,tests/cases/verify_equiv_gate_swap.sed,$(CASES)/equiv_source.v,$(CASES)/equiv_gate_swap.v)
-	$(call expect_failure,equiv gate swap,$(MAKE) -s equiv-tile VERIFY=$(CASES) NETLIST=$(CASES)/equiv_gate_swap.v,^FAIL  equiv idw_tile: not equivalent)
+	$(call equiv_case,idw_tile,equiv-tile,)
+
+verify-case-equiv-top:
+	$(call equiv_case,biak_idw,equiv-top,$(BUILD)/idw_tile/idw_tile.lef)
 
 verify-case-scan: $(VERIFY)/cells/asap7_cells.v
-	@mkdir -p $(CASES)
-	@$(call layout_netlist,idw_tile,); cp $$netlist $(CASES)/scan_source.v
-	$(call edited_netlist,scan broken chain,tests/cases/verify_scan_broken_chain.sed,$(CASES)/scan_source.v,$(CASES)/scan_broken_chain.v)
-	$(call expect_failure,scan broken chain,$(MAKE) -s scan-flush-tile VERIFY=$(CASES) NETLIST=$(CASES)/scan_broken_chain.v,^FAIL  scan flush idw_tile: [1-9][0-9]* wrong bits)
+	$(call scan_case,idw_tile,scan-flush-tile,)
+
+verify-case-scan-top: $(VERIFY)/cells/asap7_cells.v
+	$(call scan_case,biak_idw,scan-flush-top,$(BUILD)/idw_tile/idw_tile.lef)
 
 verify-case-slvt:
 	$(call expect_failure,slvt over limit,$(MAKE) -s slvt-share BLOCK=verify_slvt_over LAYOUT=tests/cases/verify_slvt_over.def,^FAIL  slvt share verify_slvt_over: [0-9]+ SLVT of)
