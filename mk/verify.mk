@@ -29,9 +29,10 @@ NETLIST_DEF=$$def NETLIST_OUT=$$netlist NETLIST_LEFS="$(KIT_LEFS) $(2)" \
 echo "netlist of $$def"
 endef
 
-# The flow's own final netlist when it is the newest, else one from the DEF
+# The flow's own final netlist when its stage is the newest, else one from the DEF
 define last_netlist
-if [ -f $(BUILD)/$(1)/final.v ] && ! [ $(BUILD)/$(1)/route.def -nt $(BUILD)/$(1)/final.v ]; then \
+newest=$$(ls -t $(addprefix $(BUILD)/$(1)/,final.v final.def route.def cts.def place.def) 2>/dev/null | head -1); \
+if [ -f $(BUILD)/$(1)/final.v ] && [ "$$newest" = $(BUILD)/$(1)/final.v -o "$$newest" = $(BUILD)/$(1)/final.def ]; then \
   netlist=$(BUILD)/$(1)/final.v; \
 else \
   $(call layout_netlist,$(1),$(2)); \
