@@ -155,6 +155,7 @@ proc fence {name x_min y_min x_max y_max} {
 
 set band_top      [expr {$margin_y + $core_height}]
 set fifo_top      [expr {$band_bottom + $fifo_fence_height}]
+
 # The centre region spans the tiles whose middle lies within half its width of the die's middle
 set centre_west $die_width
 set centre_east 0.0
@@ -169,6 +170,7 @@ dict for {index inst} $tile_by_index {
     lappend side_tiles $index $west $east
   }
 }
+
 # The counters and register slave sit at the east end, clear of the trunk stages' way
 set register_east [expr {$margin_x + $core_width}]
 set register_west [expr {$register_east - $register_fence_width}]
@@ -188,57 +190,50 @@ dict for {index inst} $tile_by_index {
   }
 }
 
-# Membership goes by instance name, so it can be given again to cells that are rebuilt
-proc fence_units {} {
-  upvar #0 block_db block_db tile_count count fifo_unit fifo_unit trunk_unit trunk_unit \
-           centre_units centre_units register_units register_units centre_trunks centre_trunks
-  set patterns [concat [lmap unit $centre_units {list centre "$unit.*"}] [lmap unit $register_units {list registers "$unit.*"}]]
-  for {set index 0} {$index < $count} {incr index} {
-    if {[$block_db findGroup "fifo_$index"] ne "NULL"} {
-      lappend patterns [list "fifo_$index" "[format $fifo_unit $index].*"]
-    } else {
-      lappend patterns [list centre "[format $fifo_unit $index].*"]
-    }
-    if {$index in $centre_trunks} {
-      lappend patterns [list centre "[format $trunk_unit $index].*"]
-    }
+# Members by instance name, the unit's path in the RTL
+set patterns [concat [lmap unit $centre_units {list centre "$unit.*"}] [lmap unit $register_units {list registers "$unit.*"}]]
+for {set index 0} {$index < $tile_count} {incr index} {
+  if {[$block_db findGroup "fifo_$index"] ne "NULL"} {
+    lappend patterns [list "fifo_$index" "[format $fifo_unit $index].*"]
+  } else {
+    lappend patterns [list centre "[format $fifo_unit $index].*"]
   }
-  set members 0
-  foreach inst [$block_db getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    foreach pattern $patterns {
-      lassign $pattern group unit
-      if {[string match [string map {[ \\[ ] \\]} $unit] $name]} {
-        [$block_db findGroup $group] addInst $inst
-        incr members
-        break
-      }
-    }
+  if {$index in $centre_trunks} {
+    lappend patterns [list centre "[format $trunk_unit $index].*"]
   }
-  puts "floorplan: $members cells fenced"
 }
-fence_units
+set members 0
+foreach inst [$block_db getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  foreach pattern $patterns {
+    lassign $pattern group unit
+    if {[string match [string map {[ \\[ ] \\]} $unit] $name]} {
+      [$block_db findGroup $group] addInst $inst
+      incr members
+      break
+    }
+  }
+}
+puts "floorplan: $members cells fenced"
 
 # ==================================================================
 # Long nets
 # ==================================================================
 
-# Where a cell is kept: over a tile, in a trunk stage, or else near the centre
+# Where a cell is kept: its region, or the centre. A tile counts as the place of its FIFO, which abuts it.
+dict for {index inst} $tile_by_index {
+  set tile_home([$inst getName]) [expr {[$block_db findGroup "fifo_$index"] ne "NULL" ? "fifo_$index" : "centre"}]
+}
 proc home {inst} {
-  upvar #0 tile_lib_cell tile_lib_cell tile_index_of tile_index_of
-  if {[$inst getMaster] eq $tile_lib_cell} {
-    return "fifo_$tile_index_of([$inst getName])"
+  upvar #0 tile_home tile_home
+  if {[info exists tile_home([$inst getName])]} {
+    return $tile_home([$inst getName])
   }
   set group [$inst getGroup]
   if {$group ne "NULL"} {
     return [$group getName]
   }
   return centre
-}
-
-# A tile and its FIFO abut, so they count as one place
-dict for {index inst} $tile_by_index {
-  set tile_index_of([$inst getName]) $index
 }
 
 # The trunk, credit, event, reset and configuration wires cross the band, and the upper layers' lower

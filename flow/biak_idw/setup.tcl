@@ -9,6 +9,7 @@
 
 set design_top          biak_idw
 set design_sdc          constraints/biak_idw_func.sdc
+
 # Only scan_en toggles within a test; scan_mode stays at 0 so that the reset bypass and the port
 # gates it selects are not timed as functional paths
 set layout_free_ports   {scan_en}
