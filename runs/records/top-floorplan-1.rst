@@ -3,7 +3,7 @@ top-floorplan-1: top floorplan and placement
 ==============================================
 
 The top ``biak_idw`` was floorplanned and placed by the flow library's
-floorplan and place stages with the block scripts of commit c0c3ab5, timed at
+floorplan and place stages with the block scripts of commit b93c1d3, timed at
 SS with 5% derates on cells and nets, 21 ps of setup uncertainty and an ideal
 clock. Its netlist was synthesized from the top RTL alone (commit 34f8fef),
 with the tile as a cell of its timing view. The tile was first a stand-in
@@ -92,24 +92,27 @@ reads as follows.
 ==========================================  ===========  ============
 Placed at SS, ideal clock                   WNS (ps)     TNS (ns)
 ==========================================  ===========  ============
-All endpoints                               -277.1       -268.1
-Without scan enable and scan-in endpoints   -277.1       -37.9
+All endpoints                               -205.9       -304.3
+Without scan enable and scan-in endpoints   -205.9       -37.6
 ==========================================  ===========  ============
 
-The worst endpoints by kind:
+The worst endpoints by kind, with their share of TNS:
 
 .. code-block:: text
 
-   px_qx -> u_distributor.any_q / several_q           -277.1 ps  (input budget 250 ps, skid-buffer bypass)
-   u_reset_ctrl.render_copy_q -> FIFO resets          -219.3 ps
-   scan_en -> SE of 180 flops                         -136.9 ps
-   u_tile1 -> sc_wr_addr, sc_rd_addr                   -83.0 ps  (tile's clock-to-output)
-   u_input_buffer.px_ready_q -> px_ready               -81.1 ps  (output budget 280 ps)
-   g_feed -> qd_valid, cfg_pitch, rst_sync_n           -29.6 ps and less
+   px_qx, px_valid -> u_distributor.any_q / several_q   -205.9 ps   -3.1 ns  (input budget 250 ps, skid-buffer bypass)
+   u_reset_ctrl.render_copy_q -> u_idle_detect          -183.6 ps   -1.7 ns  (reset copy's fanout tree)
+   scan_en -> SE of 4,909 flops                         -139.4 ps   -266.6 ns
+   u_tile0 -> u_counters and FIFO 0                     -111.5 ps   -0.7 ns
+   u_tile* -> sc_wr_addr, sc_rd_addr                     -83.0 ps   -31.2 ns (tile's clock-to-output, 8 tiles)
+   u_input_buffer.px_ready_q -> px_ready                 -73.3 ps
+   g_feed -> qd_valid, qd_lx, scan_out                   -58.2 ps and less
 
 The scan enable is timed at the functional period in layout only, since
-sign-off holds it in both modes. The other misses are the RTL's logic depth
-and fanout and the tile's own output paths, and stand against the phase goal
-of -36 ps. The global route of this placement closes with 315 gcell edges
-over the adjusted capacity, all with free tracks. The clock tree, routing and
-shift mode were not run.
+sign-off holds it in both modes. The tile's cache outputs leave its clock pin
+690 to 729 ps late by its timing view, which counts its own tree of about
+250 ps while the top's clock is still ideal. The other misses are the RTL's
+logic depth and fanout, and all stand against the phase goal of -36 ps. The
+global route of these placements closed every time at 27 um, with 218 to
+2,696 gcell edges over the adjusted capacity and all with free tracks. The
+clock tree, routing and shift mode were not run.

@@ -2,7 +2,7 @@
 top-grid-1: top power grid and drop
 ===================================
 
-The top's grid of commit c0c3ab5 was built on the placements of
+The top's grid of commit b93c1d3 was built on the placements of
 top-floorplan-1 and its static drop estimated by the router's own analysis,
 fed at the bumps. The sign-off analysis was not run.
 
@@ -58,15 +58,15 @@ Band straps (M5, M7)        VDD cells   VSS cells   VDD worst   VSS worst
 
 The worst point is the distributor's and input buffer's clock gates, each
 driving about 650 clock pins with no tree yet. On the tile's own views, with
-the last floorplan, the result is 0.80% (VDD) and 1.06% (VSS) at the band's
-cells, 1.38% and 1.46% at the clock gates, and 0.18% and 0.70% at the tiles'
+the last floorplan, the result is 0.86% (VDD) and 0.93% (VSS) at the band's
+cells, 1.45% and 1.55% at the clock gates, and 0.18% and 0.70% at the tiles'
 M7 pins, against the top's share of 1.9%.
 
 .. code-block:: text
 
-   Total power      : 3.36e-01 W
-   Percentage drop  : 1.38 %    (VDD, at u_distributor.u_beat_gate.u_icg)
-   Percentage drop  : 1.46 %    (VSS, at u_distributor.u_beat_gate.u_icg)
+   Total power      : 3.37e-01 W
+   Percentage drop  : 1.45 %    (VDD, at u_input_buffer.u_skid_gate.u_icg)
+   Percentage drop  : 1.55 %    (VSS, at u_input_buffer.u_skid_gate.u_icg)
 
 These are estimates. The activity is not the workload's, the tiles' power is
 a uniform figure, and the clock gates will be relieved by the tree. The
