@@ -103,7 +103,7 @@ The worst endpoints by kind, with their share of TNS:
    px_qx, px_valid -> u_distributor.any_q / several_q   -205.9 ps   -3.1 ns  (input budget 250 ps, skid-buffer bypass)
    u_reset_ctrl.render_copy_q -> u_idle_detect          -183.6 ps   -1.7 ns  (reset copy's fanout tree)
    scan_en -> SE of 4,909 flops                         -139.4 ps   -266.6 ns
-   u_tile0 -> u_counters and FIFO 0                     -111.5 ps   -0.7 ns
+   u_tile0 -> u_counters.pixels_q                       -111.5 ps   -0.7 ns  (ev_pixels across the die to the east end)
    u_tile* -> sc_wr_addr, sc_rd_addr                     -83.0 ps   -31.2 ns (tile's clock-to-output, 8 tiles)
    u_input_buffer.px_ready_q -> px_ready                 -73.3 ps
    g_feed -> qd_valid, qd_lx, scan_out                   -58.2 ps and less
