@@ -189,13 +189,13 @@ define equiv_case
 	$(call expect_failure,equiv gate swap $(1),$(MAKE) -s $(2) VERIFY=$(CASES) NETLIST=$(CASES)/$(1)_gate_swap.v,^FAIL  equiv $(1): not equivalent)
 endef
 
-# $(1) block, $(2) check target, $(3) extra LEF files
+# $(1) block, $(2) check target, $(3) extra LEF files, $(4) sed script, $(5) expected failure
 define scan_case
 	@mkdir -p $(CASES)
 	@if [ -n "$(NETLIST)" ]; then netlist=$(NETLIST); else $(call layout_netlist,$(1),$(3)); fi; \
 	cp $$netlist $(CASES)/$(1)_scan_source.v
-	$(call edited_netlist,scan broken chain $(1),tests/cases/verify_scan_broken_chain.sed,$(CASES)/$(1)_scan_source.v,$(CASES)/$(1)_broken_chain.v)
-	$(call expect_failure,scan broken chain $(1),$(MAKE) -s $(2) VERIFY=$(CASES) NETLIST=$(CASES)/$(1)_broken_chain.v,^FAIL  scan flush $(1): [1-9][0-9]* wrong bits)
+	$(call edited_netlist,$(basename $(notdir $(4))),$(4),$(CASES)/$(1)_scan_source.v,$(CASES)/$(1)_$(basename $(notdir $(4))).v)
+	$(call expect_failure,$(basename $(notdir $(4))) $(1),$(MAKE) -s $(2) VERIFY=$(CASES) NETLIST=$(CASES)/$(1)_$(basename $(notdir $(4))).v,$(5))
 endef
 
 verify-case-equiv:
@@ -204,11 +204,15 @@ verify-case-equiv:
 verify-case-equiv-top:
 	$(call equiv_case,biak_idw,equiv-top,$(BUILD)/idw_tile/idw_tile.lef)
 
+SCAN_BROKEN  := tests/cases/verify_scan_broken_chain.sed
+SCAN_PLAIN   := tests/cases/verify_scan_plain_flop.sed
+
 verify-case-scan: $(VERIFY)/cells/asap7_cells.v
-	$(call scan_case,idw_tile,scan-flush-tile,)
+	$(call scan_case,idw_tile,scan-flush-tile,,$(SCAN_BROKEN),^FAIL  scan flush idw_tile: [1-9][0-9]* wrong bits)
+	$(call scan_case,idw_tile,scan-flush-tile,,$(SCAN_PLAIN),^FAIL  scan flush idw_tile: 1 flops or latches have no scan input)
 
 verify-case-scan-top: $(VERIFY)/cells/asap7_cells.v
-	$(call scan_case,biak_idw,scan-flush-top,$(BUILD)/idw_tile/idw_tile.lef)
+	$(call scan_case,biak_idw,scan-flush-top,$(BUILD)/idw_tile/idw_tile.lef,$(SCAN_BROKEN),^FAIL  scan flush biak_idw: [1-9][0-9]* wrong bits)
 
 verify-case-slvt:
 	$(call expect_failure,slvt over limit,$(MAKE) -s slvt-share BLOCK=verify_slvt_over LAYOUT=tests/cases/verify_slvt_over.def,^FAIL  slvt share verify_slvt_over: [0-9]+ SLVT of)

@@ -19,6 +19,7 @@ import sys
 
 PORT = re.compile(r'^\s*(input|output)\s*\[(\d+):(\d+)\]\s*(scan_in|scan_out)\s*;', re.M)
 INSTANCE = re.compile(r'^\s*(SDF\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(', re.M)
+PLAIN_STORAGE = re.compile(r'^\s*((DFF|DHL|DLL)\w*_ASAP7_75t_\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(', re.M)
 
 
 def fail(block, message):
@@ -82,6 +83,11 @@ def main():
     if sorted(lengths) != list(range(count)) or min(chains, default=first_own) != first_own:
         fail(args.block, f'the netlist has {count} chains, the chain lists give bits {min(lengths)} to {max(lengths)} '
                          f'({len(lengths)} in all, own chains from bit {min(chains, default=-1)})')
+
+    # Full scan: no flop or latch of the netlist is left without its scan twin
+    plain_storage = [plain(match.group(3)) for match in PLAIN_STORAGE.finditer(text)]
+    if plain_storage:
+        fail(args.block, f'{len(plain_storage)} flops or latches have no scan input, e.g. {plain_storage[0]}')
 
     flops = [plain(match.group(2)) for match in INSTANCE.finditer(text)]
     listed = [name for order in chains.values() for name in order]
