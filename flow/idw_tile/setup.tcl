@@ -18,10 +18,16 @@ set layout_free_ports   {scan_en}
 set floorplan_corners       {slow}
 set floorplan_site          asap7sc7p5t
 set floorplan_utilization   0.64
-set floorplan_aspect        [expr {116.0 / 125.0}]
+# A tile about 130 x 110 um puts eight of them, 10.4 um channels and the 27 um
+# north band (the narrowest that routes) into an 8:1 die
+set floorplan_aspect        [expr {110.0 / 130.0}]
 set floorplan_margins       {1.08 1.08 1.08 1.08}
 set floorplan_tap_cell      TAPCELL_ASAP7_75t_L
 set floorplan_tap_distance  25
+
+# Lane k's cells, by instance name
+set lane_pattern            {g_lane\\\[*}
+set lane_index_pattern      {^g_lane\\?\[([0-9])}
 
 # Signals stay below the M7 supply pins; M1 holds the cells' own pins
 set route_signal_layers     M2-M6
@@ -52,6 +58,7 @@ set scan_domains            {{render_clk 36 0}}
 
 set place_corners           {slow}
 set place_density           0.70
+set place_guides            {lane_0 lane_1 lane_2 lane_3}
 
 # ==================================================================
 # Clock tree
@@ -69,7 +76,9 @@ set cts_hold_margin         10
 # ==================================================================
 
 set route_corners           {slow fast}
-set route_layer_adjustment  0.25
+# M2 keeps a wider reserve for the rails and pin access. At 0.25 on M3 the
+# lanes' cache data overflowed where they rise from their pins.
+set route_layer_adjustment  {M2 0.25 M3-M6 0.15}
 set route_hold_margin       5
 
 # ==================================================================
@@ -77,6 +86,9 @@ set route_hold_margin       5
 # ==================================================================
 
 set finish_corners          {slow fast}
+
+# Flat timing reads hold inside a tile a few ps worse than the tile alone
+set eco_hold_margin         5
 # Fillers of both flavours, since a row's implant must match its neighbours
 set finish_fillers          {}
 foreach flavour {L SL} {
