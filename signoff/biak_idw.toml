@@ -24,9 +24,9 @@ sdc  = ["constraints/biak_idw_shift.sdc"]
 # Hardened tile
 [[macro]]
 name = "idw_tile"
-lef  = "build/idw_tile/views/idw_tile.lef"
+lef  = "build/idw_tile/idw_tile.lef"
 gds  = "build/idw_tile/final.gds"
-lib  = { slow = "build/idw_tile/views/idw_tile_slow.lib", typical = "build/idw_tile/views/idw_tile_typical.lib", fast = "build/idw_tile/views/idw_tile_fast.lib" }
+lib  = { slow = "build/idw_tile/idw_tile_slow.lib", typical = "build/idw_tile/idw_tile_typical.lib", fast = "build/idw_tile/idw_tile_fast.lib" }
 
 # Scan
 [[inserted]]
