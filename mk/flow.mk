@@ -22,10 +22,14 @@ kit_libs      = $(foreach vt,LVT SLVT, \
                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 SLOW_LIBS    := $(call kit_libs,SS)
+TYPICAL_LIBS := $(call kit_libs,TT)
 FAST_LIBS    := $(call kit_libs,FF)
 KIT_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+KIT_GDS      := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 # Small cells crowd the pins, and every flop must have a scan twin
 DONT_USE        := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF*
@@ -43,7 +47,8 @@ SOURCES_biak_idw  := $(SOURCES_idw_tile) $(wildcard rtl/top/*.sv)
 SDC_idw_tile      := constraints/idw_tile_func.sdc
 SDC_biak_idw      := constraints/biak_idw_func.sdc
 
-FLOW_LIB          := $(sort $(wildcard flow/lib/*.tcl))
+# Views and pictures read a finished layout and redo no stage
+FLOW_LIB          := $(sort $(filter-out %/views.tcl %/picture.tcl,$(wildcard flow/lib/*.tcl)))
 FLOW_HOOK_FILES   := $(sort $(wildcard $(LAYOUT_HOOKS)/*.tcl))
 
 # ==================================================================
@@ -60,6 +65,7 @@ stamp = $(shell mkdir -p $(dir $(1)) && \
 layout_env = FLOW_BLOCK=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_THREADS=$(FLOW_THREADS) \
              FLOW_HOOKS=$(LAYOUT_HOOKS) PLATFORM_DIR=$(PLATFORM_DIR) \
              FLOW_LEFS="$(KIT_LEFS)" FLOW_SLOW_LIBS="$(SLOW_LIBS)" FLOW_FAST_LIBS="$(FAST_LIBS)" \
+             FLOW_TYPICAL_LIBS="$(TYPICAL_LIBS)" \
              FLOW_DONT_USE="$(LAYOUT_DONT_USE)"
 
 # ==================================================================
@@ -119,17 +125,37 @@ $$($(1)_DIR)/final.odb: $$($(1)_DIR)/stamps/final $$($(1)_DIR)/route.odb
 	  || { tail -20 $$($(1)_DIR)/logs/finish.log; exit 1; }
 	@cat $$($(1)_DIR)/reports/final_wns.txt
 
-$$($(1)_DIR)/$(1)_slow.lib $$($(1)_DIR)/$(1).lef: $$($(1)_DIR)/final.odb flow/lib/views.tcl
+# Timing views one corner a session; the abstract comes with the slow one.
+# Links at the block folder keep the older paths working.
+$$($(1)_DIR)/views/$(1)_slow.lib $$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/final.odb flow/lib/views.tcl
 	@echo "views $(1) slow"
 	@$(call layout_env,$(1)) FLOW_VIEW_CORNER=slow \
 	  $(LAYOUT_RUN) flow/lib/views.tcl > $$($(1)_DIR)/logs/views_slow.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/logs/views_slow.log; exit 1; }
+	@ln -sf views/$(1).lef $$($(1)_DIR)/$(1).lef
+	@ln -sf views/$(1)_slow.lib $$($(1)_DIR)/$(1)_slow.lib
 
-$$($(1)_DIR)/$(1)_fast.lib: $$($(1)_DIR)/final.odb flow/lib/views.tcl
+$$($(1)_DIR)/views/$(1)_typical.lib: $$($(1)_DIR)/final.odb flow/lib/views.tcl
+	@echo "views $(1) typical"
+	@$(call layout_env,$(1)) FLOW_VIEW_CORNER=typical \
+	  $(LAYOUT_RUN) flow/lib/views.tcl > $$($(1)_DIR)/logs/views_typical.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/logs/views_typical.log; exit 1; }
+
+$$($(1)_DIR)/views/$(1)_fast.lib: $$($(1)_DIR)/final.odb flow/lib/views.tcl
 	@echo "views $(1) fast"
 	@$(call layout_env,$(1)) FLOW_VIEW_CORNER=fast \
 	  $(LAYOUT_RUN) flow/lib/views.tcl > $$($(1)_DIR)/logs/views_fast.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/logs/views_fast.log; exit 1; }
+	@ln -sf views/$(1)_fast.lib $$($(1)_DIR)/$(1)_fast.lib
+
+# Routed DEF merged with the kit's cell layouts
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.odb flow/lib/stream_gds.py
+	@echo "gds $(1)"
+	@$(PYTHON) flow/lib/stream_gds.py --def $$($(1)_DIR)/final.def --top $(1) --out $$@ \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) \
+	  > $$($(1)_DIR)/logs/gds.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/gds.log; exit 1; }
+	@tail -1 $$($(1)_DIR)/logs/gds.log
+
 endef
 
 $(foreach block,$(FLOW_BLOCKS),$(eval $(call flow_block,$(block))))
@@ -138,8 +164,8 @@ $(foreach block,$(FLOW_BLOCKS),$(eval $(call flow_block,$(block))))
 # Targets
 # ==================================================================
 
-.PHONY: synth floorplan place cts route finish views
-.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile finish-tile views-tile
+.PHONY: synth floorplan place cts route finish views gds
+.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile finish-tile views-tile gds-tile picture-tile
 
 synth:     $(BUILD)/$(BLOCK)/synth.v
 floorplan: $(BUILD)/$(BLOCK)/floorplan.odb
@@ -147,7 +173,8 @@ place:     $(BUILD)/$(BLOCK)/place.odb
 cts:       $(BUILD)/$(BLOCK)/cts.odb
 route:     $(BUILD)/$(BLOCK)/route.odb
 finish:    $(BUILD)/$(BLOCK)/final.odb
-views:     $(BUILD)/$(BLOCK)/$(BLOCK).lef $(BUILD)/$(BLOCK)/$(BLOCK)_slow.lib $(BUILD)/$(BLOCK)/$(BLOCK)_fast.lib
+views:     $(addprefix $(BUILD)/$(BLOCK)/views/$(BLOCK),.lef _slow.lib _typical.lib _fast.lib)
+gds:       $(BUILD)/$(BLOCK)/final.gds
 
 synth-tile:     $(BUILD)/idw_tile/synth.v
 floorplan-tile: $(BUILD)/idw_tile/floorplan.odb
@@ -155,7 +182,15 @@ place-tile:     $(BUILD)/idw_tile/place.odb
 cts-tile:       $(BUILD)/idw_tile/cts.odb
 route-tile:     $(BUILD)/idw_tile/route.odb
 finish-tile:    $(BUILD)/idw_tile/final.odb
-views-tile:     $(BUILD)/idw_tile/idw_tile.lef $(BUILD)/idw_tile/idw_tile_slow.lib $(BUILD)/idw_tile/idw_tile_fast.lib
+views-tile:     $(addprefix $(BUILD)/idw_tile/views/idw_tile,.lef _slow.lib _typical.lib _fast.lib)
+gds-tile:       $(BUILD)/idw_tile/final.gds
+
+# Layout picture of the tile for the documents
+picture-tile: $(BUILD)/idw_tile/final.odb
+	@mkdir -p doc/images
+	@QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(KIT_LEFS)" FLOW_DEF=$(BUILD)/idw_tile/final.def \
+	  FLOW_IMAGE=doc/images/idw_tile.png openroad -exit flow/lib/picture.tcl \
+	  > $(BUILD)/idw_tile/logs/picture.log 2>&1 || { tail -20 $(BUILD)/idw_tile/logs/picture.log; exit 1; }
 
 # ==================================================================
 # Floorplan and scan check

@@ -1,13 +1,14 @@
 # ------------------------------------------------------------------
 # eco.tcl
-# Hold repair on the routed tile
+# Setup and hold repair on the routed tile
 # ------------------------------------------------------------------
 
-# Hold misses left by routing get buffers here, and only the nets they
-# touch are routed again
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0
+# The router's own wires are extracted, so the repair sees their detours
+extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
+repair_timing -setup
+repair_timing -hold -hold_margin $eco_hold_margin
 
+# Only the nets that the repair touched are routed again
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

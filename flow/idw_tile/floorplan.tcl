@@ -12,13 +12,18 @@ set dbu      [$block_db getDbUnitsPerMicron]
 
 # Core sized from the netlist with every flop counted as its scan twin
 set cell_area 0.0
+set lane_area 0.0
 foreach inst [$block_db getInsts] {
   set master [$inst getMaster]
   set twin   [regsub $scan_twin_pattern [$master getName] $scan_twin_name]
   if {$twin ne [$master getName]} {
     set master [[ord::get_db] findMaster $twin]
   }
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match $lane_pattern [$inst getName]]} {
+    set lane_area [expr {$lane_area + $area}]
+  }
 }
 
 set site        [[lindex [[ord::get_db] getLibs] 0] findSite $floorplan_site]
@@ -93,6 +98,38 @@ set_io_pin_constraint -pin_names $north -region top:*
 
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
            -exclude left:* -exclude right:*
+
+# ==================================================================
+# Lane slices
+# ==================================================================
+
+# Each lane's cells start in a region over its cache pins, as high as the
+# lanes' share of the cell area, so the window, input stage and shared
+# control take the rows above at the same density. The regions only guide
+# the first placement and are released after it, because the placer shuts
+# a region to all other cells and the tree and repair buffers join no group.
+set core        [$block_db getCoreArea]
+set lane_share  [expr {$lane_area / $cell_area}]
+set lane_top    [expr {[$core yMin] + round($lane_share * [$core dy])}]
+set slice_width [expr {[$core dx] / 4.0}]
+
+for {set lane 0} {$lane < 4} {incr lane} {
+  set name   "lane_$lane"
+  set region [odb::dbRegion_create $block_db $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round([$core xMin] + $lane * $slice_width)}] [$core yMin] \
+                            [expr {round([$core xMin] + ($lane + 1) * $slice_width)}] $lane_top
+  odb::dbGroup_create $region $name
+}
+
+foreach inst [$block_db getInsts] {
+  if {[regexp $lane_index_pattern [$inst getName] -> lane]} {
+    [$block_db findGroup "lane_$lane"] addInst $inst
+  }
+}
+
+puts [format "floorplan: lanes hold %.1f%% of the cell area, slices %.2f um wide and %.2f um high" \
+  [expr {100 * $lane_share}] [expr {$slice_width / $dbu}] [expr {($lane_top - [$core yMin]) / double($dbu)}]]
 
 # ==================================================================
 # Taps

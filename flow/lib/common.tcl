@@ -75,9 +75,11 @@ proc load_stage {stage corners} {
 # Saving
 # ==================================================================
 
-proc save_stage {stage} {
-  write_db  [file join $::results $stage.odb]
-  write_def [file join $::results $stage.def]
+proc save_stage {stage {layout 1}} {
+  if {$layout} {
+    write_db  [file join $::results $stage.odb]
+    write_def [file join $::results $stage.def]
+  }
   report_wns -digits 1                     > [file join $::reports ${stage}_wns.txt]
   report_tns -digits 1                    >> [file join $::reports ${stage}_wns.txt]
   report_worst_slack -min -digits 1       >> [file join $::reports ${stage}_wns.txt]

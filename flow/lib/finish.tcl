@@ -16,7 +16,11 @@ filler_placement $finish_fillers
 global_connect
 check_placement
 
+# Layout is written ahead of extraction, which drops the router's patches
+write_db  [file join $results final.odb]
+write_def [file join $results final.def]
+
 extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
 write_verilog [file join $results final.v]
 write_spef    [file join $results final.spef]
-save_stage final
+save_stage final 0

@@ -15,6 +15,20 @@ load_stage floorplan $place_corners
 global_placement -density $place_density
 source [file join $flow_lib scan_stitch.tcl]
 
+# Guide regions of the block are released once they have shaped the first
+# placement; the cells keep their places as the start of the next one
+if {[info exists place_guides]} {
+  foreach name $place_guides {
+    set group  [[ord::get_db_block] findGroup $name]
+    set region [$group getRegion]
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+}
+
 # ==================================================================
 # Placement
 # ==================================================================

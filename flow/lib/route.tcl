@@ -13,7 +13,16 @@ set_propagated_clock [all_clocks]
 # Global route
 # ==================================================================
 
-set_global_routing_layer_adjustment $route_signal_layers $route_layer_adjustment
+# One value for every signal layer, or pairs of layers and value
+if {[llength $route_layer_adjustment] == 1} {
+  set route_layer_adjustment [list $route_signal_layers $route_layer_adjustment]
+}
+foreach {layers adjustment} $route_layer_adjustment {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+
+# A clean route writes no report, so an older one must not stand
+file delete -force [file join $reports route_congestion.rpt]
 global_route -congestion_report_file [file join $reports route_congestion.rpt]
 
 estimate_parasitics -global_routing

@@ -18,7 +18,9 @@ set source [open $design_sdc]
 set text   [read $source]
 close $source
 regsub -all -line {^set_driving_cell.*$} $text {} text
-set view_sdc [file join $results views_$corner.sdc]
+set views    [file join $results views]
+file mkdir $views
+set view_sdc [file join $views ${design_top}_$corner.sdc]
 set target [open $view_sdc w]
 puts -nonewline $target $text
 close $target
@@ -28,7 +30,7 @@ source [file join $::env(PLATFORM_DIR) setRC.tcl]
 read_spef [file join $results final.spef]
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name ${design_top}_$corner [file join $results ${design_top}_$corner.lib]
+write_timing_model -library_name ${design_top}_$corner [file join $views ${design_top}_$corner.lib]
 if {$corner eq "slow"} {
-  write_abstract_lef [file join $results $design_top.lef]
+  write_abstract_lef [file join $views $design_top.lef]
 }
