@@ -206,15 +206,22 @@ module idw_tile_window
   end
 
   // Request fields load on every allocation, and only the valid bits
-  // wait for the late hit decision
+  // wait for the late hit decision. The mask is reset so that the port
+  // shows no unknown mask before the first read.
   always_ff @(posedge clk) begin
-    if (read_free & spare_valid) begin
-      read_mask    <= spare_mask;
+    if (!reset_n)
+      read_mask <= '0;
+    else if (read_free & spare_valid)
+      read_mask <= spare_mask;
+    else if (read_free & allocate)
+      read_mask <= allocate_reads;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_free & spare_valid)
       read_address <= spare_address;
-    end else if (read_free & allocate) begin
-      read_mask    <= allocate_reads;
+    else if (read_free & allocate)
       read_address <= address_quad;
-    end
   end
 
   always_ff @(posedge clk) begin

@@ -111,11 +111,17 @@ module idw_tile_writeback
       write_valid <= 1'b0;
   end
 
+  // The mask is reset so that the port shows no unknown mask before the first write
   always_ff @(posedge clk) begin
-    if (send_load) begin
-      write_mask    <= send_mask;
+    if (!reset_n)
+      write_mask <= '0;
+    else if (send_load)
+      write_mask <= send_mask;
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_load)
       write_address <= send_address;
-    end
   end
 
 endmodule
