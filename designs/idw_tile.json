@@ -43,7 +43,8 @@
       "+test=reset_render",
       "+test=drops",
       "+test=merge_rules"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/idw_ref_pkg.sv",
