@@ -27,21 +27,6 @@ module idw_distributor
 
   localparam int CREDIT_W = $clog2(FIFO_DEPTH + 1);
 
-  // Number of set bits, up to three, as a tree of pairs
-  function automatic logic [1:0] count_to_three(input logic [7:0] bits);
-    logic [3:0][1:0] pair;
-    logic [1:0][2:0] quad;
-    logic [3:0]      sum;
-    for (int i = 0; i < 4; i++) begin
-      pair[i] = {1'b0, bits[2*i]} + {1'b0, bits[2*i+1]};
-    end
-    for (int i = 0; i < 2; i++) begin
-      quad[i] = {1'b0, pair[2*i]} + {1'b0, pair[2*i+1]};
-    end
-    sum = {1'b0, quad[0]} + {1'b0, quad[1]};
-    return (sum > 4'd3) ? 2'd3 : sum[1:0];
-  endfunction
-
   //----------------------------------------------------------------
   // Beat register
   //----------------------------------------------------------------
@@ -49,26 +34,25 @@ module idw_distributor
   logic [SLOTS-1:0]             pending_q;
   logic [SLOTS-1:0]             dispatched;
   logic [SLOTS-1:0]             remaining;
-  logic [TILES-1:0]             any_q;
-  logic [TILES-1:0]             several_q;
+  logic [TILES-1:0]             any;
+  logic [TILES-1:0]             several;
   logic [TILES-1:0]             credit_ok;
   logic                         beat_load;
   logic                         beat_clk;
   logic [SLOTS-1:0][SLOT_W-1:0] slots_q;
 
-  // Same as no slot remaining, from flags registered per tile, because the
-  // beat gate's enable is due a clock tree before the edge
+  // Same as no slot remaining, from the per-tile counts of the registered beat,
+  // which are shallower than the priority select behind dispatched
   assign remaining = pending_q & ~dispatched;
-  assign beat_take = &(~any_q | (~several_q & credit_ok));
+  assign beat_take = &(~any | (~several & credit_ok));
   assign beat_load = beat_take & beat_valid;
 
+  // Nothing remains when the beat is taken, so the new slots can be ORed in
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_q <= '0;
-    end else if (beat_take) begin
-      pending_q <= beat_valid ? beat_slot_valid : '0;
     end else begin
-      pending_q <= remaining;
+      pending_q <= remaining | (beat_load ? beat_slot_valid : '0);
     end
   end
 
@@ -120,39 +104,25 @@ module idw_distributor
   // Pending slots per tile
   //----------------------------------------------------------------
 
-  // A tile with credit sends its lowest slot, so the rest is one fewer
-  logic [TILES-1:0][SLOTS-1:0] arriving;
-  logic [TILES-1:0][1:0]       pending_count;
-  logic [TILES-1:0][1:0]       arriving_count;
-  logic [TILES-1:0]            left_any;
-  logic [TILES-1:0]            left_several;
-
+  // At least one and at least two candidates, as a tree of pairs
   for (genvar t = 0; t < TILES; t++) begin : g_pending
-    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-      assign arriving[t][s] = beat_slot_valid[s] & (beat_slots[s][QUAD_W +: 3] == 3'(t));
+    logic [SLOTS/2-1:0] pair_any;
+    logic [SLOTS/2-1:0] pair_both;
+    logic [1:0]         half_any;
+    logic [1:0]         half_several;
+
+    for (genvar p = 0; p < SLOTS / 2; p++) begin : g_pair
+      assign pair_any[p]  = candidate[t][2*p] | candidate[t][2*p+1];
+      assign pair_both[p] = candidate[t][2*p] & candidate[t][2*p+1];
     end
 
-    assign pending_count[t]  = count_to_three(candidate[t]);
-    assign arriving_count[t] = count_to_three(arriving[t]);
-    assign left_any[t]       = credit_ok[t] ? (pending_count[t] >= 2'd2) : (pending_count[t] != 2'd0);
-    assign left_several[t]   = credit_ok[t] ? (pending_count[t] == 2'd3) : (pending_count[t] >= 2'd2);
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      any_q     <= '0;
-      several_q <= '0;
-    end else begin
-      for (int t = 0; t < TILES; t++) begin
-        if (beat_take) begin
-          any_q[t]     <= beat_valid & (arriving_count[t] != 2'd0);
-          several_q[t] <= beat_valid & (arriving_count[t] >= 2'd2);
-        end else begin
-          any_q[t]     <= left_any[t];
-          several_q[t] <= left_several[t];
-        end
-      end
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      assign half_any[h]     = pair_any[2*h] | pair_any[2*h+1];
+      assign half_several[h] = pair_both[2*h] | pair_both[2*h+1] | (pair_any[2*h] & pair_any[2*h+1]);
     end
+
+    assign any[t]     = half_any[0] | half_any[1];
+    assign several[t] = half_several[0] | half_several[1] | (half_any[0] & half_any[1]);
   end
 
   //----------------------------------------------------------------
@@ -176,13 +146,13 @@ module idw_distributor
       if (!rst_n) begin
         valid_q <= 1'b0;
       end else begin
-        valid_q <= any_q[t] & credit_ok[t];
+        valid_q <= any[t] & credit_ok[t];
       end
     end
 
     idw_clock_gate u_quad_gate (
       .clk         (clk),
-      .enable      (any_q[t]),
+      .enable      (any[t]),
       .test_enable (scan_en),
       .clk_gated   (quad_clk)
     );
@@ -199,31 +169,26 @@ module idw_distributor
   // Credits
   //----------------------------------------------------------------
 
-  // Whether a credit is left is registered with the count, off the beat path
+  // Whether a credit is left is registered with the count. Both outcomes of the
+  // spend are formed ahead, because spend comes late from the beat's tile counts.
   for (genvar t = 0; t < TILES; t++) begin : g_credit
     logic [CREDIT_W-1:0] count_q;
-    logic [CREDIT_W-1:0] count_next;
+    logic [CREDIT_W-1:0] count_spent;
+    logic [CREDIT_W-1:0] count_kept;
     logic                ok_q;
     logic                spend;
 
-    assign spend = any_q[t] & ok_q;
-
-    always_comb begin
-      count_next = count_q;
-      if (spend && !credit_return[t]) begin
-        count_next = count_q - 1'b1;
-      end else if (!spend && credit_return[t]) begin
-        count_next = count_q + 1'b1;
-      end
-    end
+    assign spend       = any[t] & ok_q;
+    assign count_spent = credit_return[t] ? count_q : count_q - 1'b1;
+    assign count_kept  = credit_return[t] ? count_q + 1'b1 : count_q;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count_q <= CREDIT_W'(FIFO_DEPTH);
         ok_q    <= 1'b1;
       end else begin
-        count_q <= count_next;
-        ok_q    <= (count_next != '0);
+        count_q <= spend ? count_spent : count_kept;
+        ok_q    <= credit_return[t] | (spend ? (count_q != CREDIT_W'(1)) : ok_q);
       end
     end
 
