@@ -68,7 +68,8 @@ module biak_idw
   // Render reset trees: feed path, counters and snapshot, configuration
   logic       tile_rst_n;
   logic [2:0] render_rst_q_n;
-  logic       render_port_open;
+  logic       port_open;
+  logic       port_open_next;
   logic       render_awake;
   logic       fabric_rst_q_n;
 
@@ -82,7 +83,8 @@ module biak_idw
     .scan_mode          (scan_mode),
     .tile_rst_n         (tile_rst_n),
     .render_logic_rst_n (render_rst_q_n),
-    .render_port_open   (render_port_open),
+    .port_open          (port_open),
+    .port_open_next     (port_open_next),
     .render_awake       (render_awake),
     .fabric_logic_rst_n (fabric_rst_q_n)
   );
@@ -101,13 +103,15 @@ module biak_idw
   logic [TILES-1:0]             dispatch_valid;
   logic [TILES-1:0][QUAD_W-1:0] dispatch_quad;
   logic [TILES-1:0]             credit_return;
+  logic                         stall;
 
   idw_input_buffer u_input_buffer (
     .clk             (render_clk),
     .rst_n           (render_rst_q_n[0]),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
-    .port_open       (render_port_open),
+    .port_open       (port_open),
+    .port_open_next  (port_open_next),
     .enable_next     (enable_next),
     .px_valid        (px_valid),
     .px_ready        (px_ready),
@@ -120,7 +124,8 @@ module biak_idw
     .beat_slot_valid (beat_slot_valid),
     .beat_slots      (beat_slots),
     .beat_take       (beat_take),
-    .busy            (input_busy)
+    .busy            (input_busy),
+    .stall           (stall)
   );
 
   idw_distributor u_distributor (
@@ -468,12 +473,9 @@ module biak_idw
   // Counters and idle
   //----------------------------------------------------------------
 
-  logic                               stall;
   logic [COUNTERS-1:0][COUNTER_W-1:0] counters;
   logic                               counters_settled;
   logic                               render_idle;
-
-  assign stall = px_valid & ~px_ready;
 
   idw_event_counters #(
     .COUNTERS  (COUNTERS),

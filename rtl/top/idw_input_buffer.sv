@@ -13,6 +13,7 @@ module idw_input_buffer
   input  logic                              scan_en,
   input  logic                              scan_mode,
   input  logic                              port_open,
+  input  logic                              port_open_next,
   input  logic                              enable_next,
 
   // Pixel export
@@ -29,7 +30,10 @@ module idw_input_buffer
   output logic [SLOTS-1:0]                  beat_slot_valid,
   output logic [SLOTS-1:0][SLOT_W-1:0]      beat_slots,
   input  logic                              beat_take,
-  output logic                              busy
+  output logic                              busy,
+
+  // Cycle with a beat offered and refused
+  output logic                              stall
 );
 
   //----------------------------------------------------------------
@@ -59,6 +63,8 @@ module idw_input_buffer
   //----------------------------------------------------------------
 
   logic                         px_ready_q;
+  logic                         ready_q;
+  logic                         ready;
   logic                         handshake;
   logic                         skid_valid_q;
   logic                         skid_select_q;
@@ -68,8 +74,13 @@ module idw_input_buffer
   logic [SLOTS-1:0]             skid_slot_valid_q;
   logic [SLOTS-1:0][SLOT_W-1:0] skid_slots_q;
 
+  // The ready register holds the reset gates' next value, so only the
+  // synchroniser's own gate follows it to the pin. A twin of the register
+  // serves the logic here, which keeps the pin's net to one load.
   assign px_ready  = px_ready_q & port_open & ~scan_mode;
-  assign handshake = px_valid & px_ready;
+  assign ready     = ready_q & port_open & ~scan_mode;
+  assign handshake = px_valid & ready;
+  assign stall     = px_valid & ~ready;
 
   // A beat goes to the skid register only when the beat register keeps its own
   assign skid_load       = handshake & ~beat_take;
@@ -80,10 +91,12 @@ module idw_input_buffer
       skid_valid_q  <= 1'b0;
       skid_select_q <= 1'b0;
       px_ready_q    <= 1'b0;
+      ready_q       <= 1'b0;
     end else begin
       skid_valid_q  <= skid_valid_next;
       skid_select_q <= skid_valid_next;
-      px_ready_q    <= ~skid_valid_next & enable_next;
+      px_ready_q    <= ~skid_valid_next & enable_next & port_open_next;
+      ready_q       <= ~skid_valid_next & enable_next & port_open_next;
     end
   end
 

@@ -15,7 +15,8 @@ module idw_reset_ctrl
   input  logic                     scan_mode,
   output logic                     tile_rst_n,
   output logic [RENDER_COPIES-1:0] render_logic_rst_n,
-  output logic                     render_port_open,
+  output logic                     port_open,
+  output logic                     port_open_next,
   output logic                     render_awake,
   output logic                     fabric_logic_rst_n
 );
@@ -30,10 +31,9 @@ module idw_reset_ctrl
   logic                     render_sync_n;
   logic [HOLD_W-1:0]        hold_count_q;
   logic                     hold_done_q;
-  logic                     hold_gate_q;
   logic [RENDER_COPIES-1:0] render_copy_q;
-  logic                     render_gate_q;
   logic                     render_awake_q;
+  logic                     port_sync_q;
 
   // The pin is the data input, so assertion and release both take two edges
   idw_sync u_render_rst_sync (
@@ -45,25 +45,21 @@ module idw_reset_ctrl
 
   assign render_sync_n = scan_mode ? render_rst_n : render_sync_q;
 
-  // Hold after release, with a twin of the done flag for the port gate
+  // Hold after release
   always_ff @(posedge render_clk) begin
     if (!render_sync_n) begin
       hold_count_q <= '0;
       hold_done_q  <= 1'b0;
-      hold_gate_q  <= 1'b0;
     end else if (!hold_done_q) begin
       hold_count_q <= hold_count_q + 1'b1;
       hold_done_q  <= (hold_count_q == HOLD_W'(RESET_HOLD - 1));
-      hold_gate_q  <= (hold_count_q == HOLD_W'(RESET_HOLD - 1));
     end
   end
 
-  // Copies for the top's render logic, one per reset tree and one for the port
-  // gate, released on the same edge as the tiles' reset pins, whose copies sit
-  // in the tile FIFOs
+  // Copies for the top's render logic, one per reset tree, released on the same
+  // edge as the tiles' reset pins, whose copies sit in the tile FIFOs
   always_ff @(posedge render_clk) begin
     render_copy_q  <= {RENDER_COPIES{hold_done_q}};
-    render_gate_q  <= hold_done_q;
     render_awake_q <= render_sync_n;
   end
 
@@ -71,8 +67,24 @@ module idw_reset_ctrl
   assign render_logic_rst_n = render_copy_q;
   assign render_awake       = render_awake_q;
 
-  // Port gate closes with the synchroniser and opens with the last stage
-  assign render_port_open = render_sync_n & hold_gate_q & render_gate_q;
+  //----------------------------------------------------------------
+  // Port gate
+  //----------------------------------------------------------------
+
+  // The ready register at the pin takes the gate's next value, which opens on
+  // the edge the logic's copies leave reset. The synchroniser output that closes
+  // the port at once comes from a second synchroniser that drives only the pin's
+  // gate. Should the two part by an edge on a metastable sample, the ready
+  // register still closes the port an edge before the copies enter reset.
+  idw_sync u_port_rst_sync (
+    .clk   (render_clk),
+    .rst_n (1'b1),
+    .d     (render_rst_n),
+    .q     (port_sync_q)
+  );
+
+  assign port_open      = port_sync_q;
+  assign port_open_next = render_sync_n & hold_done_q;
 
   //----------------------------------------------------------------
   // Fabric reset
