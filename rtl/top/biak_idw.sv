@@ -65,24 +65,19 @@ module biak_idw
   // Resets
   //----------------------------------------------------------------
 
-  // Render reset trees: feed path, counters and snapshot, configuration
-  logic       tile_rst_n;
-  logic [2:0] render_rst_q_n;
-  logic       port_open;
-  logic       port_open_next;
-  logic       render_awake;
-  logic       fabric_rst_q_n;
+  logic render_hold_rst_n;
+  logic port_open;
+  logic port_open_next;
+  logic render_awake;
+  logic fabric_rst_q_n;
 
-  idw_reset_ctrl #(
-    .RENDER_COPIES (3)
-  ) u_reset_ctrl (
+  idw_reset_ctrl u_reset_ctrl (
     .render_clk         (render_clk),
     .render_rst_n       (render_rst_n),
     .fabric_clk         (fabric_clk),
     .fabric_rst_n       (fabric_rst_n),
     .scan_mode          (scan_mode),
-    .tile_rst_n         (tile_rst_n),
-    .render_logic_rst_n (render_rst_q_n),
+    .render_hold_rst_n  (render_hold_rst_n),
     .port_open          (port_open),
     .port_open_next     (port_open_next),
     .render_awake       (render_awake),
@@ -107,7 +102,7 @@ module biak_idw
 
   idw_input_buffer u_input_buffer (
     .clk             (render_clk),
-    .rst_n           (render_rst_q_n[0]),
+    .rst_in_n        (render_hold_rst_n),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
     .port_open       (port_open),
@@ -130,7 +125,7 @@ module biak_idw
 
   idw_distributor u_distributor (
     .clk             (render_clk),
-    .rst_n           (render_rst_q_n[0]),
+    .rst_in_n        (render_hold_rst_n),
     .scan_en         (scan_en),
     .beat_valid      (beat_valid),
     .beat_slot_valid (beat_slot_valid),
@@ -158,7 +153,7 @@ module biak_idw
   for (genvar t = 0; t < TILES; t++) begin : g_feed
     idw_trunk_stage u_trunk (
       .clk        (render_clk),
-      .rst_n      (render_rst_q_n[0]),
+      .rst_in_n   (render_hold_rst_n),
       .scan_en    (scan_en),
       .in_valid   (dispatch_valid[t]),
       .in_quad    (dispatch_quad[t]),
@@ -169,18 +164,17 @@ module biak_idw
     );
 
     idw_tile_fifo u_fifo (
-      .clk       (render_clk),
-      .rst_n     (render_rst_q_n[0]),
-      .scan_en   (scan_en),
-      .in_valid  (trunk_valid[t]),
-      .in_quad   (trunk_quad[t]),
-      .out_valid (qd_valid[t]),
-      .out_quad  (qd_quad[t]),
-      .out_ready (qd_ready[t]),
-      .credit    (fifo_credit[t]),
-      .empty     (fifo_empty[t]),
-      .tile_rst_in_n (tile_rst_n),
-      .tile_rst_n    (tile_rst_q_n[t])
+      .clk        (render_clk),
+      .rst_in_n   (render_hold_rst_n),
+      .scan_en    (scan_en),
+      .in_valid   (trunk_valid[t]),
+      .in_quad    (trunk_quad[t]),
+      .out_valid  (qd_valid[t]),
+      .out_quad   (qd_quad[t]),
+      .out_ready  (qd_ready[t]),
+      .credit     (fifo_credit[t]),
+      .empty      (fifo_empty[t]),
+      .tile_rst_n (tile_rst_q_n[t])
     );
   end
 
@@ -482,7 +476,7 @@ module biak_idw
     .COUNTER_W (COUNTER_W)
   ) u_counters (
     .clk          (render_clk),
-    .rst_n        (render_rst_q_n[1]),
+    .rst_in_n     (render_hold_rst_n),
     .ev_quad      (tile_ev_quad),
     .ev_drop      (tile_ev_drop),
     .ev_pixels    (tile_ev_pixels),
@@ -495,7 +489,7 @@ module biak_idw
 
   idw_idle_detect u_idle_detect (
     .clk            (render_clk),
-    .rst_n          (render_rst_q_n[0]),
+    .rst_in_n       (render_hold_rst_n),
     .input_busy     (input_busy),
     .beat_busy      (beat_busy),
     .dispatch_valid (dispatch_valid),
@@ -518,7 +512,7 @@ module biak_idw
 
   idw_config_render u_config_render (
     .clk            (render_clk),
-    .rst_n          (render_rst_q_n[2]),
+    .rst_in_n       (render_hold_rst_n),
     .scan_en        (scan_en),
     .update_req     (update_req),
     .update_enable  (update_enable),
@@ -543,7 +537,7 @@ module biak_idw
     .COUNTER_W (COUNTER_W)
   ) u_snapshot_render (
     .clk      (render_clk),
-    .rst_n    (render_rst_q_n[1]),
+    .rst_in_n (render_hold_rst_n),
     .scan_en  (scan_en),
     .snap_req (snap_req),
     .snap_ack (snap_ack),

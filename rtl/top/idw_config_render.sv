@@ -7,7 +7,7 @@ module idw_config_render
   import idw_pkg::*;
 (
   input  logic                          clk,
-  input  logic                          rst_n,
+  input  logic                          rst_in_n,
   input  logic                          scan_en,
 
   // Held bus and handshake from the fabric side
@@ -22,6 +22,13 @@ module idw_config_render
   output logic                          enable_next,
   output logic [TILES-1:0][PITCH_W-1:0] tile_pitch
 );
+
+  // Reset copy
+  logic rst_q_n;
+
+  always_ff @(posedge clk) begin
+    rst_q_n <= rst_in_n;
+  end
 
   //----------------------------------------------------------------
   // Capture
@@ -38,7 +45,7 @@ module idw_config_render
 
   idw_sync u_req_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (rst_q_n),
     .d     (update_req),
     .q     (req_sync)
   );
@@ -48,13 +55,13 @@ module idw_config_render
   // The bus is held from before req rises until ack is seen, so it is stable here
   idw_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (capture | ~rst_n),
+    .enable      (capture | ~rst_q_n),
     .test_enable (scan_en),
     .clk_gated   (capture_clk)
   );
 
   always_ff @(posedge capture_clk) begin
-    if (!rst_n) begin
+    if (!rst_q_n) begin
       new_enable_q <= 1'b0;
       new_pitch_q  <= '0;
     end else begin
@@ -93,7 +100,7 @@ module idw_config_render
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_q_n) begin
       captured_q <= 1'b0;
       pending_q  <= 1'b0;
       armed_q    <= 1'b0;
@@ -116,13 +123,13 @@ module idw_config_render
 
   idw_clock_gate u_pitch_gate (
     .clk         (clk),
-    .enable      (apply_pending | ~rst_n),
+    .enable      (apply_pending | ~rst_q_n),
     .test_enable (scan_en),
     .clk_gated   (pitch_clk)
   );
 
   always_ff @(posedge pitch_clk) begin
-    if (!rst_n) begin
+    if (!rst_q_n) begin
       pitch_q <= '0;
     end else begin
       pitch_q <= new_pitch_q;
@@ -140,7 +147,7 @@ module idw_config_render
   logic [TILES-1:0][PITCH_W-1:0] copy_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_q_n) begin
       copy_load_q <= 1'b0;
     end else begin
       copy_load_q <= apply_pending;
@@ -149,13 +156,13 @@ module idw_config_render
 
   idw_clock_gate u_copy_gate (
     .clk         (clk),
-    .enable      (copy_load_q | ~rst_n),
+    .enable      (copy_load_q | ~rst_q_n),
     .test_enable (scan_en),
     .clk_gated   (copy_clk)
   );
 
   always_ff @(posedge copy_clk) begin
-    if (!rst_n) begin
+    if (!rst_q_n) begin
       copy_q <= '0;
     end else begin
       copy_q <= {TILES{pitch_q}};

@@ -9,7 +9,7 @@ module idw_distributor
   parameter int SLOT_W = QUAD_W + 3
 ) (
   input  logic                          clk,
-  input  logic                          rst_n,
+  input  logic                          rst_in_n,
   input  logic                          scan_en,
 
   // Beat from the input buffer
@@ -24,6 +24,13 @@ module idw_distributor
   input  logic [TILES-1:0]              credit_return,
   output logic                          busy
 );
+
+  // Reset copy
+  logic rst_q_n;
+
+  always_ff @(posedge clk) begin
+    rst_q_n <= rst_in_n;
+  end
 
   localparam int CREDIT_W = $clog2(FIFO_DEPTH + 1);
 
@@ -49,7 +56,7 @@ module idw_distributor
 
   // Nothing remains when the beat is taken, so the new slots can be ORed in
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_q_n) begin
       pending_q <= '0;
     end else begin
       pending_q <= remaining | (beat_load ? beat_slot_valid : '0);
@@ -57,7 +64,7 @@ module idw_distributor
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_q_n) begin
       assert (beat_take == ~|remaining);
     end
   end
@@ -143,7 +150,7 @@ module idw_distributor
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_q_n) begin
         valid_q <= 1'b0;
       end else begin
         valid_q <= any[t] & credit_ok[t];
@@ -183,7 +190,7 @@ module idw_distributor
     assign count_kept  = credit_return[t] ? count_q + 1'b1 : count_q;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_q_n) begin
         count_q <= CREDIT_W'(FIFO_DEPTH);
         ok_q    <= 1'b1;
       end else begin

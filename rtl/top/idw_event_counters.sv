@@ -10,7 +10,7 @@ module idw_event_counters
   parameter int COUNTER_W = 48
 ) (
   input  logic                                 clk,
-  input  logic                                 rst_n,
+  input  logic                                 rst_in_n,
 
   input  logic [TILES-1:0]                     ev_quad,
   input  logic [TILES-1:0]                     ev_drop,
@@ -23,6 +23,13 @@ module idw_event_counters
   output logic [COUNTERS-1:0][COUNTER_W-1:0]   counters,
   output logic                                 settled
 );
+
+  // Reset copy
+  logic rst_q_n;
+
+  always_ff @(posedge clk) begin
+    rst_q_n <= rst_in_n;
+  end
 
   localparam int QUAD_SUM_W  = $clog2(TILES + 1);
   localparam int PIXEL_SUM_W = $clog2(TILES * LANES + 1);
@@ -40,7 +47,7 @@ module idw_event_counters
   logic                  stall_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_q_n) begin
       quad_q      <= '0;
       drop_q      <= '0;
       pixels_q    <= '0;
@@ -85,7 +92,7 @@ module idw_event_counters
   logic [COUNTERS-1:0][PIXEL_SUM_W-1:0] step_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_q_n) begin
       step_q <= '0;
     end else begin
       step_q[0] <= PIXEL_SUM_W'(quad_sum);
@@ -120,7 +127,7 @@ module idw_event_counters
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_q_n) begin
       count_q <= '0;
       carry_q <= '0;
     end else begin

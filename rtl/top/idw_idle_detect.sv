@@ -7,7 +7,7 @@ module idw_idle_detect
   import idw_pkg::*;
 (
   input  logic             clk,
-  input  logic             rst_n,
+  input  logic             rst_in_n,
 
   input  logic             input_busy,
   input  logic             beat_busy,
@@ -20,6 +20,13 @@ module idw_idle_detect
   output logic             idle
 );
 
+  // Reset copy
+  logic rst_q_n;
+
+  always_ff @(posedge clk) begin
+    rst_q_n <= rst_in_n;
+  end
+
   // A quad handed to a tile shows in ev_idle two edges later (the tile's
   // register and this one), so the last two hand-offs count as busy.
   logic [TILES-1:0] handoff_q;
@@ -28,7 +35,7 @@ module idw_idle_detect
   logic             idle_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_q_n) begin
       handoff_q      <= '0;
       handoff_late_q <= '0;
       ev_idle_q      <= '0;

@@ -9,7 +9,7 @@ module idw_input_buffer
   parameter int SLOT_W = QUAD_W + 3
 ) (
   input  logic                              clk,
-  input  logic                              rst_n,
+  input  logic                              rst_in_n,
   input  logic                              scan_en,
   input  logic                              scan_mode,
   input  logic                              port_open,
@@ -35,6 +35,13 @@ module idw_input_buffer
   // Cycle with a beat offered and refused
   output logic                              stall
 );
+
+  // Reset copy
+  logic rst_q_n;
+
+  always_ff @(posedge clk) begin
+    rst_q_n <= rst_in_n;
+  end
 
   //----------------------------------------------------------------
   // Slot words
@@ -87,7 +94,7 @@ module idw_input_buffer
   assign skid_valid_next = skid_valid_q ? ~beat_take : skid_load;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_q_n) begin
       skid_valid_q  <= 1'b0;
       skid_select_q <= 1'b0;
       px_ready_q    <= 1'b0;

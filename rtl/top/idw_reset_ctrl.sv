@@ -5,20 +5,17 @@
 
 module idw_reset_ctrl
   import idw_pkg::*;
-#(
-  parameter int RENDER_COPIES = 3
-) (
-  input  logic                     render_clk,
-  input  logic                     render_rst_n,
-  input  logic                     fabric_clk,
-  input  logic                     fabric_rst_n,
-  input  logic                     scan_mode,
-  output logic                     tile_rst_n,
-  output logic [RENDER_COPIES-1:0] render_logic_rst_n,
-  output logic                     port_open,
-  output logic                     port_open_next,
-  output logic                     render_awake,
-  output logic                     fabric_logic_rst_n
+(
+  input  logic render_clk,
+  input  logic render_rst_n,
+  input  logic fabric_clk,
+  input  logic fabric_rst_n,
+  input  logic scan_mode,
+  output logic render_hold_rst_n,
+  output logic port_open,
+  output logic port_open_next,
+  output logic render_awake,
+  output logic fabric_logic_rst_n
 );
 
   localparam int HOLD_W = $clog2(RESET_HOLD);
@@ -27,13 +24,13 @@ module idw_reset_ctrl
   // Render reset
   //----------------------------------------------------------------
 
-  logic                     render_sync_q;
-  logic                     render_sync_n;
-  logic [HOLD_W-1:0]        hold_count_q;
-  logic                     hold_done_q;
-  logic [RENDER_COPIES-1:0] render_copy_q;
-  logic                     render_awake_q;
-  logic                     port_sync_q;
+  logic              render_sync_q;
+  logic              render_sync_n;
+  logic [HOLD_W-1:0] hold_count_q;
+  logic              hold_done_q;
+  logic              hold_copy_q;
+  logic              render_awake_q;
+  logic              port_sync_q;
 
   // The pin is the data input, so assertion and release both take two edges
   idw_sync u_render_rst_sync (
@@ -45,27 +42,29 @@ module idw_reset_ctrl
 
   assign render_sync_n = scan_mode ? render_rst_n : render_sync_q;
 
-  // Hold after release
+  // Hold after release, with a twin of the done flag that takes the long net
+  // to the units' copies
   always_ff @(posedge render_clk) begin
     if (!render_sync_n) begin
       hold_count_q <= '0;
       hold_done_q  <= 1'b0;
+      hold_copy_q  <= 1'b0;
     end else if (!hold_done_q) begin
       hold_count_q <= hold_count_q + 1'b1;
       hold_done_q  <= (hold_count_q == HOLD_W'(RESET_HOLD - 1));
+      hold_copy_q  <= (hold_count_q == HOLD_W'(RESET_HOLD - 1));
     end
   end
 
-  // Copies for the top's render logic, one per reset tree, released on the same
-  // edge as the tiles' reset pins, whose copies sit in the tile FIFOs
   always_ff @(posedge render_clk) begin
-    render_copy_q  <= {RENDER_COPIES{hold_done_q}};
     render_awake_q <= render_sync_n;
   end
 
-  assign tile_rst_n         = hold_done_q;
-  assign render_logic_rst_n = render_copy_q;
-  assign render_awake       = render_awake_q;
+  // Every render unit and every tile feed registers its own copy of the held
+  // reset, so no copy drives a tree across the strip. All copies and the
+  // tiles' reset pins are released on the same edge.
+  assign render_hold_rst_n = hold_copy_q;
+  assign render_awake      = render_awake_q;
 
   //----------------------------------------------------------------
   // Port gate

@@ -10,7 +10,7 @@ module idw_snapshot_render
   parameter int COUNTER_W = 48
 ) (
   input  logic                               clk,
-  input  logic                               rst_n,
+  input  logic                               rst_in_n,
   input  logic                               scan_en,
 
   input  logic                               snap_req,
@@ -21,13 +21,20 @@ module idw_snapshot_render
   output logic [COUNTERS-1:0][COUNTER_W-1:0] snapshot
 );
 
+  // Reset copy
+  logic rst_q_n;
+
+  always_ff @(posedge clk) begin
+    rst_q_n <= rst_in_n;
+  end
+
   logic req_sync;
   logic ack_q;
   logic capture;
 
   idw_sync u_req_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (rst_q_n),
     .d     (snap_req),
     .q     (req_sync)
   );
@@ -36,7 +43,7 @@ module idw_snapshot_render
 
   // ack rises on the capture edge and falls after the request
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_q_n) begin
       ack_q <= 1'b0;
     end else if (ack_q) begin
       ack_q <= req_sync;

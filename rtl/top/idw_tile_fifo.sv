@@ -7,7 +7,7 @@ module idw_tile_fifo
   import idw_pkg::*;
 (
   input  logic              clk,
-  input  logic              rst_n,
+  input  logic              rst_in_n,
   input  logic              scan_en,
 
   // From the trunk
@@ -23,16 +23,17 @@ module idw_tile_fifo
   output logic              empty,
 
   // Reset of the tile below
-  input  logic              tile_rst_in_n,
   output logic              tile_rst_n
 );
 
-  // A copy of the tile's reset is kept here, over the tile, because the tile wants it
-  // at its pin within 200 ps and one register at the centre cannot reach every tile
+  // Two copies of the reset are kept here, over the tile. The tile wants its copy
+  // at the pin within 200 ps, so that copy drives the pin alone.
   logic tile_rst_q_n;
+  logic rst_q_n;
 
   always_ff @(posedge clk) begin
-    tile_rst_q_n <= tile_rst_in_n;
+    tile_rst_q_n <= rst_in_n;
+    rst_q_n      <= rst_in_n;
   end
 
   assign tile_rst_n = tile_rst_q_n;
@@ -79,7 +80,7 @@ module idw_tile_fifo
   // Empty flag registered beside the count, so push and refill start from a
   // flop, with a twin that drives the wide output select
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_q_n) begin
       out_valid_q    <= 1'b0;
       credit_q       <= 1'b0;
       count_q        <= '0;
@@ -104,7 +105,7 @@ module idw_tile_fifo
 
   // Credits keep a full FIFO from taking another quad
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_q_n) begin
       assert (!(push && !refill && (count_q == COUNT_W'(STORE_DEPTH))));
     end
   end

@@ -7,7 +7,7 @@ module idw_trunk_stage
   import idw_pkg::*;
 (
   input  logic              clk,
-  input  logic              rst_n,
+  input  logic              rst_in_n,
   input  logic              scan_en,
 
   // Quads outward
@@ -21,13 +21,20 @@ module idw_trunk_stage
   output logic              credit_out
 );
 
+  // Reset copy
+  logic rst_q_n;
+
+  always_ff @(posedge clk) begin
+    rst_q_n <= rst_in_n;
+  end
+
   logic              valid_q;
   logic              credit_q;
   logic              quad_clk;
   logic [QUAD_W-1:0] quad_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_q_n) begin
       valid_q  <= 1'b0;
       credit_q <= 1'b0;
     end else begin
