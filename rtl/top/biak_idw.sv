@@ -150,6 +150,18 @@ module biak_idw
   logic [TILES-1:0][QUAD_W-1:0] qd_quad;
   logic [TILES-1:0]             tile_rst_q_n;
 
+  // Tile events, raw and registered in the feed
+  logic [TILES-1:0]             tile_ev_quad;
+  logic [TILES-1:0]             tile_ev_drop;
+  logic [TILES-1:0][2:0]        tile_ev_pixels;
+  logic [TILES-1:0][2:0]        tile_ev_repeats;
+  logic [TILES-1:0][2:0]        tile_ev_overflows;
+  logic [TILES-1:0]             feed_ev_quad;
+  logic [TILES-1:0]             feed_ev_drop;
+  logic [TILES-1:0][2:0]        feed_ev_pixels;
+  logic [TILES-1:0][2:0]        feed_ev_repeats;
+  logic [TILES-1:0][2:0]        feed_ev_overflows;
+
   for (genvar t = 0; t < TILES; t++) begin : g_feed
     idw_trunk_stage u_trunk (
       .clk        (render_clk),
@@ -164,17 +176,27 @@ module biak_idw
     );
 
     idw_tile_fifo u_fifo (
-      .clk        (render_clk),
-      .rst_in_n   (render_hold_rst_n),
-      .scan_en    (scan_en),
-      .in_valid   (trunk_valid[t]),
-      .in_quad    (trunk_quad[t]),
-      .out_valid  (qd_valid[t]),
-      .out_quad   (qd_quad[t]),
-      .out_ready  (qd_ready[t]),
-      .credit     (fifo_credit[t]),
-      .empty      (fifo_empty[t]),
-      .tile_rst_n (tile_rst_q_n[t])
+      .clk             (render_clk),
+      .rst_in_n        (render_hold_rst_n),
+      .scan_en         (scan_en),
+      .in_valid        (trunk_valid[t]),
+      .in_quad         (trunk_quad[t]),
+      .out_valid       (qd_valid[t]),
+      .out_quad        (qd_quad[t]),
+      .out_ready       (qd_ready[t]),
+      .credit          (fifo_credit[t]),
+      .empty           (fifo_empty[t]),
+      .tile_rst_n      (tile_rst_q_n[t]),
+      .ev_quad         (tile_ev_quad[t]),
+      .ev_drop         (tile_ev_drop[t]),
+      .ev_pixels       (tile_ev_pixels[t]),
+      .ev_repeats      (tile_ev_repeats[t]),
+      .ev_overflows    (tile_ev_overflows[t]),
+      .event_quad      (feed_ev_quad[t]),
+      .event_drop      (feed_ev_drop[t]),
+      .event_pixels    (feed_ev_pixels[t]),
+      .event_repeats   (feed_ev_repeats[t]),
+      .event_overflows (feed_ev_overflows[t])
     );
   end
 
@@ -182,11 +204,6 @@ module biak_idw
   // Tiles
   //----------------------------------------------------------------
 
-  logic [TILES-1:0]              tile_ev_quad;
-  logic [TILES-1:0]              tile_ev_drop;
-  logic [TILES-1:0][2:0]         tile_ev_pixels;
-  logic [TILES-1:0][2:0]         tile_ev_repeats;
-  logic [TILES-1:0][2:0]         tile_ev_overflows;
   logic [TILES-1:0]              tile_ev_idle;
   logic [TILES-1:0][PITCH_W-1:0] tile_pitch;
 
@@ -477,11 +494,11 @@ module biak_idw
   ) u_counters (
     .clk          (render_clk),
     .rst_in_n     (render_hold_rst_n),
-    .ev_quad      (tile_ev_quad),
-    .ev_drop      (tile_ev_drop),
-    .ev_pixels    (tile_ev_pixels),
-    .ev_repeats   (tile_ev_repeats),
-    .ev_overflows (tile_ev_overflows),
+    .ev_quad      (feed_ev_quad),
+    .ev_drop      (feed_ev_drop),
+    .ev_pixels    (feed_ev_pixels),
+    .ev_repeats   (feed_ev_repeats),
+    .ev_overflows (feed_ev_overflows),
     .stall        (stall),
     .counters     (counters),
     .settled      (counters_settled)

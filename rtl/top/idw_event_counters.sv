@@ -38,7 +38,8 @@ module idw_event_counters
   // Event registers
   //----------------------------------------------------------------
 
-  // Registered next to the band so the strip-long wires end in a flop
+  // The feeds register each tile's events over the tile, and these registers
+  // end the strip-long wires, so the counters lag the tiles by four edges
   logic [TILES-1:0]      quad_q;
   logic [TILES-1:0]      drop_q;
   logic [TILES-1:0][2:0] pixels_q;

@@ -32,7 +32,7 @@ module idw_input_buffer
   input  logic                              beat_take,
   output logic                              busy,
 
-  // Cycle with a beat offered and refused
+  // Cycle with a beat offered and refused, registered
   output logic                              stall
 );
 
@@ -73,6 +73,7 @@ module idw_input_buffer
   logic                         ready_q;
   logic                         ready;
   logic                         handshake;
+  logic                         stall_q;
   logic                         skid_valid_q;
   logic                         skid_select_q;
   logic                         skid_valid_next;
@@ -87,7 +88,6 @@ module idw_input_buffer
   assign px_ready  = px_ready_q & port_open & ~scan_mode;
   assign ready     = ready_q & port_open & ~scan_mode;
   assign handshake = px_valid & ready;
-  assign stall     = px_valid & ~ready;
 
   // A beat goes to the skid register only when the beat register keeps its own
   assign skid_load       = handshake & ~beat_take;
@@ -99,11 +99,13 @@ module idw_input_buffer
       skid_select_q <= 1'b0;
       px_ready_q    <= 1'b0;
       ready_q       <= 1'b0;
+      stall_q       <= 1'b0;
     end else begin
       skid_valid_q  <= skid_valid_next;
       skid_select_q <= skid_valid_next;
       px_ready_q    <= ~skid_valid_next & enable_next & port_open_next;
       ready_q       <= ~skid_valid_next & enable_next & port_open_next;
+      stall_q       <= px_valid & ~ready;
     end
   end
 
@@ -126,6 +128,7 @@ module idw_input_buffer
   assign beat_valid      = skid_valid_q | handshake;
   assign beat_slot_valid = skid_valid_q ? skid_slot_valid_q : px_slot_valid;
   assign busy            = skid_valid_q;
+  assign stall           = stall_q;
 
   // The wide quad select has a twin of the skid flag, so the tile fields that
   // the distributor decodes see a light load

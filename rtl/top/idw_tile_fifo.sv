@@ -23,7 +23,19 @@ module idw_tile_fifo
   output logic              empty,
 
   // Reset of the tile below
-  output logic              tile_rst_n
+  output logic              tile_rst_n,
+
+  // Events of the tile below, towards the counters
+  input  logic              ev_quad,
+  input  logic              ev_drop,
+  input  logic [2:0]        ev_pixels,
+  input  logic [2:0]        ev_repeats,
+  input  logic [2:0]        ev_overflows,
+  output logic              event_quad,
+  output logic              event_drop,
+  output logic [2:0]        event_pixels,
+  output logic [2:0]        event_repeats,
+  output logic [2:0]        event_overflows
 );
 
   // Two copies of the reset are kept here, over the tile. The tile wants its copy
@@ -160,6 +172,39 @@ module idw_tile_fifo
   always_ff @(posedge out_clk) begin
     out_quad_q <= select_input_q ? in_quad : head;
   end
+
+  //----------------------------------------------------------------
+  // Tile events
+  //----------------------------------------------------------------
+
+  // Registered over the tile, so the strip-long wires to the counters start at a flop
+  logic       quad_q;
+  logic       drop_q;
+  logic [2:0] pixels_q;
+  logic [2:0] repeats_q;
+  logic [2:0] overflows_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q_n) begin
+      quad_q      <= 1'b0;
+      drop_q      <= 1'b0;
+      pixels_q    <= '0;
+      repeats_q   <= '0;
+      overflows_q <= '0;
+    end else begin
+      quad_q      <= ev_quad;
+      drop_q      <= ev_drop;
+      pixels_q    <= ev_pixels;
+      repeats_q   <= ev_repeats;
+      overflows_q <= ev_overflows;
+    end
+  end
+
+  assign event_quad      = quad_q;
+  assign event_drop      = drop_q;
+  assign event_pixels    = pixels_q;
+  assign event_repeats   = repeats_q;
+  assign event_overflows = overflows_q;
 
   assign out_valid = out_valid_q;
   assign out_quad  = out_quad_q;
