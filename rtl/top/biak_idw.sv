@@ -141,26 +141,30 @@ module biak_idw
   // Trunk and tile FIFOs
   //----------------------------------------------------------------
 
-  logic [TILES-1:0]             trunk_valid;
-  logic [TILES-1:0][QUAD_W-1:0] trunk_quad;
-  logic [TILES-1:0]             fifo_credit;
-  logic [TILES-1:0]             fifo_empty;
-  logic [TILES-1:0]             qd_valid;
-  logic [TILES-1:0]             qd_ready;
-  logic [TILES-1:0][QUAD_W-1:0] qd_quad;
-  logic [TILES-1:0]             tile_rst_q_n;
+  logic [TILES-1:0]              trunk_valid;
+  logic [TILES-1:0][QUAD_W-1:0]  trunk_quad;
+  logic [TILES-1:0]              fifo_credit;
+  logic [TILES-1:0]              feed_idle;
+  logic [TILES-1:0]              qd_valid;
+  logic [TILES-1:0]              qd_ready;
+  logic [TILES-1:0][QUAD_W-1:0]  qd_quad;
+  logic [TILES-1:0]              tile_rst_q_n;
+  logic [TILES-1:0][PITCH_W-1:0] tile_pitch;
+  logic [PITCH_W-1:0]            pitch;
+  logic                          pitch_load;
 
   // Tile events, raw and registered in the feed
-  logic [TILES-1:0]             tile_ev_quad;
-  logic [TILES-1:0]             tile_ev_drop;
-  logic [TILES-1:0][2:0]        tile_ev_pixels;
-  logic [TILES-1:0][2:0]        tile_ev_repeats;
-  logic [TILES-1:0][2:0]        tile_ev_overflows;
-  logic [TILES-1:0]             feed_ev_quad;
-  logic [TILES-1:0]             feed_ev_drop;
-  logic [TILES-1:0][2:0]        feed_ev_pixels;
-  logic [TILES-1:0][2:0]        feed_ev_repeats;
-  logic [TILES-1:0][2:0]        feed_ev_overflows;
+  logic [TILES-1:0]              tile_ev_quad;
+  logic [TILES-1:0]              tile_ev_drop;
+  logic [TILES-1:0][2:0]         tile_ev_pixels;
+  logic [TILES-1:0][2:0]         tile_ev_repeats;
+  logic [TILES-1:0][2:0]         tile_ev_overflows;
+  logic [TILES-1:0]              tile_ev_idle;
+  logic [TILES-1:0]              feed_ev_quad;
+  logic [TILES-1:0]              feed_ev_drop;
+  logic [TILES-1:0][2:0]         feed_ev_pixels;
+  logic [TILES-1:0][2:0]         feed_ev_repeats;
+  logic [TILES-1:0][2:0]         feed_ev_overflows;
 
   for (genvar t = 0; t < TILES; t++) begin : g_feed
     idw_trunk_stage u_trunk (
@@ -185,7 +189,6 @@ module biak_idw
       .out_quad        (qd_quad[t]),
       .out_ready       (qd_ready[t]),
       .credit          (fifo_credit[t]),
-      .empty           (fifo_empty[t]),
       .tile_rst_n      (tile_rst_q_n[t]),
       .ev_quad         (tile_ev_quad[t]),
       .ev_drop         (tile_ev_drop[t]),
@@ -196,16 +199,18 @@ module biak_idw
       .event_drop      (feed_ev_drop[t]),
       .event_pixels    (feed_ev_pixels[t]),
       .event_repeats   (feed_ev_repeats[t]),
-      .event_overflows (feed_ev_overflows[t])
+      .event_overflows (feed_ev_overflows[t]),
+      .ev_idle         (tile_ev_idle[t]),
+      .idle            (feed_idle[t]),
+      .pitch           (pitch),
+      .pitch_load      (pitch_load),
+      .tile_pitch      (tile_pitch[t])
     );
   end
 
   //----------------------------------------------------------------
   // Tiles
   //----------------------------------------------------------------
-
-  logic [TILES-1:0]              tile_ev_idle;
-  logic [TILES-1:0][PITCH_W-1:0] tile_pitch;
 
   // Quad word fields
   localparam int ID_LSB  = 0;
@@ -511,9 +516,7 @@ module biak_idw
     .beat_busy      (beat_busy),
     .dispatch_valid (dispatch_valid),
     .trunk_valid    (trunk_valid),
-    .fifo_empty     (fifo_empty),
-    .handoff        (qd_valid & qd_ready),
-    .ev_idle        (tile_ev_idle),
+    .feed_idle      (feed_idle),
     .idle           (render_idle)
   );
 
@@ -538,7 +541,8 @@ module biak_idw
     .update_request (update_request),
     .idle           (render_idle),
     .enable_next    (enable_next),
-    .tile_pitch     (tile_pitch)
+    .pitch          (pitch),
+    .pitch_load     (pitch_load)
   );
 
   //----------------------------------------------------------------

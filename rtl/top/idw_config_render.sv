@@ -20,7 +20,8 @@ module idw_config_render
   input  logic                          idle,
 
   output logic                          enable_next,
-  output logic [TILES-1:0][PITCH_W-1:0] tile_pitch
+  output logic [PITCH_W-1:0]            pitch,
+  output logic                          pitch_load
 );
 
   // Reset copy
@@ -140,11 +141,9 @@ module idw_config_render
   // Pitch copies at the tiles
   //----------------------------------------------------------------
 
-  // One copy per tile takes the strip-long wire; it follows a cycle late, while
-  // the block is still idle and px_ready is still low.
-  logic                          copy_load_q;
-  logic                          copy_clk;
-  logic [TILES-1:0][PITCH_W-1:0] copy_q;
+  // Each tile's feed holds a copy that takes the strip-long wire. The copies
+  // load a cycle late, while the block is still idle and px_ready is still low.
+  logic copy_load_q;
 
   always_ff @(posedge clk) begin
     if (!rst_q_n) begin
@@ -154,23 +153,9 @@ module idw_config_render
     end
   end
 
-  idw_clock_gate u_copy_gate (
-    .clk         (clk),
-    .enable      (copy_load_q | ~rst_q_n),
-    .test_enable (scan_en),
-    .clk_gated   (copy_clk)
-  );
-
-  always_ff @(posedge copy_clk) begin
-    if (!rst_q_n) begin
-      copy_q <= '0;
-    end else begin
-      copy_q <= {TILES{pitch_q}};
-    end
-  end
-
   assign update_ack     = ack_q;
   assign update_request = request_q;
-  assign tile_pitch     = copy_q;
+  assign pitch          = pitch_q;
+  assign pitch_load     = copy_load_q;
 
 endmodule

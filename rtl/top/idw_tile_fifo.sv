@@ -6,36 +6,44 @@
 module idw_tile_fifo
   import idw_pkg::*;
 (
-  input  logic              clk,
-  input  logic              rst_in_n,
-  input  logic              scan_en,
+  input  logic               clk,
+  input  logic               rst_in_n,
+  input  logic               scan_en,
 
   // From the trunk
-  input  logic              in_valid,
-  input  logic [QUAD_W-1:0] in_quad,
+  input  logic               in_valid,
+  input  logic [QUAD_W-1:0]  in_quad,
 
   // To the tile
-  output logic              out_valid,
-  output logic [QUAD_W-1:0] out_quad,
-  input  logic              out_ready,
+  output logic               out_valid,
+  output logic [QUAD_W-1:0]  out_quad,
+  input  logic               out_ready,
 
-  output logic              credit,
-  output logic              empty,
+  output logic               credit,
 
   // Reset of the tile below
-  output logic              tile_rst_n,
+  output logic               tile_rst_n,
 
   // Events of the tile below, towards the counters
-  input  logic              ev_quad,
-  input  logic              ev_drop,
-  input  logic [2:0]        ev_pixels,
-  input  logic [2:0]        ev_repeats,
-  input  logic [2:0]        ev_overflows,
-  output logic              event_quad,
-  output logic              event_drop,
-  output logic [2:0]        event_pixels,
-  output logic [2:0]        event_repeats,
-  output logic [2:0]        event_overflows
+  input  logic               ev_quad,
+  input  logic               ev_drop,
+  input  logic [2:0]         ev_pixels,
+  input  logic [2:0]         ev_repeats,
+  input  logic [2:0]         ev_overflows,
+  output logic               event_quad,
+  output logic               event_drop,
+  output logic [2:0]         event_pixels,
+  output logic [2:0]         event_repeats,
+  output logic [2:0]         event_overflows,
+
+  // Idle terms of this tile and the FIFO
+  input  logic               ev_idle,
+  output logic               idle,
+
+  // Pitch of the tile below
+  input  logic [PITCH_W-1:0] pitch,
+  input  logic               pitch_load,
+  output logic [PITCH_W-1:0] tile_pitch
 );
 
   // Two copies of the reset are kept here, over the tile. The tile wants its copy
@@ -206,9 +214,50 @@ module idw_tile_fifo
   assign event_repeats   = repeats_q;
   assign event_overflows = overflows_q;
 
-  assign out_valid = out_valid_q;
-  assign out_quad  = out_quad_q;
-  assign credit    = credit_q;
-  assign empty     = ~out_valid_q & store_empty;
+  //----------------------------------------------------------------
+  // Idle terms
+  //----------------------------------------------------------------
+
+  // The idle flag's terms for this tile, as the flag would see them after this
+  // edge: the FIFO empty with no quad arriving, no hand-off to the tile on this
+  // edge or the one before (ev_idle shows a hand-off two edges late), and the
+  // tile's ev_idle. Only this flop then crosses the strip to the flag.
+  logic idle_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q_n) begin
+      idle_q <= 1'b0;
+    end else begin
+      idle_q <= ~out_valid_q & store_empty & ~in_valid & ~credit_q & ev_idle;
+    end
+  end
+
+  //----------------------------------------------------------------
+  // Pitch copy
+  //----------------------------------------------------------------
+
+  logic               pitch_clk;
+  logic [PITCH_W-1:0] pitch_q;
+
+  idw_clock_gate u_pitch_gate (
+    .clk         (clk),
+    .enable      (pitch_load | ~rst_q_n),
+    .test_enable (scan_en),
+    .clk_gated   (pitch_clk)
+  );
+
+  always_ff @(posedge pitch_clk) begin
+    if (!rst_q_n) begin
+      pitch_q <= '0;
+    end else begin
+      pitch_q <= pitch;
+    end
+  end
+
+  assign out_valid  = out_valid_q;
+  assign out_quad   = out_quad_q;
+  assign credit     = credit_q;
+  assign idle       = idle_q;
+  assign tile_pitch = pitch_q;
 
 endmodule
