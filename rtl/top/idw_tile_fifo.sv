@@ -1,6 +1,6 @@
 // ------------------------------------------------------------------
 // idw_tile_fifo.sv
-// Quad FIFO above one tile, with output register
+// Quad FIFO and feed registers above one tile
 // ------------------------------------------------------------------
 
 module idw_tile_fifo
