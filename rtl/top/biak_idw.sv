@@ -492,6 +492,7 @@ module biak_idw
   logic [COUNTERS-1:0][COUNTER_W-1:0] counters;
   logic                               counters_settled;
   logic                               render_idle;
+  logic                               render_idle_report;
 
   idw_event_counters #(
     .COUNTERS  (COUNTERS),
@@ -517,7 +518,8 @@ module biak_idw
     .dispatch_valid (dispatch_valid),
     .trunk_valid    (trunk_valid),
     .feed_idle      (feed_idle),
-    .idle           (render_idle)
+    .idle           (render_idle),
+    .idle_report    (render_idle_report)
   );
 
   //----------------------------------------------------------------
@@ -588,7 +590,7 @@ module biak_idw
   idw_sync u_idle_sync (
     .clk   (fabric_clk),
     .rst_n (fabric_rst_q_n),
-    .d     (render_idle),
+    .d     (render_idle_report),
     .q     (render_idle_sync)
   );
 
