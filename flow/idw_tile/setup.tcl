@@ -59,6 +59,7 @@ set scan_domains            {{render_clk 36 0}}
 set place_corners           {slow}
 set place_density           0.70
 set place_guides            {lane_0 lane_1 lane_2 lane_3}
+set place_port_buffer       BUFx2_ASAP7_75t_L
 
 # ==================================================================
 # Clock tree

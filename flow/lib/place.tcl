@@ -33,6 +33,49 @@ if {[info exists place_guides]} {
 # Placement
 # ==================================================================
 
+# A buffer at every port, so no port pin meets logic or a second load
+if {[info exists place_port_buffer]} {
+  buffer_ports -inputs -outputs -buffer_cell $place_port_buffer
+
+  # Inputs under case analysis get no buffer from that command, so theirs
+  # is added here, taking over every load
+  set block_db [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $place_port_buffer]
+  foreach port [$block_db getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 0 || [lsearch -not [lmap iterm $loads {[[$iterm getInst] getMaster] getName}] $place_port_buffer] < 0} {
+      continue
+    }
+    set name   [$port getName]
+    set buffer [odb::dbInst_create $block_db $buffer_master "${name}_port_buffer"]
+    set inner  [odb::dbNet_create $block_db "${name}_buffered"]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  global_connect
+
+  # Nets between a port and its buffer are held, or repair removes the
+  # buffer or hangs hold buffers and gates beside it
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    if {[llength $masters] == 1 && [string match $place_port_buffer [lindex $masters 0]]} {
+      $net setDoNotTouch 1
+    }
+  }
+}
+
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 repair_design

@@ -15,6 +15,13 @@ while {[gets $chains line] >= 0} {
 }
 close $chains
 
+# A chain starts on the net that feeds its first flop, which is the port's
+# own net only where the port has no buffer. All are taken before relinking.
+set heads {}
+dict for {bit names} $stitched {
+  dict set heads $bit [[[$block_db findInst [lindex $names 0]] findITerm SI] getNet]
+}
+
 set reordered {}
 set crossings 0
 foreach domain $scan_domains {
@@ -76,7 +83,7 @@ foreach domain $scan_domains {
     }
 
     set bit   [lindex $bits $chain]
-    set net   [[$block_db findBTerm "$scan_in_port\[$bit\]"] getNet]
+    set net   [dict get $heads $bit]
     set clock_net ""
     foreach flop $order {
       set input [$flop findITerm SI]
@@ -91,9 +98,13 @@ foreach domain $scan_domains {
       }
       set net [[$flop findITerm QN] getNet]
     }
-    set link [[$block_db findInst "scan_out_buffer_$bit"] findITerm A]
+    # The port's link buffer is kept from repair, so it is freed to be rewired
+    set buffer [$block_db findInst "scan_out_buffer_$bit"]
+    set link   [$buffer findITerm A]
+    $buffer setDoNotTouch 0
     $link disconnect
     $link connect $net
+    $buffer setDoNotTouch 1
 
     lappend reordered [list $bit {*}[lmap flop $order {$flop getName}]]
   }

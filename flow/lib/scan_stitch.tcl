@@ -116,6 +116,7 @@ foreach domain $scan_domains {
     [$buffer findITerm Y] connect $port_net
     $buffer setLocation {*}[[lindex $order end] getLocation]
     $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
 
     puts $summary "$bit\t$clock\t[llength $order]\t[[lindex $order 0] getName]\t[[lindex $order end] getName]"
     puts $orders [list $bit {*}[lmap flop $order {$flop getName}]]
