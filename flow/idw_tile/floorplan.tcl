@@ -153,10 +153,13 @@ define_pdn_grid -name core -pins M7
 add_pdn_stripe -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# Mesh over the rows, and M7 straps as the pins that the top joins from M8
-add_pdn_stripe -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+# Mesh over the rows, and M7 straps as the pins that the top joins from M8.
+# At pitches of 5.4 on M5 and 10.8 on M7 the virus drop reached 0.85%, mostly
+# in the V5 and V6 cuts, so M5 and M7 run at half those pitches. M7 carries
+# no signal in the tile.
+add_pdn_stripe -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 0.300
 add_pdn_stripe -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
+add_pdn_stripe -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4  -offset 2.7
 
 add_pdn_connect -layers {M1 M2}
 add_pdn_connect -layers {M2 M5}
