@@ -108,21 +108,18 @@ set_output_delay {*}$fabric_io -min 0                    $fabric_scan_out
 # Resets
 # ==================================================================
 
-set_input_delay {*}$render_io -max [expr {0.35 * 714}]  [get_ports render_rst_n]
-set_input_delay {*}$render_io -min 0                    [get_ports render_rst_n]
-set_input_delay {*}$fabric_io -max [expr {0.35 * 1250}] [get_ports fabric_rst_n]
-set_input_delay {*}$fabric_io -min 0                    [get_ports fabric_rst_n]
-
-# render_rst_n is asynchronous and enters a two-flop synchroniser, so its wire is bounded by one render period
+# Both reset pins are asynchronous and enter two-flop synchronisers (and the scan-mode bypass), so
+# they carry no input delay. The delay would count from the tree's mean arrival, which a bound that
+# ignores clock latency cannot hold. A single period of each clock bounds the wire instead.
 set_max_delay 714 -ignore_clock_latency -from [get_ports render_rst_n]
 
 # The synchroniser resolves a late render_rst_n edge a cycle later, so it has no hold check
 set_false_path -hold -from [get_ports render_rst_n]
 
-# fabric_rst_n is asynchronous and enters a two-flop synchroniser, so its wire is bounded by one fabric period
+# Same bound for the fabric reset, at the fabric period
 set_max_delay 1250 -ignore_clock_latency -from [get_ports fabric_rst_n]
 
-# The synchroniser resolves a late fabric_rst_n edge a cycle later, so it has no hold check
+# Same reason as for render_rst_n
 set_false_path -hold -from [get_ports fabric_rst_n]
 
 # ==================================================================

@@ -47,6 +47,15 @@ SOURCES_biak_idw  := $(SOURCES_idw_tile) $(wildcard rtl/top/*.sv)
 SDC_idw_tile      := constraints/idw_tile_func.sdc
 SDC_biak_idw      := constraints/biak_idw_func.sdc
 
+# The top is synthesized with each tile as a cell of the tile's slow timing
+# view, and its layout reads the tile's abstract, views and GDS
+TILE_VIEWS              := $(BUILD)/idw_tile/views
+SYNTH_SOURCES_idw_tile  := $(SOURCES_idw_tile)
+SYNTH_SOURCES_biak_idw  := $(COMMON_RTL) $(wildcard rtl/top/*.sv)
+SYNTH_MACROS_biak_idw   := $(TILE_VIEWS)/idw_tile_slow.lib
+LAYOUT_MACROS_biak_idw  := $(addprefix $(TILE_VIEWS)/idw_tile,.lef _slow.lib _typical.lib _fast.lib)
+GDS_MACROS_biak_idw     := $(BUILD)/idw_tile/final.gds
+
 # Views and pictures read a finished layout and redo no stage
 FLOW_LIB          := $(sort $(filter-out %/views.tcl %/picture.tcl,$(wildcard flow/lib/*.tcl)))
 FLOW_HOOK_FILES   := $(sort $(wildcard $(LAYOUT_HOOKS)/*.tcl))
@@ -75,18 +84,18 @@ layout_env = FLOW_BLOCK=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_THREADS=$(FLOW_THRE
 define flow_block
 $(1)_DIR := $(BUILD)/$(1)
 
-$$(call stamp,$$($(1)_DIR)/stamps/synth,$(SOURCES_$(1)) $(SDC_$(1)) $(SYNTH_SCRIPT) scripts/netlist_cells.py,$(SLOW_LIBS) $(DONT_USE) $(SYNTH_VERSION))
-$$(call stamp,$$($(1)_DIR)/stamps/floorplan,$(SDC_$(1)) $(FLOW_LIB) $(FLOW_HOOK_FILES) $(wildcard flow/$(1)/*.tcl),$(KIT_LEFS) $(SLOW_LIBS) $(LAYOUT_DONT_USE) $(LAYOUT_VERSION))
-$$(call stamp,$$($(1)_DIR)/stamps/place,$(SDC_$(1)) $(FLOW_LIB) $(FLOW_HOOK_FILES) $(wildcard flow/$(1)/*.tcl),$(SLOW_LIBS) $(LAYOUT_DONT_USE) $(LAYOUT_VERSION))
-$$(call stamp,$$($(1)_DIR)/stamps/cts,$(SDC_$(1)) $(FLOW_LIB) $(FLOW_HOOK_FILES) $(wildcard flow/$(1)/*.tcl),$(SLOW_LIBS) $(FAST_LIBS) $(LAYOUT_DONT_USE) $(LAYOUT_VERSION))
-$$(call stamp,$$($(1)_DIR)/stamps/route,$(SDC_$(1)) $(FLOW_LIB) $(FLOW_HOOK_FILES) $(wildcard flow/$(1)/*.tcl),$(SLOW_LIBS) $(FAST_LIBS) $(LAYOUT_DONT_USE) $(LAYOUT_VERSION))
-$$(call stamp,$$($(1)_DIR)/stamps/final,$(SDC_$(1)) $(FLOW_LIB) $(FLOW_HOOK_FILES) $(wildcard flow/$(1)/*.tcl),$(SLOW_LIBS) $(FAST_LIBS) $(LAYOUT_DONT_USE) $(LAYOUT_VERSION))
+$$(call stamp,$$($(1)_DIR)/stamps/synth,$(SYNTH_SOURCES_$(1)) $(SYNTH_MACROS_$(1)) $(SDC_$(1)) $(SYNTH_SCRIPT) scripts/netlist_cells.py,$(SLOW_LIBS) $(DONT_USE) $(SYNTH_VERSION))
+$$(call stamp,$$($(1)_DIR)/stamps/floorplan,$(SDC_$(1)) $(LAYOUT_MACROS_$(1)) $(FLOW_LIB) $(FLOW_HOOK_FILES) $(wildcard flow/$(1)/*.tcl),$(KIT_LEFS) $(SLOW_LIBS) $(LAYOUT_DONT_USE) $(LAYOUT_VERSION))
+$$(call stamp,$$($(1)_DIR)/stamps/place,$(SDC_$(1)) $(LAYOUT_MACROS_$(1)) $(FLOW_LIB) $(FLOW_HOOK_FILES) $(wildcard flow/$(1)/*.tcl),$(SLOW_LIBS) $(LAYOUT_DONT_USE) $(LAYOUT_VERSION))
+$$(call stamp,$$($(1)_DIR)/stamps/cts,$(SDC_$(1)) $(LAYOUT_MACROS_$(1)) $(FLOW_LIB) $(FLOW_HOOK_FILES) $(wildcard flow/$(1)/*.tcl),$(SLOW_LIBS) $(FAST_LIBS) $(LAYOUT_DONT_USE) $(LAYOUT_VERSION))
+$$(call stamp,$$($(1)_DIR)/stamps/route,$(SDC_$(1)) $(LAYOUT_MACROS_$(1)) $(FLOW_LIB) $(FLOW_HOOK_FILES) $(wildcard flow/$(1)/*.tcl),$(SLOW_LIBS) $(FAST_LIBS) $(LAYOUT_DONT_USE) $(LAYOUT_VERSION))
+$$(call stamp,$$($(1)_DIR)/stamps/final,$(SDC_$(1)) $(LAYOUT_MACROS_$(1)) $(FLOW_LIB) $(FLOW_HOOK_FILES) $(wildcard flow/$(1)/*.tcl),$(SLOW_LIBS) $(FAST_LIBS) $(LAYOUT_DONT_USE) $(LAYOUT_VERSION))
 
 $$($(1)_DIR)/synth.v: $$($(1)_DIR)/stamps/synth
 	@mkdir -p $$($(1)_DIR)/logs $$($(1)_DIR)/reports
 	@echo "synth $(1)"
 	@SYNTH_TOP=$(1) SYNTH_OUT=$$@ SYNTH_THREADS=$(FLOW_THREADS) SYNTH_SDC=$(SDC_$(1)) \
-	  SYNTH_SOURCES="$(SOURCES_$(1))" SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" \
+	  SYNTH_SOURCES="$(SYNTH_SOURCES_$(1))" SYNTH_LIBS="$(SLOW_LIBS) $(SYNTH_MACROS_$(1))" SYNTH_DONT_USE="$(DONT_USE)" \
 	  $(SYNTH_RUN) > $$($(1)_DIR)/logs/synth.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/synth.log; exit 1; }
 	@$(PYTHON) scripts/netlist_cells.py $$@ $(KIT_LEFS) > $$($(1)_DIR)/reports/synth_cells.txt
 	@cat $$($(1)_DIR)/reports/synth_cells.txt
@@ -149,10 +158,11 @@ $$($(1)_DIR)/views/$(1)_fast.lib: $$($(1)_DIR)/final.odb flow/lib/views.tcl
 	@ln -sf views/$(1)_fast.lib $$($(1)_DIR)/$(1)_fast.lib
 
 # Routed DEF merged with the kit's cell layouts
-$$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.odb flow/lib/stream_gds.py
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.odb flow/lib/stream_gds.py $(GDS_MACROS_$(1))
 	@echo "gds $(1)"
 	@$(PYTHON) flow/lib/stream_gds.py --def $$($(1)_DIR)/final.def --top $(1) --out $$@ \
-	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(KIT_LEFS) $(filter %.lef,$(LAYOUT_MACROS_$(1)))) \
+	  $(addprefix --gds ,$(KIT_GDS) $(GDS_MACROS_$(1))) \
 	  > $$($(1)_DIR)/logs/gds.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/gds.log; exit 1; }
 	@tail -1 $$($(1)_DIR)/logs/gds.log
 

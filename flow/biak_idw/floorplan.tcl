@@ -217,43 +217,8 @@ foreach inst [$block_db getInsts] {
 puts "floorplan: $members cells fenced"
 
 # ==================================================================
-# Long nets
+# Nets straight to tile pins
 # ==================================================================
-
-# Where a cell is kept: its region, or the centre. A tile counts as the place of its FIFO, which abuts it.
-dict for {index inst} $tile_by_index {
-  set tile_home([$inst getName]) [expr {[$block_db findGroup "fifo_$index"] ne "NULL" ? "fifo_$index" : "centre"}]
-}
-proc home {inst} {
-  upvar #0 tile_home tile_home
-  if {[info exists tile_home([$inst getName])]} {
-    return $tile_home([$inst getName])
-  }
-  set group [$inst getGroup]
-  if {$group ne "NULL"} {
-    return [$group getName]
-  }
-  return centre
-}
-
-# The trunk, credit, event, reset and configuration wires cross the band, and the upper layers' lower
-# resistance takes a third off their delay at placement
-set long_nets [get_nets -of_objects [get_ports $long_net_ports]]
-foreach net [$block_db getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
-    continue
-  }
-  set iterms [$net getITerms]
-  if {[llength $iterms] > $long_net_fanout + 1} {
-    continue
-  }
-  set homes [lsort -unique [lmap iterm $iterms {home [$iterm getInst]}]]
-  if {[llength $homes] > 1} {
-    lappend long_nets [get_nets [$net getName]]
-  }
-}
-set_net_routing -layers $long_net_layers $long_nets
-puts "floorplan: [llength $long_nets] nets between tiles, trunk stages and the centre on $long_net_layers"
 
 # A port wired straight to a tile pin, as every cache pin is, stays a bare wire of a micron or two.
 # The estimates see the tile as closed on every layer and would buffer it round through the band.
@@ -360,7 +325,7 @@ foreach {field width} {px_id 24 px_cov 32 px_qx 12 px_qy 12} {
   }
 }
 set half     [expr {[llength $px_order] / 2}]
-set px_order [concat [lrange $px_order 0 [expr {$half - 1}]] render_clk render_rst_n $long_net_ports [lrange $px_order $half end]]
+set px_order [concat [lrange $px_order 0 [expr {$half - 1}]] render_clk render_rst_n $centre_ports [lrange $px_order $half end]]
 
 # A pin on the north edge, on the nearest track of the pin layer that keeps the pin spacing to the others
 set pin_tracks [$block_db findTrackGrid [[[ord::get_db] getTech] findLayer $pin_layer]]

@@ -10,9 +10,9 @@
 set design_top          biak_idw
 set design_sdc          constraints/biak_idw_func.sdc
 
-# Only scan_en toggles within a test; scan_mode stays at 0 so that the reset bypass and the port
-# gates it selects are not timed as functional paths
-set layout_free_ports   {scan_en}
+# Layout times the functional mode as sign-off does, with scan_en and scan_mode held at 0. The scan
+# enable still gets its buffer tree, since the load and slew repair takes its net like any other.
+set layout_free_ports   {}
 
 # Tile views from the tile's own flow; TILE_VIEWS points elsewhere for a trial
 set tile_master         idw_tile
@@ -20,15 +20,17 @@ set tile_count          8
 if {[info exists ::env(TILE_VIEWS)]} {
   set tile_views        $::env(TILE_VIEWS)
 } else {
-  set tile_views        [file join [file dirname $::env(FLOW_RESULTS)] idw_tile]
+  set tile_views        [file join [file dirname $::env(FLOW_RESULTS)] idw_tile views]
 }
 set tile_lef            [file join $tile_views idw_tile.lef]
 set tile_slow_lib       [file join $tile_views idw_tile_slow.lib]
+set tile_typical_lib    [file join $tile_views idw_tile_typical.lib]
 set tile_fast_lib       [file join $tile_views idw_tile_fast.lib]
 
 # The stages read every LEF and Liberty named in these lists, so the tile joins them after the kit
-foreach {list view} [list FLOW_LEFS $tile_lef FLOW_SLOW_LIBS $tile_slow_lib FLOW_FAST_LIBS $tile_fast_lib] {
-  if {$view ni $::env($list)} {
+foreach {list view} [list FLOW_LEFS $tile_lef FLOW_SLOW_LIBS $tile_slow_lib \
+                          FLOW_TYPICAL_LIBS $tile_typical_lib FLOW_FAST_LIBS $tile_fast_lib] {
+  if {[info exists ::env($list)] && $view ni $::env($list)} {
     set ::env($list) [concat $::env($list) $view]
   }
 }
@@ -57,7 +59,8 @@ set tile_row_halo           1.08
 # Units held in the band. Each FIFO (tile index in place of %d) takes the band's lower part over its
 # tile. The distributor, input buffer, reset, idle and configuration logic take the band's whole
 # height at the centre, with the middle tiles' FIFOs and the trunk stages that belong there. The
-# counters and register slave take the upper part at the east end. The placer keeps other cells out
+# counters and register slave take the upper part at the east end, which keeps the snapshot's 288
+# bits out of the band's busiest crossing (the centre's east edge). The placer keeps other cells out
 # of a region, so each stays small.
 set fifo_unit               {g_feed[%d].u_fifo}
 set trunk_unit              {g_feed[%d].u_trunk}
@@ -67,12 +70,8 @@ set centre_fence_width      280.0
 set register_units          {u_counters u_snapshot_render u_snapshot_fabric u_ahb_slave u_config_fabric}
 set register_fence_width    130.0
 
-# Nets that join a tile, its FIFO, its trunk stage and the centre run on the upper layers, up to this fanout
-set long_net_layers         M6-M7
-set long_net_fanout         32
-
 # The scan enable spans the band too, and enters at the centre beside the render clock
-set long_net_ports          {scan_en}
+set centre_ports            {scan_en}
 
 # Pins
 set pin_layer               M5
@@ -149,4 +148,14 @@ set route_hold_margin       5
 # ==================================================================
 
 set finish_corners          {slow fast}
-set finish_fillers          {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+
+# Flat timing reads hold at the tiles' pins a few ps worse than their views
+set eco_hold_margin         5
+
+# Fillers of both flavours, since a row's implant must match its neighbours
+set finish_fillers          {}
+foreach flavour {L SL} {
+  foreach filler {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend finish_fillers ${filler}_ASAP7_75t_$flavour
+  }
+}

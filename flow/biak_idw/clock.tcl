@@ -1,0 +1,63 @@
+# ------------------------------------------------------------------
+# clock.tcl
+# Render and fabric clock trees of biak_idw
+# ------------------------------------------------------------------
+
+# ==================================================================
+# Fences
+# ==================================================================
+
+# The band's regions have shaped the placement and are released here.
+# Legalization keeps every cell that is not a member out of a region, and
+# the tree's buffers join none, so held leaves ended 100 um from their
+# flops with 400 ps of slew.
+foreach group [[ord::get_db_block] getGroups] {
+  set region [$group getRegion]
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
+}
+
+# ==================================================================
+# Trees
+# ==================================================================
+
+# Each tile's clock pin is a sink with the insertion delay of its timing
+# view, so the tree reaches the tile pins that much ahead of the band's
+# flops and the tiles' registers are clocked with the band's. The fabric
+# clock drives only the register slave's corner and gets a small tree.
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+                     -max_skew $cts_max_skew -sink_clustering_enable
+
+repair_clock_nets
+
+# ==================================================================
+# Limits
+# ==================================================================
+
+# The scan enable and the distributor's slot selects fan out to thousands
+# of pins, so slew and load are repaired again around the new tree
+estimate_parasitics -placement
+repair_design
+
+# ==================================================================
+# Reports
+# ==================================================================
+
+# Tree latency and skew with each tile's own insertion delay added at its
+# pin, and the arrival at each tile pin, which should lead the band's
+# flops by that delay
+set_propagated_clock [all_clocks]
+set latency_file [file join $reports cts_latency.txt]
+report_clock_latency -include_internal_latency -digits 1        > $latency_file
+report_clock_skew -setup -include_internal_latency -digits 1   >> $latency_file
+report_clock_skew -hold -include_internal_latency -digits 1    >> $latency_file
+set latency_report [open $latency_file a]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $tile_master"] -filter "name == render_clk"] {
+  puts $latency_report [format "%-20s arrival %6.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+close $latency_report
