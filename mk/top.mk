@@ -1,0 +1,91 @@
+# ------------------------------------------------------------------
+# top.mk
+# Top-level hand-off, bump sources and the flow gate
+# ------------------------------------------------------------------
+
+TOP_DIR      := $(BUILD)/biak_idw
+GATE_DIR     := $(BUILD)/flow_gate
+TILE_LEF     := $(TILE_VIEWS)/idw_tile.lef
+BUMPS        := signoff/biak_idw_bumps.toml
+
+.PHONY: finish-top views-top gds-top picture-top handoff-top bumps-top check-bumps-top
+.PHONY: flow-gate-tile flow-gate-top flow-gate-cases
+
+finish-top: $(TOP_DIR)/final.odb
+views-top:  $(addprefix $(TOP_DIR)/views/biak_idw,.lef _slow.lib _typical.lib _fast.lib)
+gds-top:    $(TOP_DIR)/final.gds
+
+# ==================================================================
+# Hand-off views
+# ==================================================================
+
+# GDS, abstract, Liberty of each corner, netlist, parasitics and the
+# constraints of both modes, side by side
+HANDOFF := $(TOP_DIR)/handoff
+
+handoff-top: views-top gds-top
+	@mkdir -p $(HANDOFF)
+	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(HANDOFF)/
+	cp $(addprefix $(TOP_DIR)/views/biak_idw,.lef _slow.lib _typical.lib _fast.lib) $(HANDOFF)/
+	cp constraints/biak_idw_func.sdc constraints/biak_idw_shift.sdc $(HANDOFF)/
+	@ls -l $(HANDOFF)
+
+# ==================================================================
+# Layout picture
+# ==================================================================
+
+picture-top: $(TOP_DIR)/final.odb
+	@mkdir -p doc/images
+	@QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(KIT_LEFS) $(TILE_LEF)" FLOW_DEF=$(TOP_DIR)/final.def \
+	  FLOW_IMAGE=doc/images/biak_idw.png openroad -exit flow/lib/picture.tcl \
+	  > $(TOP_DIR)/logs/picture.log 2>&1 || { tail -20 $(TOP_DIR)/logs/picture.log; exit 1; }
+
+# ==================================================================
+# Bump sources for the drop analysis
+# ==================================================================
+
+# The committed file is written from the floorplan's outline and straps,
+# and the check fails when a new floorplan would change it
+bumps-top: $(TOP_DIR)/floorplan.odb
+	$(PYTHON) flow/biak_idw/bump_sources.py $(TOP_DIR)/floorplan.def --out $(BUMPS)
+
+check-bumps-top: $(TOP_DIR)/floorplan.odb
+	@$(PYTHON) flow/biak_idw/bump_sources.py $(TOP_DIR)/floorplan.def --out $(TOP_DIR)/bumps.toml
+	@cmp -s $(TOP_DIR)/bumps.toml $(BUMPS) \
+	  || { echo "FAIL  $(BUMPS) differs from the floorplan's bumps; run make bumps-top"; exit 1; }
+	@echo "PASS  $(BUMPS) matches the floorplan"
+
+# ==================================================================
+# Flow gate
+# ==================================================================
+
+# $(1) block. Facts of the block's final layout, then the judgement
+define flow_gate
+	@mkdir -p $(GATE_DIR)/$(1)
+	@$(call layout_env,$(1)) FLOW_GATE_STAGE=final FLOW_GATE_REPORT=$(GATE_DIR)/$(1)/gate.tsv \
+	  $(LAYOUT_RUN) flow/lib/gate.tcl > $(GATE_DIR)/$(1)/gate.log 2>&1 \
+	  || { tail -20 $(GATE_DIR)/$(1)/gate.log; echo "FAIL  $(1): the flow's facts could not be read"; exit 1; }
+	$(PYTHON) scripts/flow_gate.py --block $(1) --report $(GATE_DIR)/$(1)/gate.tsv --pending signoff/pending
+endef
+
+flow-gate-tile: $(BUILD)/idw_tile/final.odb
+	$(call flow_gate,idw_tile)
+
+flow-gate-top: $(TOP_DIR)/final.odb
+	$(call flow_gate,biak_idw)
+
+# Each bad case must be refused on its own item
+GATE_CASES := unrouted:routing:unrouted_nets hold:slack:hold/func/FF
+
+flow-gate-cases:
+	@mkdir -p $(GATE_DIR)
+	@for entry in $(GATE_CASES); do \
+	  case=$${entry%%:*}; item=$${entry#*:}; \
+	  report=tests/cases/flow_gate_$$case.tsv; \
+	  if $(PYTHON) scripts/flow_gate.py --block biak_idw --report $$report > $(GATE_DIR)/case_$$case.txt; then \
+	    echo "FAIL  the flow gate passed $$report"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL  biak_idw:$$item " $(GATE_DIR)/case_$$case.txt \
+	    || { cat $(GATE_DIR)/case_$$case.txt; echo "FAIL  $$report was not refused on $$item"; exit 1; }; \
+	  echo "PASS  the flow gate refuses $$report on $$item"; \
+	done
