@@ -37,7 +37,7 @@ handoff-top: views-top gds-top
 picture-top: $(TOP_DIR)/final.odb
 	@mkdir -p doc/images
 	@QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(KIT_LEFS) $(TILE_LEF)" FLOW_DEF=$(TOP_DIR)/final.def \
-	  FLOW_IMAGE=doc/images/biak_idw.png openroad -exit flow/lib/picture.tcl \
+	  FLOW_IMAGE=doc/images/biak_idw.png FLOW_IMAGE_RESOLUTION=0.8 FLOW_IMAGE_HIDE="V7 M8 V8 M9" openroad -exit flow/lib/picture.tcl \
 	  > $(TOP_DIR)/logs/picture.log 2>&1 || { tail -20 $(TOP_DIR)/logs/picture.log; exit 1; }
 
 # ==================================================================

@@ -39,3 +39,67 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 [power]
 mode     = "func"
 workload = "test=workload"
+
+# Clock-domain crossings: resets. Mode shift only shifts the chains and is not searched, so the
+# reset pins, which scan_mode puts in place of the synchronisers there, need no entry of their own.
+[[crossing]]
+scheme = "reset"
+from   = ["render_rst_n"]
+to     = ["u_reset_ctrl.u_render_rst_sync.stage1_q", "u_reset_ctrl.u_port_rst_sync.stage1_q", "u_render_pin_sync.stage1_q"]
+modes  = ["func"]
+reason = "the asynchronous render reset pin enters two-flop synchronisers, the render domain's own and the port gate's, and the fabric's status copy"
+
+[[crossing]]
+scheme = "reset"
+from   = ["fabric_rst_n"]
+to     = ["u_reset_ctrl.u_fabric_rst_sync.stage1_q"]
+modes  = ["func"]
+reason = "the asynchronous fabric reset pin enters the fabric domain's two-flop synchroniser"
+
+# Clock-domain crossings: configuration handshake
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_config_fabric.req_q"]
+gated_by = ["u_config_render.rst_q_n"]
+reason   = "request level of the four-phase configuration update, through a two-flop synchroniser that the render side's own reset copy clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_render.ack_q", "u_config_render.request_q"]
+reason = "acknowledge level of the configuration update, and the render side's request for one, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_fabric.transfer_pitch_q", "u_config_fabric.transfer_enable_q"]
+to     = ["u_config_render.new_pitch_q", "u_config_render.new_enable_q"]
+reason = "the transfer register holds pitch and enable for the whole handshake, and the render side loads them only on the synchronised request"
+
+# Clock-domain crossings: snapshot handshake
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_snapshot_fabric.req_q"]
+gated_by = ["u_snapshot_render.rst_q_n"]
+reason   = "request level of the four-phase snapshot, through a two-flop synchroniser that the render side's own reset copy clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_snapshot_render.ack_q"]
+reason = "acknowledge level of the four-phase snapshot, through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_snapshot_render.g_snapshot[*].value_q"]
+to     = ["u_snapshot_fabric.g_value[*].value_q"]
+reason = "the snapshot registers hold the six counters until the next request, and the fabric side loads them only on the synchronised acknowledge"
+
+# Clock-domain crossings: status
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset_ctrl.render_awake_q", "u_idle_detect.report_q"]
+reason = "the render domain's reset and idle status bits, read by the register slave through two-flop synchronisers"
+
+# Tile outputs without timing arcs
+[[crossing]]
+scheme = "static"
+from   = ["u_tile*.sc_wr_data", "u_tile*.sc_wr_addr", "u_tile*.sc_rd_addr"]
+reason = "bits 127:114 of each written record and the two lane bits of each address are constants inside the tile, whose timing view gives them no clock"

@@ -4,25 +4,6 @@
 # ------------------------------------------------------------------
 
 # ==================================================================
-# Fences
-# ==================================================================
-
-# The band's regions have shaped the placement and are released here.
-# Legalization keeps every cell that is not a member out of a region, and
-# the tree's buffers join none, so held leaves ended 100 um from their
-# flops with 400 ps of slew.
-foreach group [[ord::get_db_block] getGroups] {
-  set region [$group getRegion]
-  foreach inst [$group getInsts] {
-    $group removeInst $inst
-  }
-  odb::dbGroup_destroy $group
-  if {$region ne "NULL"} {
-    odb::dbRegion_destroy $region
-  }
-}
-
-# ==================================================================
 # Trees
 # ==================================================================
 

@@ -125,6 +125,16 @@ set scan_domains            [list [list render_clk $chain_sizes(TOP_RENDER_CHAIN
 set place_corners           {slow}
 set place_density           0.55
 
+# The band's regions shape the first placement and are then released, since legalization keeps
+# every cell that is not a member out of a region. Port, repair and tree buffers join none, and
+# held out they ended at the region's edge, 100 um from their logic, with 1,800 nets across the
+# centre's west edge.
+set place_guides            [concat centre registers [lmap index {0 1 2 3 4 5 6 7} {string cat fifo_ $index}]]
+
+# Every port that meets logic gets a buffer of its own. The cache ports meet only their tile's pin,
+# whose buffer stands inside the tile, and their held nets get none.
+set place_port_buffer       BUFx2_ASAP7_75t_L
+
 # ==================================================================
 # Clock tree
 # ==================================================================

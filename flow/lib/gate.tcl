@@ -60,14 +60,24 @@ if {[file exists $spef]} {
 # Endpoints and slack
 # ==================================================================
 
-# An endpoint that no constant holds and that has no required time is
-# left unconstrained
+# An output or register input that a path reaches, that no constant
+# holds and that has no required time is left unconstrained. A macro's
+# pins are its own level's ports, and unread inputs end nothing.
 set unconstrained {}
 foreach pin [sta::endpoints] {
   if {[sta::pin_sim_logic_value $pin] in {0 1}} {
     continue
   }
-  if {[get_property $pin slack_max] eq "INF" && [get_property $pin slack_min] eq "INF"} {
+  if {[get_property $pin is_port] && [get_property $pin direction] eq "input"} {
+    continue
+  }
+  if {![get_property $pin is_port] && [[[sta::sta_to_db_inst [get_property $pin instance]] getMaster] isBlock]} {
+    continue
+  }
+  if {[get_property $pin arrival_max] in {INF -INF}} {
+    continue
+  }
+  if {[get_property $pin required_max] eq "INF" && [get_property $pin required_min] in {INF -INF}} {
     lappend unconstrained [get_full_name $pin]
   }
 }

@@ -8,12 +8,20 @@ foreach lef $::env(FLOW_LEFS) {
 }
 read_def $::env(FLOW_DEF)
 
+# Microns a pixel; a long die takes a coarser one to stay small
+set resolution 0.25
+if {[info exists ::env(FLOW_IMAGE_RESOLUTION)]} {
+  set resolution $::env(FLOW_IMAGE_RESOLUTION)
+}
+
 # Cells with the wires of M3 and up; fillers and the lowest layers would hide
-# how the units are laid out
-save_image -resolution 0.25 \
-  -display_option {Instances/Physical/* false} \
-  -display_option {Layers/M1 false} \
-  -display_option {Layers/M2 false} \
-  -display_option {Layers/V1 false} \
-  -display_option {Layers/V2 false} \
-  $::env(FLOW_IMAGE)
+# how the units are laid out, and a parent's supply layers would hide all
+set hidden {M1 M2 V1 V2}
+if {[info exists ::env(FLOW_IMAGE_HIDE)]} {
+  lappend hidden {*}$::env(FLOW_IMAGE_HIDE)
+}
+set options {}
+foreach layer $hidden {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -resolution $resolution -display_option {Instances/Physical/* false} {*}$options $::env(FLOW_IMAGE)

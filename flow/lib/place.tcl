@@ -16,10 +16,14 @@ global_placement -density $place_density
 source [file join $flow_lib scan_stitch.tcl]
 
 # Guide regions of the block are released once they have shaped the first
-# placement; the cells keep their places as the start of the next one
+# placement; the cells keep their places as the start of the next one. A
+# guide that the block's floorplan did not make is passed over.
 if {[info exists place_guides]} {
   foreach name $place_guides {
     set group  [[ord::get_db_block] findGroup $name]
+    if {$group eq "NULL"} {
+      continue
+    }
     set region [$group getRegion]
     foreach inst [$group getInsts] {
       $group removeInst $inst
@@ -38,12 +42,13 @@ if {[info exists place_port_buffer]} {
   buffer_ports -inputs -outputs -buffer_cell $place_port_buffer
 
   # Inputs under case analysis get no buffer from that command, so theirs
-  # is added here, taking over every load
+  # is added here, taking over every load. A held net, such as a port
+  # wired straight to a macro pin, gets none.
   set block_db [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster $place_port_buffer]
   foreach port [$block_db getBTerms] {
     set net [$port getNet]
-    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
       continue
     }
     set loads [$net getITerms]
