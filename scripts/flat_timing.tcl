@@ -1,0 +1,136 @@
+# ------------------------------------------------------------------
+# flat_timing.tcl
+# One mode and corner of the flat hierarchy
+# ------------------------------------------------------------------
+
+set_thread_count $::env(HIER_THREADS)
+set out     $::env(HIER_OUT)
+set paths   $::env(HIER_PATHS)
+set summary [open [file join $out summary.tsv] w]
+
+proc figure {key value} {
+  puts $::summary "$key\t$value"
+  flush $::summary
+}
+
+figure mode   $::env(HIER_MODE)
+figure corner $::env(HIER_CORNER)
+
+# ==================================================================
+# Libraries and netlists
+# ==================================================================
+
+# The cell LEFs only give the database its masters, so fill and tap
+# cells of the netlists link
+foreach lef $::env(HIER_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(HIER_LIBS) {
+  read_liberty $lib
+}
+
+read_verilog $::env(HIER_BLOCK_NETLIST)
+read_verilog $::env(HIER_TOP_NETLIST)
+
+# The block's SPEF names nets from its own ports, which read_spef -path
+# finds only in a hierarchical link
+link_design -hier $::env(HIER_TOP)
+
+set instances $::env(HIER_INSTANCES)
+foreach instance $instances {
+  if {[llength [get_cells -quiet $instance]] != 1} {
+    error "instance $instance not found in $::env(HIER_TOP)"
+  }
+}
+figure instances [llength $instances]
+
+# ==================================================================
+# Parasitics
+# ==================================================================
+
+read_spef $::env(HIER_TOP_SPEF)
+foreach instance $instances {
+  read_spef -path $instance $::env(HIER_BLOCK_SPEF)
+}
+
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set report [open [file join $out unannotated.txt] w]
+puts $report $annotation
+close $report
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  error "no count of unannotated drivers"
+}
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "no count of partially unannotated drivers"
+}
+set drivers [expr {[llength [get_pins -hierarchical -quiet -filter "direction == output"]] + [llength [all_inputs]]}]
+figure drivers       $drivers
+figure unannotated   $unannotated
+figure partial       $partial
+
+# ==================================================================
+# Constraints
+# ==================================================================
+
+# Read after the parasitics, so the port budgets count from the mean
+# clock arrival of the routed trees
+set ::clock_tree_built 1
+read_sdc $::env(HIER_SDC)
+set_propagated_clock [all_clocks]
+
+# ==================================================================
+# Slack
+# ==================================================================
+
+# Slack in ps; no path at all gives none
+proc slack_of {value} {
+  if {abs($value) > 1e20} {
+    return none
+  }
+  return [format %.2f $value]
+}
+
+figure setup_wns_ps [slack_of [worst_slack -max]]
+figure setup_tns_ps [slack_of [total_negative_slack -max]]
+figure hold_wns_ps  [slack_of [worst_slack -min]]
+figure hold_tns_ps  [slack_of [total_negative_slack -min]]
+
+report_checks -path_delay max -group_path_count $paths -format end -digits 2 > [file join $out setup_end.rpt]
+report_checks -path_delay min -group_path_count $paths -format end -digits 2 > [file join $out hold_end.rpt]
+report_checks -path_delay max -fields {slew cap fanout} -digits 2 > [file join $out setup_worst.rpt]
+report_checks -path_delay min -fields {slew cap fanout} -digits 2 > [file join $out hold_worst.rpt]
+
+# ==================================================================
+# Paths across the block boundary
+# ==================================================================
+
+set boundary {}
+foreach instance $instances {
+  set boundary [concat $boundary [get_pins -of_objects [get_cells $instance]]]
+}
+figure boundary_pins [llength $boundary]
+
+foreach {side check} {max setup min hold} {
+  set ends [find_timing_paths -path_delay $side -through $boundary -group_path_count $paths \
+              -endpoint_path_count 1 -sort_by_slack]
+  set report [open [file join $out crossing_$check.tsv] w]
+  foreach end $ends {
+    puts $report [join [list [format %.2f [get_property $end slack]] \
+                             [get_full_name [get_property $end startpoint]] \
+                             [get_full_name [get_property $end endpoint]]] \t]
+  }
+  close $report
+  if {[llength $ends] == 0} {
+    figure crossing_${check}_ps none
+  } else {
+    set worst [lindex $ends 0]
+    figure crossing_${check}_ps   [format %.2f [get_property $worst slack]]
+    figure crossing_${check}_from [get_full_name [get_property $worst startpoint]]
+    figure crossing_${check}_to   [get_full_name [get_property $worst endpoint]]
+    report_checks -path_delay $side -through $boundary -fields {slew cap fanout} -digits 2 \
+      > [file join $out crossing_${check}_worst.rpt]
+  }
+}
+
+figure done 1
+close $summary
