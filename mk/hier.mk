@@ -24,3 +24,44 @@ flat_timing = $(PYTHON) scripts/flat_timing.py --top biak_idw --block idw_tile -
 
 flat-timing:
 	@$(call flat_timing,$(HIER)/flat,$(FLAT_CORNERS),$(FLAT_MODES),)
+
+# ==================================================================
+# Bad inputs
+# ==================================================================
+
+# $(1) case, $(2) command, $(3) expected failure line
+define hier_expect_failure
+	@output=$$($(2) 2>&1); \
+	status=$$?; \
+	echo "$$output" | grep -E '^(PASS|FAIL|OPEN)'; \
+	if [ $$status -ne 0 ] && echo "$$output" | grep -Eq '$(3)'; then \
+	  echo "PASS  case $(1): refused as expected"; \
+	else \
+	  echo "FAIL  case $(1): not refused as expected (exit $$status)"; \
+	  exit 1; \
+	fi
+endef
+
+FLAT_CASE_CORNER := --corner SS $(SLOW_LIBS)
+FLAT_CASE_MODE   := --mode func constraints/biak_idw_func.sdc
+FLAT_CASE_SPEF    = $(firstword $(wildcard $(BUILD)/signoff/idw_tile/parasitics/SS.spef) $(BUILD)/idw_tile/final.spef)
+
+.PHONY: hier-case-flat-missing hier-case-flat-no-nets hier-case-flat-fast-clock
+
+hier-cases: hier-case-flat-missing hier-case-flat-no-nets hier-case-flat-fast-clock
+
+hier-case-flat-missing:
+	@mkdir -p $(HIER_CASES)
+	@rm -f $(HIER_CASES)/missing.spef
+	$(call hier_expect_failure,flat missing spef,$(call flat_timing,$(HIER_CASES)/flat_missing,$(FLAT_CASE_CORNER),$(FLAT_CASE_MODE),--block-spef $(HIER_CASES)/missing.spef),^FAIL  flat timing: block parasitics missing)
+
+hier-case-flat-no-nets:
+	@mkdir -p $(HIER_CASES)
+	@awk -f tests/cases/hier_flat_no_nets.awk $(FLAT_CASE_SPEF) > $(HIER_CASES)/no_nets.spef
+	$(call hier_expect_failure,flat no nets,$(call flat_timing,$(HIER_CASES)/flat_no_nets,$(FLAT_CASE_CORNER),$(FLAT_CASE_MODE),--block-spef $(HIER_CASES)/no_nets.spef),^FAIL  flat timing func SS: [0-9]+ unannotated)
+
+hier-case-flat-fast-clock:
+	@mkdir -p $(HIER_CASES)
+	@sed -f tests/cases/hier_flat_fast_clock.sed constraints/biak_idw_func.sdc > $(HIER_CASES)/fast_clock.sdc
+	@if cmp -s constraints/biak_idw_func.sdc $(HIER_CASES)/fast_clock.sdc; then echo "FAIL  case flat fast clock: the sed script changed nothing"; exit 1; fi
+	$(call hier_expect_failure,flat fast clock,$(call flat_timing,$(HIER_CASES)/flat_fast_clock,$(FLAT_CASE_CORNER),--mode func $(HIER_CASES)/fast_clock.sdc,),^FAIL  flat timing func SS: setup WNS -)
