@@ -26,6 +26,32 @@ flat-timing:
 	@$(call flat_timing,$(HIER)/flat,$(FLAT_CORNERS),$(FLAT_MODES),)
 
 # ==================================================================
+# Drop per tile instance
+# ==================================================================
+
+# The top's drop comes from its whole sign-off run when there is one, else
+# from a drop analysis of its own under $(HIER)/top_ir
+HIER_TOP_IR   = $(firstword $(patsubst %/VDD.voltage.csv,%,$(wildcard $(BUILD)/signoff/biak_idw/ir/VDD.voltage.csv)) $(HIER)/top_ir/ir)
+HIER_TILE_IR := $(BUILD)/signoff/idw_tile/ir
+
+# $(1) output folder, $(2) tile drop folder
+ir_instances = $(PYTHON) scripts/ir_instances.py --top biak_idw --block idw_tile --top-netlist $(BUILD)/biak_idw/final.v \
+                 --top-ir $(HIER_TOP_IR) --block-ir $(2) --scale 1.25 --limit-pct 3.0 \
+                 --top-share-pct 1.9 --block-share-pct 0.5 --out $(1)
+
+ir-instances:
+	@echo "top drop from $(HIER_TOP_IR), tile drop from $(HIER_TILE_IR)"
+	@$(call ir_instances,$(HIER)/ir,$(HIER_TILE_IR))
+
+# Power and drop of the top alone, which sign-off allows only while no
+# whole run holds the machine
+.PHONY: ir-top
+ir-top:
+	@if pgrep -af "signoff run" | grep -v -- "--only" | grep -q .; then \
+	  echo "FAIL  ir-top: a whole sign-off run is going"; exit 1; fi
+	signoff run signoff/biak_idw.toml --only power,ir --out $(HIER)/top_ir -j $(HIER_THREADS)
+
+# ==================================================================
 # Bad inputs
 # ==================================================================
 
@@ -47,8 +73,10 @@ FLAT_CASE_MODE   := --mode func constraints/biak_idw_func.sdc
 FLAT_CASE_SPEF    = $(firstword $(wildcard $(BUILD)/signoff/idw_tile/parasitics/SS.spef) $(BUILD)/idw_tile/final.spef)
 
 .PHONY: hier-case-flat-missing hier-case-flat-no-nets hier-case-flat-fast-clock
+.PHONY: hier-case-ir-missing hier-case-ir-hot-cell
 
-hier-cases: hier-case-flat-missing hier-case-flat-no-nets hier-case-flat-fast-clock
+hier-cases: hier-case-flat-missing hier-case-flat-no-nets hier-case-flat-fast-clock \
+            hier-case-ir-missing hier-case-ir-hot-cell
 
 hier-case-flat-missing:
 	@mkdir -p $(HIER_CASES)
@@ -65,3 +93,13 @@ hier-case-flat-fast-clock:
 	@sed -f tests/cases/hier_flat_fast_clock.sed constraints/biak_idw_func.sdc > $(HIER_CASES)/fast_clock.sdc
 	@if cmp -s constraints/biak_idw_func.sdc $(HIER_CASES)/fast_clock.sdc; then echo "FAIL  case flat fast clock: the sed script changed nothing"; exit 1; fi
 	$(call hier_expect_failure,flat fast clock,$(call flat_timing,$(HIER_CASES)/flat_fast_clock,$(FLAT_CASE_CORNER),--mode func $(HIER_CASES)/fast_clock.sdc,),^FAIL  flat timing func SS: setup WNS -)
+
+hier-case-ir-missing:
+	@rm -rf $(HIER_CASES)/ir_missing && mkdir -p $(HIER_CASES)/ir_missing
+	$(call hier_expect_failure,ir missing tile map,$(call ir_instances,$(HIER_CASES)/ir_missing/out,$(HIER_CASES)/ir_missing),^FAIL  ir instances: drop analysis log missing: $(HIER_CASES)/ir_missing/)
+
+hier-case-ir-hot-cell:
+	@rm -rf $(HIER_CASES)/ir_hot && mkdir -p $(HIER_CASES)/ir_hot
+	@cp $(HIER_TILE_IR)/VDD.log $(HIER_TILE_IR)/VSS.log $(HIER_TILE_IR)/VSS.voltage.csv $(HIER_CASES)/ir_hot/
+	@awk -f tests/cases/hier_ir_hot_cell.awk $(HIER_TILE_IR)/VDD.voltage.csv > $(HIER_CASES)/ir_hot/VDD.voltage.csv
+	$(call hier_expect_failure,ir hot cell,$(call ir_instances,$(HIER_CASES)/ir_hot/out,$(HIER_CASES)/ir_hot),^FAIL  ir u_tile[0-9]+ VDD: [0-9.]+% at 1.25 times)
