@@ -16,7 +16,12 @@ from pathlib import Path
 
 FIGURES = ["mode", "corner", "instances", "drivers", "unannotated", "partial",
            "setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps", "boundary_pins",
+           "setup_violations", "hold_violations",
            "crossing_setup_ps", "crossing_hold_ps", "done"]
+
+# Where a violating path starts and ends: inside the top, inside one tile,
+# from the top into a tile, out of a tile, or from one tile to another
+KINDS = ("top", "block", "into", "out", "across")
 
 
 class Refused(Exception):
@@ -220,6 +225,12 @@ def main():
                       f"hold WNS {figures['hold_wns_ps']:>8} ps  TNS {figures['hold_tns_ps']:>10} ps  "
                       f"({figures['seconds']} s)")
                 for check in ("setup", "hold"):
+                    if figures[f"{check}_violations"] != "0":
+                        print(f"       {check} violations {figures[f'{check}_violations']}: " + ", ".join(
+                            f"{kind} {figures[f'{check}_violations_{kind}']}" for kind in KINDS))
+                        for kind in KINDS:
+                            if f"{check}_worst_{kind}" in figures:
+                                print(f"         worst {kind:6} {figures[f'{check}_worst_{kind}']}")
                     if figures[f"crossing_{check}_ps"] != "none":
                         print(f"       crossing {check:5} {figures[f'crossing_{check}_ps']:>8} ps  "
                               f"{figures[f'crossing_{check}_from']} -> {figures[f'crossing_{check}_to']}")

@@ -100,6 +100,45 @@ report_checks -path_delay min -group_path_count $paths -format end -digits 2 > [
 report_checks -path_delay max -fields {slew cap fanout} -digits 2 > [file join $out setup_worst.rpt]
 report_checks -path_delay min -fields {slew cap fanout} -digits 2 > [file join $out hold_worst.rpt]
 
+# Violating endpoints by the levels their worst path starts and ends in
+proc level_of {pin instances} {
+  set name [get_full_name $pin]
+  foreach instance $instances {
+    if {[string first "$instance/" $name] == 0} {
+      return $instance
+    }
+  }
+  return top
+}
+
+foreach {side check} {max setup min hold} {
+  set ends [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
+  set counts [dict create top 0 block 0 into 0 out 0 across 0]
+  foreach end $ends {
+    set start  [get_property $end startpoint]
+    set finish [get_property $end endpoint]
+    set from [level_of $start $instances]
+    set to   [level_of $finish $instances]
+    if {$from eq $to} {
+      set kind [expr {$from eq "top" ? "top" : "block"}]
+    } elseif {$from eq "top"} {
+      set kind into
+    } elseif {$to eq "top"} {
+      set kind out
+    } else {
+      set kind across
+    }
+    if {[dict get $counts $kind] == 0} {
+      figure ${check}_worst_$kind "[format %.2f [get_property $end slack]] [get_full_name $start] -> [get_full_name $finish]"
+    }
+    dict incr counts $kind
+  }
+  figure ${check}_violations [llength $ends]
+  dict for {kind count} $counts {
+    figure ${check}_violations_$kind $count
+  }
+}
+
 # ==================================================================
 # Paths across the block boundary
 # ==================================================================
