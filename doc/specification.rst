@@ -34,8 +34,10 @@ ID fill rate                   44.8 Gpixel/s (8 tiles x 4 pixels x 1.40 GHz)
 Export to read request         7 cycles, the specification's limit 8
 Record return to write         5 cycles, the specification's limit 7
 Tiles, lanes a tile            8, 4
-Cells, tile and top            41,189 (first synthesis) and about 21,000 (estimate)
-Die                            about 1,063 x 134 um (from the first tile synthesis)
+Synthesized cells, tile, top   41,674 and 22,063
+Placed cells, block            432,473 (8 x 49,540 in the tiles, 36,153 at the top)
+Flops, block                   131,955 on 310 scan chains
+Die                            1,115.9 x 139.3 um (8.0:1), from the routed top
 =============================  ====================================
 
 
@@ -108,25 +110,39 @@ below 2^18 = 262,144.
 3.1 Pipeline
 ------------
 
-The four lanes of a tile move in lockstep. A quad enters all four together,
-and ``qd_ready`` is high only when every lane can take it. The tile's units
-are listed below in data-flow order.
+The four lanes of a tile move in lockstep by quad. A quad enters all four
+together, and ``qd_ready`` is high only when the input stage can take it. A
+quad with at least one covered pixel takes one window row and one
+return-buffer slot, which span all four lanes, and later one entry of the
+write-back queue. A lane whose pixel has zero coverage leaves its part of
+the row and slot unused. A dropped quad, or one with no covered pixel, takes
+no row and no slot. The window therefore holds 20 quads, the return buffer 15
+and the write-back queue 8. The tile's units are listed below in data-flow
+order.
 
-============================  ===============================================================
+============================  =====================================================================
 Unit                          Contents
-============================  ===============================================================
-Input stage                   skid buffer, two-stage address multiply shared by the lanes
-Window, a lane                20 entries of address, ID, coverage and state, with an address CAM
-Return buffer, a lane         15 record slots, reserved in entry order
-Merge lane                    two stages with the forward loop of rule 6
-Write-back queue, a lane      8 entries of address and record, then the write request register
-============================  ===============================================================
+============================  =====================================================================
+Input stage                   skid buffer, input register, two-stage address multiply and drop check
+Window                        20 rows of quad address and covered-lane mask, a CAM per lane, the read request register and a spare
+Return buffer                 15 slots of ID and coverage, and in each lane a 114-bit record and its state
+Merge lane, one a lane        two stages with the forward loop of rule 6
+Write-back queue              8 entries of window row, and in each lane a 114-bit record, then the write request register
+============================  =====================================================================
 
 One read beat is issued for each quad whose read mask is nonzero,
 and one write beat for each quad whose write mask is nonzero, in quad order.
 Bit k of the write mask is set when pixel k has nonzero coverage and the quad
 is not dropped. Bit k of the read mask is set when, in addition, pixel k
-matched no live window entry.
+matched no live window entry of lane k.
+
+The address multiply takes the pitch from a register of its own, so it holds
+for one cycle after ``cfg_pitch`` changes. The pitch changes only while the
+tile is idle (section 4.4), so this costs no rate. A read that finds the read
+request register held by a stalled port waits in the spare register, and the
+window takes no quad with a covered pixel while the spare is full. Allocation
+thus depends on registered state alone, and ``sc_rd_ready`` reaches no
+allocation enable.
 
 3.2 Ordering rules
 ------------------
@@ -145,8 +161,9 @@ which are the block's main hazard.
    match's merge if it has not merged yet, or from the match's write-back
    entry if it has.
 4. A CAM hit on an entry whose write is accepted in the same cycle counts as
-   a miss. The new read then reaches the port at least two edges after the
-   write was accepted.
+   a miss. The new read loads the read request register on the edge that
+   accepts the write, so the cache can take it one edge later at the
+   earliest.
 5. Reads leave in entry order, and returns fill the read slots in that
    order.
 6. A back-to-back repeat in one lane (a pixel matching the pixel just before
@@ -164,32 +181,32 @@ repeat of the first.
 ----------------------------------------------
 
 Let L be the cache latency, from the edge that accepts a read to the edge
-that samples its return (1 to 10). Without back-pressure a pixel takes its
-window entry at tile edge 6 (section 6.1), its read is accepted at edge 8,
-the return is sampled at 8 + L and the write is accepted at 14 + L, which
-frees the entry. The CAM stage decides from the counts at the start of its
-cycle, so an entry or slot freed on an edge is taken again one edge later,
-at 15 + L. Each entry therefore serves one pixel every 9 + L cycles, 19 at
-L = 10. One quad a cycle needs 19 entries a lane, and the window has 20, a
-margin of one.
+that samples its return (1 to 10). Edges are counted as in section 6.1.
+Without back-pressure a quad takes its window row, its return slot and the
+read request register at edge 7, its read is accepted at edge 8, the return
+is sampled at 8 + L and the write is accepted at 14 + L, which frees the
+row. The window decides from the counts at the start of its cycle, so a row
+or slot freed on an edge is taken again one edge later. A row is therefore
+taken again at 15 + L and serves one quad every 8 + L cycles, 18 at L = 10.
+One quad a cycle needs 18 rows, and the window has 20, a margin of two. It
+keeps the full rate up to L = 12.
 
-A return slot is reserved at edge 6 and freed when merge stage 1 takes the
-record at 10 + L, so it is reserved again at 11 + L. Its credit loop is
-5 + L cycles, 15 at L = 10, and the return buffer has 15 slots. It runs the
-full rate at the 10-cycle latency with no margin, so a longer latency or an
-added stage between the return register and merge stage 1 lowers the rate.
-Reads are issued only into reserved slots, so the return channel needs no
-ready.
+A return slot is freed when merge stage 1 takes its record at 10 + L and is
+reserved again at 11 + L. Its loop is 4 + L cycles, 14 at L = 10, against 15
+slots, a margin of one. The full rate holds up to L = 11, and one stage
+added between the return register and merge stage 1 would use the spare
+slot. Reads are issued only into reserved slots, so the return channel needs
+no ready.
 
-Each cycle that a record waits in the write-back queue beyond its normal
-passage also holds its window entry. At the full rate the window therefore
-allows 20 - (9 + L) cycles of waiting, which is 1 at L = 10 and 8 at L = 3.
-The write-back queue cannot run full at the full rate and the 10-cycle
-latency, because eight waiting records would hold each entry for 27 cycles,
-beyond the window's 20. Its depth of 8 serves write stalls at latencies up to
-3, where the window can cover a full queue. In the power-virus workload the
-FIFOs, the window and the return buffer run full, and the write-back queue
-holds at most two records.
+A record normally spends two cycles in the write-back queue, from edge 12 + L
+to the acceptance of its write at 14 + L, because an entry is kept until its
+write is accepted. Each further cycle that writes wait holds every row for
+that cycle too. At the full rate the window allows 20 - (8 + L) = 12 - L
+cycles of such waiting, 2 at L = 10. The queue then holds 2 + 2 = 4 records,
+and it can run full (eight records, six cycles of waiting) at the full rate
+only for L up to 6. Longer write stalls slow the input and lose nothing. In
+the power-virus workload the window holds 18 rows, the return buffer 14
+slots and the write-back queue two records.
 
 4 Top
 =====
@@ -198,24 +215,34 @@ holds at most two records.
 -------------------------
 
 A beat enters through a skid buffer, so ``px_ready`` comes from a register.
-The distributor holds the beat at the centre of the north band and decodes
-each slot's tile. Each cycle, for every tile, it dispatches the lowest
-pending slot of the beat whose tile FIFO has a credit. A beat leaves when all
-its slots are dispatched, and slots with ``px_slot_valid`` at 0 are ignored.
-Quads for one tile thus keep beat order, then slot order. Order between tiles
-is free.
+The beat goes straight into the distributor's beat register at the centre of
+the north band on the edge that takes it, and the skid register holds a beat
+only while the distributor keeps its own. The tile of each slot is decoded
+at the pins. Each cycle, for every tile, the distributor dispatches the
+lowest pending slot of the beat whose tile FIFO has a credit. A beat leaves
+when all its slots are dispatched, which the distributor judges from the
+registered beat's count of slots per tile. Slots with ``px_slot_valid`` at 0
+are ignored. Quads for one tile thus keep beat order, then slot order. Order
+between tiles is free.
 
 4.2 Trunk, FIFOs and credits
 ----------------------------
 
 Dispatch reaches each tile over one trunk register stage. Each tile has a
-FIFO of 8 entries of 77 bits (ID 24, coverage 32, lx 9, ly 12) placed over
-the tile, whose output register is written through when the FIFO is empty.
-The distributor holds 8 credits a tile. A credit is taken at dispatch and
-returns over a pipelined path when the FIFO pops, so no ready crosses the
-strip. The credit loop is about 6 cycles (dispatch, trunk, FIFO, pop into
-the tile, two return registers, estimate), so 8 credits keep a tile fed every
-cycle with two to spare.
+feed in the band over it, which holds the tile's FIFO and the registers that
+meet the tile's pins. The FIFO has 8 entries of 77 bits (ID 24, coverage 32,
+lx 9, ly 12), which are 7 storage entries and the output register. The
+output register is written through when the FIFO is empty. The distributor
+holds 8 credits a tile. A credit is taken at dispatch and returns over two
+registers when the FIFO pops, so no ready crosses the strip. A quad
+dispatched at edge d pops at d + 3 at the earliest, and its credit can be
+spent again for a dispatch at d + 6. The loop is 6 cycles, so 8 credits keep
+a tile fed every cycle with two to spare.
+
+Besides the FIFO, each feed holds the tile's copy of the held render reset
+(section 5.2), its copy of the pitch, its event registers and its idle
+term. These copies keep every wire between a tile's pins and the centre of
+the band between two registers.
 
 4.3 Counters
 ------------
@@ -234,8 +261,14 @@ DROPPED    dropped quads
 STALLS     render cycles outside reset with px_valid at 1 and px_ready at 0
 =========  =====================================================================
 
-The tiles report events on registered ``ev_`` outputs, and the top sums them.
-A snapshot requested after STATUS reports idle holds exact totals.
+The tiles report events on registered ``ev_`` outputs. Each feed registers
+them over its tile, the counters register them again at the end of the
+strip's wires, and the sum of the eight tiles is registered before it is
+added. The counters therefore lag the tiles' events by 4 edges, and STALLS
+lags its cycles by the same 4. Each counter adds in four 12-bit segments with
+registered carries, so its value is whole only while no carry is pending.
+A snapshot waits for that, at most 3 cycles. A snapshot requested after
+STATUS reports idle holds exact totals.
 
 4.4 Configuration crossing
 --------------------------
@@ -249,13 +282,23 @@ from the render side, which the render side raises as it leaves reset and
 holds until an update is applied. If an update is in flight, a new one is
 marked as wanted and starts when the first completes.
 
-When the render side captures an update whose pitch equals its current
-pitch, it applies the enable at once. Otherwise it sets its enable to 0 at
-once, holds the new pair, and applies pitch and enable together when the
-render side is idle (input, distributor, trunk and FIFOs empty, and every
-tile reporting ``ev_idle``). The acknowledge is raised when the update is
-applied. A pitch therefore never changes under queued quads, and ``cfg_pitch``
-changes only while every tile is idle.
+The render side captures the transfer register on an edge C and acts at
+C + 1. If the captured pitch equals its current pitch, it applies the enable
+and raises the acknowledge at C + 1. Otherwise it sets its enable to 0 at
+C + 1, holds the new pair, and applies pitch and enable together, with the
+acknowledge, when the render side is idle. That is at C + 3 at the earliest.
+The tiles' pitch copies in the feeds load one edge after the pitch is
+applied, while ``px_ready`` still keeps every new quad at least four edges
+from a tile. A pitch therefore never changes under queued quads, and
+``cfg_pitch`` changes only while every tile is idle.
+
+The render side is idle when the input buffer, the distributor, the trunk
+and every FIFO are empty, no quad was handed to a tile in the last two
+cycles, and every tile reports ``ev_idle``. The hand-offs are counted
+because a tile reports a quad in ``ev_idle`` two edges after taking it.
+STATUS shows the idle flag one edge later than the render side uses it, so
+that the events of a dropped quad have reached the counters when STATUS
+reports idle.
 
 While the render-side enable is 0, ``px_ready`` is low. Beats already
 accepted are never discarded and finish with the pitch in force.
@@ -264,19 +307,26 @@ The fabric-side request register of each handshake and the transfer
 register keep running through a fabric reset. To give them a known value at
 power-on, the request register is cleared when the fabric reset is asserted
 while the render domain is in reset too, as seen through the synchronised
-render status. The acknowledge synchronisers in the fabric domain are never
-cleared, and a new handshake starts only when its request and its
-synchronised acknowledge are both 0.
+render status (STATUS bit 2). The acknowledge synchronisers in the fabric
+domain are never cleared, and a new handshake starts only when its request
+and its synchronised acknowledge are both 0. A configuration update that is
+wanted but not yet started survives a fabric reset, because the reset itself
+marks one as wanted. A snapshot that is wanted but not yet started is
+cleared by the fabric reset.
 
 4.5 Snapshot crossing
 ---------------------
 
 A write to SNAPSHOT starts a four-phase handshake. On capturing the request,
-the render side copies the six counters into snapshot registers, which its
-reset does not clear, and acknowledges. The fabric side copies them into its
-read registers on the synchronised acknowledge. A counter read waits while a
-snapshot is in flight, unless the render domain is in reset, in which case
-it completes at once with the last copied values.
+and once no counter carry is pending, the render side copies the six
+counters into snapshot registers, which its reset does not clear, and
+acknowledges. The fabric side copies them into its read registers on the
+synchronised acknowledge. A SNAPSHOT write while a snapshot is in flight
+marks one more, taken when the first completes. A counter read waits while a
+snapshot is wanted or in flight, unless the render domain is in reset, in
+which case it completes at once with the last copied values. Because of the
+carries, a snapshot taken during traffic can land one render edge later than
+its request alone would give.
 
 4.6 AHB-Lite slave
 ------------------
@@ -285,8 +335,11 @@ The slave samples an address phase into flops that no reset clears, when
 ``ahb_hready`` is 1 (valid = ``ahb_hsel`` and ``ahb_htrans[1]``). In the data
 phase it holds ``ahb_hreadyout`` low while the fabric domain is in reset and
 then performs the access. Writes take no wait state, reads take one, and an
-unmapped address or a size other than a word gets a two-cycle ERROR response
-without effect. The register map is given in the interface description.
+unmapped or unaligned address or a size other than a word gets a two-cycle
+ERROR response without effect. The valid flag of the address phase is
+cleared only while both reset pins are low, as seen in the fabric domain, so
+an access captured then is dropped. The register map is given in the
+interface description.
 
 
 5 Clocks, resets and modes
@@ -319,24 +372,34 @@ release both act through it, and every flop resets synchronously, because no
 ASAP7 scan flop has an asynchronous reset. The clocks must run during reset.
 
 After its synchroniser releases, the render domain stays in reset 16 more
-cycles (``RESET_HOLD``). The top's logic uses a registered copy of this
-extended reset. The tile gets the extended reset as ``rst_sync_n`` and
-registers it once more for its own logic.
+cycles (``RESET_HOLD``). The held reset leaves the hold counter as one
+register. Every render unit, every trunk stage and every feed registers its
+own copy of it, so no copy drives a tree across the strip, and all copies
+are released on the same edge. The feed over each tile keeps a further copy
+that drives only that tile's ``rst_sync_n`` pin, within the tile's 200 ps
+budget (section 13). The tile registers ``rst_sync_n`` once more for its own
+logic.
 
 Every handshake output closes no later than the logic behind it enters reset
-and opens no earlier than that logic leaves it. ``px_ready`` is low while
-the synchroniser output, the 16-cycle extension or the top's registered copy
-is asserted. The tile gates ``qd_ready``, ``sc_rd_valid`` and
+and opens no earlier than that logic leaves it. ``px_ready`` is the output of
+one ready register, gated by a second synchroniser of ``render_rst_n`` that
+drives nothing else and by ``scan_mode``. The ready register loads the value
+that the reset gates will have after the edge, so it opens on the edge that
+the units' copies leave reset. The second synchroniser closes the pin as
+soon as the first one sees the reset, and if the two part by an edge on a
+metastable sample, the ready register still closes the port an edge before
+the copies enter reset. The tile gates ``qd_ready``, ``sc_rd_valid`` and
 ``sc_wr_valid`` with ``rst_sync_n`` and with its own registered copy.
 
 The hold is sized by the returns still in flight. With the pin first sampled
-low at edge a, the tile's gates are closed from edge a + 3, so the last read
-is accepted at a + 2 and its return is sampled by a + 12. With the pin
+low at edge a, the units' copies and ``rst_sync_n`` are asserted after edge
+a + 3, and the tile's gates are closed at every edge from a + 4. The last read
+is accepted at a + 3 and its return is sampled by a + 13. With the pin
 released at the next edge, the tile's logic is held in reset through edge
-a + 19 (two synchroniser stages, 16 cycles of hold and the tile's copy).
-Every stray return thus arrives while the tile is in reset and is discarded,
-with 7 cycles to spare. The interface description gives these edges at the
-ports.
+a + 20 (two synchroniser stages, 16 cycles of hold, the feed's copy and the
+tile's own copy). Every stray return thus arrives while the tile is in reset
+and is discarded, with 7 cycles to spare. The interface description gives
+these edges at the ports.
 
 5.3 Reset of one domain alone
 -----------------------------
@@ -357,19 +420,31 @@ A render reset alone has the following effects.
   reset, with the counters counted from the reset.
 - The fabric domain keeps running. Register writes are taken, counter reads
   complete at once with the last copied values, and STATUS shows the render
-  domain in reset.
+  domain in reset. STATUS bit 2 follows the render synchroniser, not the
+  hold, so it clears about 17 render cycles before the render logic leaves
+  reset.
 
 A fabric reset alone has the following effects.
 
 - CTRL, PITCH and the counter read registers are cleared. An access whose
   data phase meets the reset is held with ``ahb_hreadyout`` low until the
-  reset ends and is then performed.
+  reset ends and is then performed. The second cycle of a read or of an
+  ERROR response already under way completes.
 - A configuration or snapshot handshake in flight keeps running to its end.
 - On leaving reset, the fabric side sends an update with enable 0 and pitch
   0. The render side disables at once and loads pitch 0 only when it is
   idle, so queued quads finish with the old pitch. Traffic stops until
   software sets the enable again.
 - The render domain keeps running and no quad is lost.
+
+At power-on the flops that no reset clears get their value from a joint
+reset. Both pins must be low together until the fabric logic's reset copy
+(three fabric edges after the pin) and the synchronised render status (three
+render edges, then two fabric edges) show reset at one fabric edge. The
+request registers of both handshakes and the address phase's valid flag are
+cleared at that edge, at most about 5.4 fabric cycles after the pins fall, so
+the integration notes ask for 6 cycles. An access captured while both pins
+are low is dropped.
 
 5.4 Modes
 ---------
@@ -380,7 +455,8 @@ The block has two modes. In ``func``, ``scan_en`` and ``scan_mode`` are 0. In
 ``func``. In ``scan_mode`` the reset pins replace the synchroniser outputs (a
 multiplexer in ``idw_reset_ctrl``), and ``px_ready``, ``qd_ready``,
 ``sc_rd_valid`` and ``sc_wr_valid`` are held low, so neighbours see no
-transfer while the chains shift.
+transfer while the chains shift. The hold counter and the reset copies are
+ordinary scan flops and are not bypassed.
 
 
 6 Latency and throughput
@@ -399,35 +475,35 @@ The figures hold for a quad that waits behind no other for its tile, FIFO or
 lane, with no back-pressure and no back-to-back repeat. Latency behind a
 conflict or a repeat is not bounded by them.
 
-The planned stages are listed edge by edge, counted from the handshake.
+The stages are listed edge by edge, counted from the handshake.
 
-=====  =====================================  =====================================
-Edge   Pixel export to read request            Record return to write request
-=====  =====================================  =====================================
-0      beat in the input register              record in the return register
-1      dispatch register at the centre         return buffer, or its bypass
-2      trunk register                          merge stage 1
-3      FIFO output register over the tile      merge stage 2
-4      tile input register                     write-back queue
-5      address multiply                        write request register
-6      address, window CAM
-7      read request register
-=====  =====================================  =====================================
+=====  ==============================================  =================================
+Edge   Pixel export to read request                    Record return to write request
+=====  ==============================================  =================================
+0      beat in the distributor's beat register         record in the return register
+1      dispatch register at the centre                 record in its return-buffer slot
+2      trunk register                                  merge stage 1
+3      FIFO output register over the tile              merge stage 2
+4      tile input register                             write-back queue
+5      address multiply, partial products              write request register
+6      address sum and drop check
+7      window CAM, window row, read request register
+=====  ==============================================  =================================
 
-The budgets and their margins follow.
+The budgets and their margins follow. The measured figures are those of the
+top testbench's run ``latency`` (``make sim-top``, commit 4b4f384).
 
-==================  ====  =====================  ======
-Latency             Plan  Specification's limit  Margin
-==================  ====  =====================  ======
-Export to read      7     8                      1
-Return to write     5     7                      2
-==================  ====  =====================  ======
+==================  ====  ========  =====================  ======
+Latency             Plan  Measured  Specification's limit  Margin
+==================  ====  ========  =====================  ======
+Export to read      7     7         8                      1
+Return to write     5     5         7                      2
+==================  ====  ========  =====================  ======
 
 The spare cycle of export to read is kept for a second trunk register if the
 strip's wires need one. A stage added on the return path lengthens both the
-window entry's cycle and the return-buffer loop by one cycle. The window's
-margin absorbs it, but the return buffer would need a sixteenth slot to keep
-the full rate at the 10-cycle latency.
+window row's cycle and the return-buffer loop by one cycle, and the margins
+of both (section 3.3) absorb it at the 10-cycle latency.
 
 6.2 Rate of each beat shape
 ---------------------------
@@ -445,6 +521,9 @@ Column of eight quads              2      4                2               11.2
 Eight quads of one tile            1      8                1               5.6
 =================================  =====  ===============  ==============  ============
 
+The top testbench's run ``conflicts`` measures 1, 1, 4 and 8 cycles a beat for
+these shapes, aligned and unaligned alike.
+
 The fill rate counts the pixels written, that is the mask bits of accepted
 write beats, per nanosecond of render clock. The goal of 44.8 Gpixel/s is
 the full rate itself, so it is measured in steady state, without fill and
@@ -455,9 +534,10 @@ rate. Every lane merges a new ID every cycle, each pixel being the first
 touch of a record preloaded with four entries of two samples, and the
 coverage alternates between 0x55 and 0xAA, so every merge overflows. The
 FIFOs are primed full and the cache answers at 10 cycles. The run prints only
-``FIGURE id_fill_gpix_s``. The run ``latency`` uses conflict-free beats with
-no back-pressure and prints ``FIGURE export_to_read_cycles`` and ``FIGURE
-return_to_write_cycles``, each the maximum over its quads.
+``FIGURE id_fill_gpix_s``, 44.818 at commit 4b4f384 against the goal of 44.8.
+The run ``latency`` uses conflict-free beats with no back-pressure and prints
+``FIGURE export_to_read_cycles`` and ``FIGURE return_to_write_cycles``, each
+the maximum over its quads.
 
 
 7 Lane count
@@ -467,9 +547,10 @@ A tile has exactly four lanes (``LANES`` = 4). A tile with fewer lanes takes
 a quad in several cycles, and two lanes would halve the fill rate to 22.4
 Gpixel/s against the required 44.8. The lane count is therefore not chosen by
 closeness to the hand-off's size estimate. A four-lane tile only has to fit
-the tile's ceiling of 76,000 cells. It synthesises to 41,189 cells (run
-record tile-synth-1), 8% above the hand-off's 38,000, and the sizes in this
-document follow the synthesis rather than padding or cutting the design.
+the tile's ceiling of 76,000 cells. It synthesised to 41,189 cells at first
+(run record tile-synth-1) and to 41,674 cells in the build of run record
+tile-signoff-2, well within the ceiling. Section 8.3 compares the sizes with
+the hand-off's estimate.
 
 
 8 Sizes and margins
@@ -481,96 +562,112 @@ document follow the synthesis rather than padding or cutting the design.
 The depths and their reasons are summarised below. Sections 3.3, 4.2 and 5.2
 derive them.
 
-=========================  =====  ===============================================
+=========================  =====  ====================================================
 Queue                      Depth  Set by
-=========================  =====  ===============================================
-Window                     20     entry cycle 9 + L = 19 at L = 10, 1 spare
-Return buffer              15     credit loop 5 + L = 15 at L = 10, none spare
-Write-back queue           8      write stalls at L up to 3, within the window
-Tile FIFO and credits      8      credit loop of about 6 cycles, 2 spare
+=========================  =====  ====================================================
+Window                     20     row cycle 8 + L = 18 at L = 10, 2 spare
+Return buffer              15     slot cycle 4 + L = 14 at L = 10, 1 spare
+Write-back queue           8      write stalls of up to 12 - L cycles at the full rate
+Tile FIFO and credits      8      credit loop of 6 cycles, 2 spare
 Render reset hold          16     10-cycle returns inside the hold, 7 spare
-=========================  =====  ===============================================
+=========================  =====  ====================================================
 
 8.2 Arrays and flops
 --------------------
 
 All arrays are flops, and none exceeds 2,000 bits. Records are stored as
-their 114 used bits.
+their 114 used bits. The largest arrays are listed below.
 
-==========================  ===============================  ========
-Array                       Size                             Bits
-==========================  ===============================  ========
-Window, a lane              20 x (20 + 24 + 8 + about 8)     1,200
-Return buffer, a lane       15 x 114                         1,710
-Write-back queue, a lane    8 x (20 + 114), plus output 134  1,206
-Tile FIFO                   8 x 77                           616
-==========================  ===============================  ========
+===================================  =========================  ========
+Array                                Size                       Bits
+===================================  =========================  ========
+Return-buffer records, a lane        15 x 114                   1,710
+Write-back records, a lane           8 x 114                    912
+Return-buffer ID and coverage        15 x (24 + 32)             840
+Window rows                          20 x (18 + 4)              440
+Tile FIFO, 7 entries and output      8 x 77                     616
+Top skid register                    8 x 80 + 8                 648
+===================================  =========================  ========
 
-The flop counts below are estimates from these arrays.
+The flops of each unit are counted below from the synthesis of the builds
+named in section 8.3.
 
-=====================================================  ============
-Part                                                   Flops
-=====================================================  ============
-Lane (window, return buffer, merge, write-back queue)  about 4,420
-Tile shared (input, multiply, request, return)         about 800
-Tile                                                   about 18,500
-Top input and skid buffer (2 x 8 x 81)                 1,296
-Top dispatch and trunk registers (2 x 8 x 78)          1,248
-Top FIFOs (8 x 8 x 77)                                 4,928
-Top counters, events, snapshot, fabric registers       about 1,200
-Top                                                    about 8,700
-=====================================================  ============
+=====================================================  ========
+Unit                                                   Flops
+=====================================================  ========
+Lane (records, write-back records, merge, registers)   3,135
+Return-buffer control, IDs and coverage                1,544
+Window                                                 626
+Input stage                                            428
+Write-back control                                     213
+Tile, four lanes and shared units                      15,364
+Eight feeds (FIFO, trunk, reset, events, pitch, idle)  5,928
+Distributor                                            1,313
+Input buffer                                           654
+Counters                                               432
+Snapshot registers, render and fabric                  584
+Register slave, crossings and resets                   132
+Top                                                    9,043
+=====================================================  ========
 
 8.3 Cells and area
 ------------------
 
-A lane's multiplexers, CAM and merge logic were planned at about 6,000 cells,
-so a tile at about 18,500 + 4 x 6,000 = 42,500 cells, taken as 43,000. The
-top's slot selection, FIFO read multiplexers and counters add about 12,000
-cells to its flops, about 21,000 in all (estimate). Both lie well within the
-ceilings of 76,000 and 50,000. Hold buffers add several thousand placed cells
-a tile.
+The plan expected about 18,500 flops and 43,000 cells a tile, and about
+8,700 flops and 21,000 cells at the top. A scan flop (``SDFHx1_ASAP7_75t_L``)
+is 1.35 x 0.27 um = 0.3645 um2, so the planned tile cell area with scan was
+about 9,300 um2 and its core at the starting utilization of 64% about 14,500
+um2. The next table sets the plan against the synthesis and the layout. Cells
+exclude taps and fillers.
 
-A scan flop (``SDFHx1_ASAP7_75t_L``) is 1.35 x 0.27 um = 0.3645 um2, and the
-tile's other cells were taken to average about 0.105 um2. The planned tile
-cell area with scan was therefore 18,500 x 0.3645 + 24,500 x 0.105 = 9,300
-um2, and its core at the starting utilization of 64% about 14,500 um2.
+===========================  ===========  ==========  ============
+Figure                       Plan         Synthesis   Layout
+===========================  ===========  ==========  ============
+Tile cells                   43,000       41,674      49,540
+Tile flops                   18,500       15,364      15,364
+Tile cell area with scan     9,300 um2    8,840 um2   9,711 um2
+Tile core                    14,500 um2   \-          127.87 x 108.00 um
+Top cells, own               21,000       22,063      36,153
+Top flops                    8,700        9,043       9,043
+===========================  ===========  ==========  ============
 
-The first synthesis of the tile (run record tile-synth-1) replaces these
-figures, as the next table shows. The tile has fewer flops than planned, and
-its logic is close to the plan.
+The tile figures are those of run record tile-signoff-2 and its build. The
+top's layout figures are those of the routed top (``make finish-top`` with the
+scripts of commit ca367a3, ``build/biak_idw/final.def``), whose synthesis is
+``make synth-top`` on the same scripts. The layout adds hold and repair
+buffers, the trees of the clocks and of ``scan_en``, and a buffer at every
+port that meets logic.
 
-=======================  ===========  =================
-Tile figure              Plan         First synthesis
-=======================  ===========  =================
-Cells                    43,000       41,189
-Flops                    18,500       15,227
-Cell area with scan      9,300 um2    8,763 um2
-Core at 64%              14,500 um2   121.34 x 112.86 um
-Outline                  \-           123.50 x 115.02 um
-=======================  ===========  =================
+The block holds 8 x 49,540 + 36,153 = 432,473 placed cells. That is 31% above
+the hand-off's estimate of about 330,000 placed instances (30% in each tile
+and 45% at the top). The design is neither padded nor cut to meet the
+estimate. Every unit is at the size that the rate and the latencies need,
+and both levels lie well within their ceilings of 76,000 and 50,000
+synthesized cells.
 
 8.4 Die and north band
 ----------------------
 
-The die is the tile row with channels of about 10.4 um (the tile pitch is
-kept on a 0.432 um grid) and a 1.08 um margin at each end. With the
-synthesised tile it is 8 x 123.50 + 7 x 10.42 + 2 x 1.08 = 1,063 um wide.
-Its height is 115.02 um of tile, a 17.01 um north band (63 rows) and the two
-margins, 134.2 um in all. The strip is therefore 7.9:1 and covers about
-0.143 mm2. These figures hold until the top's floorplan is run and RTL
-freeze declares the outline.
+The die is the tile row with channels, the north band above it and a margin
+around both. The tile is 130.03 x 110.16 um, an aspect of 110:130 chosen so
+that the strip comes to 8:1. The tile step is 140.40 um, kept on a 0.432 um
+grid so that every tile meets the same sites and M3 and M5 tracks, which
+leaves channels of 10.37 um, within the specification's 12 um. With margins
+of 1.30 um at the west end and 1.73 um at the east end the die is 1,115.86 um
+wide. Its height is 1.08 um of
+margin, 110.16 um of tile, 27.00 um of band (100 rows) and 1.08 um of margin,
+139.32 um in all. The strip is therefore 8.0:1 and covers 0.155 mm2. These
+are the figures of the routed top named above. The outline is fixed at RTL
+freeze.
 
-The band's height is set by the trunk rather than by the top's cells, which
-fill about a quarter of it (4,500 um2, estimate). West of the centre it
-carries four trunks of 78 bits, their credits, 48 event bits, the pitch and
-the reset, about 380 wires, and east of it the same. The band's horizontal
-layers M4 and M6 give 36.5 tracks an um, so 17 um holds them at about 60% of
-those tracks. The first global route checks this, and a band of 20 um costs
-2% of the die.
-
-The channels are 10 um, within the specification's 12 um. They carry the
-top's supply straps between the tiles.
+The band's height is set by its east-west wires rather than by the top's
+cells. Over the tiles no horizontal layer is free, so the trunk, the
+distributor's crossbar and every other east-west wire share the band's M2,
+M4 and M6, about 40 tracks per um of band height. The first global route
+counted 2,464 nets that must cross the edges of the centre region. A band of
+17 um did not global-route, and 27 um is the narrowest tried that closes
+(run record top-floorplan-1). The channels carry the top's supply straps
+between the tiles and hold no cells.
 
 
 9 Floorplan
@@ -583,10 +680,14 @@ register and distributor at its centre, each FIFO over its tile, and the AHB
 slave, counters and crossings beside the distributor.
 
 Inside a tile the four lanes are slices from west to east, lane 0 first,
-each about 31 um wide. Each slice has its window at the north and its return
-buffer, merge lane and write-back queue at the south, over its own
-surface-cache pins. The input stage and the address multiply sit along the
-north edge.
+each about 32 um wide. Each slice holds its lane's return-buffer records,
+merge and write-back records over its own surface-cache pins. The input
+stage, the window and the return-buffer control sit along the north edge
+over the four slices, with the write-back control just under them. A region
+for each lane over its quarter of the south edge guides the first placement
+and is released after the scan chains are stitched (run record
+tile-slices-1). The lanes keep their slices through the tree, routing and
+the ECO.
 
 The pins are placed as the next table shows.
 
@@ -595,18 +696,20 @@ Pins                                      Level  Edge          Count and placeme
 ========================================  =====  ============  =======================================
 ``sc_`` (one port)                        tile   south         1,197, under their lane, on M3 and M5
 ``qd_``, ``cfg_``, ``ev_``, clock, reset  tile   north         103, over the input stage
-``scan_en``, ``scan_mode``, ``scan_``     tile   north         98
+``scan_en``, ``scan_mode``, ``scan_``     tile   north         74
 ``px_``                                   top    north centre  650, over the distributor
 ``ahb_``                                  top    north         86, beside the AHB slave
-``scan_``                                 top    north         814, each tile's chains over that tile
+``scan_``                                 top    north         622, each tile's chains over that tile
 clocks, resets                            top    north centre  4
 ``sc_`` (eight ports)                     top    south         9,576, each straight below its tile pin
 ========================================  =====  ============  =======================================
 
-A tile's 1,197 cache pins need 9.6 pin positions an um along 125 um. Every
-other track of M3 and M5 gives 24 an um, so they take about 40% of the
+A tile's 1,197 cache pins need 9.2 pin positions an um along 130 um. Every
+other track of M3 and M5 gives 24 an um, so they take about 38% of the
 positions. Each top-level cache pin lies on the same layer as its tile pin,
-about 1 um below it.
+straight below it on the die edge. Every port of the tile has a buffer of
+its own next to its pin, and the net between pin and buffer is held from
+repair, so no port pin meets logic.
 
 Tiles route signals on M1 to M6 and have their supply pins on M7. The top
 routes signals on M1 to M7. M8 and M9 carry power only.
@@ -618,34 +721,61 @@ routes signals on M1 to M7. M8 and M9 carry power only.
 The drop limit is 3% per rail at 1.25 times the power-virus power. Static
 drop scales with power, so this is 2.4% at the virus power that sign-off
 simulates. The drops of the two levels add, and the limit is shared out as
-follows.
+the next table shows, with the results so far.
 
-=====  ======================  ==========================  ===============
-Level  Share at virus power    At 0.70 V (typical corner)  Expected
-=====  ======================  ==========================  ===============
-Top    1.9%                    13.3 mV                     not yet known
-Tile   0.5%                    3.5 mV                      about 0.2%
-Sum    2.4%                    16.8 mV
-=====  ======================  ==========================  ===============
+=====  ====================  ============================  =============================================
+Level  Share at virus power  At 0.70 V (typical corner)    Result at virus power
+=====  ====================  ============================  =============================================
+Top    1.9%                  13.3 mV                       1.55% worst rail, estimate (top-grid-1)
+Tile   0.5%                  3.5 mV                        0.35% worst rail, sign-off (tile-signoff-2)
+Sum    2.4%                  16.8 mV
+=====  ====================  ============================  =============================================
 
-The virus power is estimated at 2.5 W/mm2, mostly clocked flops, which is
-about 0.36 W over the die (estimate). The split is checked against the first
-power figures.
+The tile draws 35.5 mW at the typical corner in the workload, about 2.5
+W/mm2 over its outline, so the eight tiles draw about 0.28 W. The top's
+figure is the router's own analysis on the placed top with a uniform tile
+power and an activity of 0.5 in the band, not the sign-off analysis, which
+has not been run at the top. Its worst point is a clock gate that drives
+about 650 clock pins before the tree is built, and the band's cells read
+1.02% at worst.
 
 Each rail has bumps on its own 50 um grid over the whole outline. The VDD
 grid starts 25 um in from the die's lower-left corner, and the VSS grid is
-offset from it by a further 25 um in both directions.
-Each bump is modelled at sign-off as source points on the M9 straps under a
-25 um pad. The top owns M8 and M9 over the whole die and its own grid in the
-band and channels. The tile's grid has rails on M1 and M2, straps on M5 and
-M6, and M7 straps as its supply pins, which the top joins from M8. Hot spots
-are cleared with added straps and vias and by spreading clock buffers, and
-the top's grid pitch is never thinned.
+offset from it by a further 25 um in both directions, so the die's height
+holds three rows of VDD bumps and two of VSS bumps. Each bump is modelled at
+sign-off as source points on the M9 straps under a 25 um pad, one where each
+of the rail's M9 straps crosses one of its M8 straps. The top owns M8 and M9
+over the whole die and its own grid in the band and channels. The grids of
+both levels are listed below.
+
+=====  ==============================  ==========  =============================
+Layer  Use                             Pitch       Where
+=====  ==============================  ==========  =============================
+M1     rails                           0.54 um     every row, both levels
+M2     rails                           0.54 um     every row, both levels
+M5     straps                          2.7 um      band and channels, and tiles
+M6     straps                          5.4 um      band and channels, and tiles
+M7     straps, the tile's supply pins  2.7 um      band and channels
+M7     straps, the tile's supply pins  5.4 um      tiles
+M8     straps, 1.6 um wide             5.2 um      whole die
+M9     straps, 1.6 um wide             5.2 um      whole die
+=====  ==============================  ==========  =============================
+
+The tile's M5 and M7 straps stand at half the pitch first planned. At the
+wider pitch the tile's drop was 0.85% against its 0.5%, with a hot spot over
+the input stage and the return control (run record tile-signoff-1). The
+band's M5 and M7 pitch was halved likewise, which took the band's cells from
+1.80% to 1.02% (run record top-grid-1). M7 carries no signal in the tile, so
+the denser M7 costs no track. Hot spots are cleared with added straps and
+vias and by spreading clock buffers, and the top's grid pitch is never
+thinned.
 
 Each tile instance sits at a different offset to the bumps, so its figure
-differs. A script adds the top's worst drop at each tile's M7 pins to the
-tile's own map and gives the sum for every instance. Each sum must stay
-within 2.4% at the virus power and 3% at 1.25 times it.
+differs. The script of ``make ir-instances`` adds the top's drop at each
+tile's M7 pins to the tile's own map and gives the sum for every instance.
+Each sum must stay within 2.4% at the virus power and 3% at 1.25 times it.
+The script needs the top's sign-off drop, which has not been run, so these
+figures are still open.
 
 
 11 Clock tree
@@ -655,9 +785,12 @@ The render clock enters at the north centre. The top's tree is balanced to
 the eight tile clock pins, counting each tile's insertion delay from its
 timing view, and to the band's flops, so the FIFO output registers and the
 tiles' input registers are clocked together. Each tile builds its own tree
-under a skew bound, with clock wires on M5 and M6. The fabric clock has a
-small local tree at the AHB slave. Flat timing across both levels, with every
-tile's parasitics, is the final word on skew between the levels.
+under a skew bound of 25 ps, with clock wires on M5 and M6. In the build of
+run record tile-signoff-2 the tile's tree reaches its 15,364 sinks through
+986 buffers with 15.1 ps of skew and 279 to 295 ps of insertion delay. The
+fabric clock has a small local tree at the AHB slave. ``scan_en`` reaches its
+loads through a buffer tree at both levels. Flat timing across both levels,
+with every tile's parasitics, is the final word on skew between the levels.
 
 
 12 Test
@@ -666,22 +799,28 @@ tile's parasitics, is the final word on skew between the levels.
 Every flop is a scan flop, swapped in and stitched by script after
 placement. Chains are balanced, at most 500 flops long, and never cross a
 clock domain or a level, so no lockup latch is needed. No chain ends on a
-synchroniser's first stage. The chain counts are set in ``idw_pkg`` and can
-change after the first synthesis.
+synchroniser's first stage. The chain counts are set in ``idw_pkg``. The
+tile's 36 chains were set from the flop count of its first synthesis, and
+the chains of the layouts named in section 8.3 are listed below.
 
-===================  ======  ==================  =====================
-Chains               Count   Flops               Flops a chain
-===================  ======  ==================  =====================
-Tile                 48      15,227              317 or 318
-Top, render domain   20      about 8,300         about 415
-Top, fabric domain   2       about 400           about 200
-Block                406     about 130,500
-===================  ======  ==================  =====================
+===================  ======  ==========  ===============
+Chains               Count   Flops       Flops a chain
+===================  ======  ==========  ===============
+Tile                 36      15,364      426 or 427
+Top, render domain   20      8,664       433 or 434
+Top, fabric domain   2       379         189 or 190
+Block                310     131,955
+===================  ======  ==========  ===============
 
-The 48 chains were set for the planned 18,500 flops, which need at least 37,
-and leave room for 24,000. The top's scan ports carry every tile's chains
-and then its own, 406 inputs and 406 outputs. ``scan_out`` is tied to 0 in
-the RTL, and the chains are stitched in layout.
+The top's scan ports carry every tile's chains and then its own, 310 inputs
+and 310 outputs. ``scan_out`` is tied to 0 in the RTL, and the chains are
+stitched in layout.
+
+The tile's chains are stitched again after its clock tree is built. Each
+domain's flops are cut into columns of whole clock leaves, so that most
+links between flops share their whole clock path and only the links between
+leaves need a delay cell for hold. Chains stitched by placement alone needed
+over 9,000 hold buffers in the tile (run record tile-cts-1).
 
 Clock gates are the kit's ``ICGx1_ASAP7_75t_L`` behind the wrapper
 ``idw_clock_gate``, with the test enable on ``scan_en``. A clock-gated
@@ -705,7 +844,7 @@ Tile port                                                  Input   Output  Outsi
 ``qd_valid``, ``qd_id``, ``qd_cov``, ``qd_lx``, ``qd_ly``  250 ps  \-      the FIFO output register just above the tile, its wire and a buffer
 ``qd_ready``                                               \-      320 ps  the FIFO pop and the choice of the next output-register entry in the top
 ``cfg_pitch``                                              300 ps  \-      the pitch register's copy over the tile, kept at a full budget
-``rst_sync_n``                                             250 ps  \-      a copy of the reset register within about 500 um of wire
+``rst_sync_n``                                             200 ps  \-      a copy of the held reset in the tile's feed, just above the tile
 ``ev_`` (all)                                              \-      400 ps  the wire to the counters at the centre and their first adder
 ``scan_in``, ``scan_out``                                  300 ps  340 ps  the top's 35% and 40%, less 50 ps of wire across the band
 every port, in ``shift``                                   3.0 ns  3.0 ns  the tester's 3 ns at the top's ports
@@ -715,9 +854,13 @@ The tightest tile inputs are ``sc_rd_ready`` and ``sc_wr_ready``. They leave
 714 - 350 - 21 = 343 ps to reach the request registers, the write-back queue
 and, for ``sc_wr_ready``, the CAM qualification of rule 4. The gates from
 ``rst_sync_n`` to ``qd_ready``, ``sc_rd_valid`` and ``sc_wr_valid`` are
-combinational paths through the tile and get 714 - 250 - 350 - 21 = 93 ps
-to the cache outputs, which one gate meets. The top meets the 250 ps of
-``rst_sync_n`` with a copy of its reset register near the tiles.
+combinational paths through the tile. With the tile's tree built, the input
+budget counts from the tree's late latency and the output budget from its
+early one, about 35 ps apart, so the feedthrough gets 714 - 200 - 350 - 21 -
+35 = 108 ps for one gate and the tile's height of wire. At 250 ps the path
+failed by 36 ps (run record tile-cts-1). The top meets the 200 ps with the
+copy of the held reset in each tile's feed, which drives the tile's pin
+alone.
 
 The tile's share of the latencies is counted with the same definition as the
 top's. For export to read, k is the edge that samples ``qd_valid`` and
@@ -778,7 +921,8 @@ The models give the following rules, which the RTL must keep.
 14.3 Decisions taken for the models
 -----------------------------------
 
-The models fix the following points, which this specification adopts.
+The models fix the following points, which this specification adopts
+except where the RTL is noted to differ.
 
 - A link is a window index, held in the younger entry and naming the
   youngest live match. It is made on the CAM edge.
@@ -792,7 +936,11 @@ The models fix the following points, which this specification adopts.
   (section 3.3), and a return slot is freed when merge stage 1 takes its
   record.
 - A miss needs the read request register empty or accepted in the same
-  cycle. A hit needs no read register, so hits pass a stalled read.
+  cycle. A hit needs no read register, so hits pass a stalled read. The RTL
+  differs here. A miss that finds the read request register held waits in a
+  spare register behind it, and while the spare is full the window takes no
+  quad with a covered pixel, hit or miss (section 3.1). One quad can thus
+  pass a stalled read, and reads still leave in entry order.
 - Merge stage 2 waits while the write-back queue has no room, and the write
   register is loaded only from the queue's head.
 
@@ -805,10 +953,14 @@ Each counterexample is a directed test of the tile's testbench.
 Counterexample                  Case                                      Tile testbench run
 ==============================  ========================================  ===============================
 Link to a freed entry           repeat whose CAM cycle ends with the      ``repeat_sweep``, at a repeat
-                                acceptance of its match's write           distance of 8 + L cycles
+                                acceptance of its match's write           distance of 7 + L quads
 Lane hangs without rule 4       the same edge with a held read            ``repeat_sweep``
 Entry released at last merge    second read while the write is queued     ``stalled_write``
 ==============================  ========================================  ===============================
+
+The run ``repeat_sweep`` sweeps the repeat distance from 1 to 30 quads at
+latencies of 1, 4, 7 and 10, so it crosses the distance 7 + L at each
+latency.
 
 The passing models' witnesses of findings DR-1 and DR-3 are the sequences of
 the runs ``repeat_links`` and ``stalled_write``.
@@ -818,8 +970,9 @@ the runs ``repeat_links`` and ``stalled_write``.
 
 The models leave out the other three lanes, the input stage and address
 multiply, dropped quads and zero coverage, the record's contents and the
-merge rule, the return register, reset, and the cache's own structure. Their
-read request register loads on the CAM edge, one edge earlier than in the
-RTL. The full sizes (20, 15 and 8 at the 10-cycle latency) and the
-throughput are not model-checked. They are derived in section 3.3 and
+merge rule, the return register, the spare read register, reset, and the
+cache's own structure. Their read request register loads on the CAM edge,
+as in the RTL, so a read made a miss by rule 4 can be taken one edge after
+the write in both. The full sizes (20, 15 and 8 at the 10-cycle latency) and
+the throughput are not model-checked. They are derived in section 3.3 and
 measured by the testbench run ``workload``.
