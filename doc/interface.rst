@@ -57,13 +57,14 @@ ahb_hresp           out  1      fabric_clk     1 for ERROR
 ahb_hrdata          out  32     fabric_clk     read data, from a register
 scan_en             in   1      both           scan shift enable
 scan_mode           in   1      both           test mode
-scan_in             in   406    both (shift)   tile t's chains at [48t+47:48t], then 20 render and 2 fabric chains
-scan_out            out  406    both (shift)   as scan_in, 0 in the RTL
+scan_in             in   310    both (shift)   tile t's chains at [36t+35:36t], then 20 render and 2 fabric chains
+scan_out            out  310    both (shift)   as scan_in, 0 in the RTL
 ==================  ===  =====  =============  =============================================================
 
 The scan ports' width is ``SCAN_CHAINS`` = 8 x ``TILE_CHAINS`` +
-``TOP_RENDER_CHAINS`` + ``TOP_FABRIC_CHAINS``. The chain counts can change
-after the first synthesis, and only ``idw_pkg`` sets them.
+``TOP_RENDER_CHAINS`` + ``TOP_FABRIC_CHAINS`` = 8 x 36 + 20 + 2 = 310. Only
+``idw_pkg`` sets the chain counts. The render chains are bits 307:288 and
+the fabric chains bits 309:308.
 
 
 2 Ports of idw_tile
@@ -104,13 +105,16 @@ sc_wr_addr    out  80     pixel k at [20k+19:20k]
 sc_wr_data    out  512    pixel k at [128k+127:128k]
 scan_en       in   1      scan shift enable
 scan_mode     in   1      test mode
-scan_in       in   48     the tile's chains
-scan_out      out  48     0 in the RTL
+scan_in       in   36     the tile's chains
+scan_out      out  36     0 in the RTL
 ============  ===  =====  ==============================================================================
 
-The top sums the ``ev_`` outputs of all tiles into its counters. The top
-drives ``qd_`` from the FIFO over the tile, ``cfg_pitch`` from its
-render-side pitch register, and ``rst_sync_n`` from its reset extension.
+The top sums the ``ev_`` outputs of all tiles into its counters. The feed
+over each tile drives its ``qd_`` from the FIFO's output register,
+``cfg_pitch`` from its copy of the render-side pitch, and ``rst_sync_n``
+from its copy of the held render reset. ``ev_idle`` is 1 in reset.
+``sc_rd_mask`` and ``sc_wr_mask`` are 0 from reset until the first beat,
+while the addresses and data are unknown until then.
 
 
 3 Handshakes
@@ -121,9 +125,9 @@ and ready are both sampled 1.
 
 Pixel export (``px_``) moves one beat a transfer. The block does not require
 a beat to be held while ``px_ready`` is 0, and takes whatever is on the
-port at the transfer edge. ``px_ready`` comes from a register gated by the
-reset and by ``scan_mode``, so it has no combinational path from
-``px_valid``. Slots whose ``px_slot_valid`` bit is 0 are ignored, and a beat
+port at the transfer edge. ``px_ready`` comes from a register gated by a
+reset synchroniser of its own and by ``scan_mode``, so it has no
+combinational path from ``px_valid``. Slots whose ``px_slot_valid`` bit is 0 are ignored, and a beat
 with no valid slot is accepted and dropped without effect. ``px_ready`` is
 0 while the render-side enable is 0, during the render reset and until the
 update that follows it has been applied (section 6), and while
@@ -184,8 +188,10 @@ address is {t, address}. The block makes the following promises on each
 port, which the testbench may check as assertions.
 
 - A read of an address is offered only after every write to it by an older
-  pixel has been accepted, and is taken at least two edges after the last of
-  them.
+  pixel has been accepted, and is taken at a later edge than the last of
+  them. It can be taken at the next edge, in the case of section 9 where a
+  window check falls in the cycle that accepts the older write. Otherwise it
+  is taken two edges after that write at the earliest.
 - Between two reads of one address, at least one write to it is accepted.
 - No write to an address is offered while a read of it is outstanding
   (taken and not yet returned), so a read and a write to one address are
@@ -194,7 +200,8 @@ port, which the testbench may check as assertions.
 The cache must in turn meet these requirements.
 
 - A read taken after a write to the same address was taken returns the
-  record of the latest such write (read-after-write), per port.
+  record of the latest such write (read-after-write), per port. This holds
+  for a read taken at the edge right after the write.
 - Returns come in order, one a read beat, within 10 cycles.
 - Writes are taken without waiting for any read to be taken. A cache that
   answers at most 10 cycles after each read and never stalls writes gets the
@@ -245,17 +252,22 @@ ports then behave as follows.
 Port or event                       Behaviour
 ==================================  ===============================================================
 ``px_ready``                        0 at every edge from a + 2, until the update requested at the end of the reset has applied the enable, and never before b + 19
-``sc_rd_valid``, ``sc_wr_valid``    0 at every edge from a + 3 to b + 18, withdrawn without a transfer
-``qd_ready`` (tile)                 0 at every edge from a + 3 to b + 18
-``sc_rt_valid``                     returns sampled from a + 3 to b + 18 are discarded
+``sc_rd_valid``, ``sc_wr_valid``    0 at every edge from a + 4 to b + 19, withdrawn without a transfer
+``qd_ready`` (tile)                 0 at every edge from a + 4 to b + 19
+``sc_rt_valid``                     returns sampled from a + 4 to b + 19 are discarded
 ==================================  ===============================================================
 
-Reads are taken at a + 2 at the latest, so every return for them arrives by
-a + 12, inside the discarded span. A render reset clears the tiles, the
-FIFOs, the distributor and the counters. Quads taken before it and not yet
-written are abandoned, and records already written stay. At the tile's own
-ports the same holds with ``rst_sync_n`` first sampled low at a + 3 and
-first sampled high again at b + 18.
+The cache ports can still transfer at a + 3. Reads are therefore taken at
+a + 3 at the latest, and every return for them arrives by a + 13, inside the
+discarded span. The top's logic is in reset at the edges from a + 4 to
+b + 18 and the tiles' logic at the edges from a + 5 to b + 19, so every gate
+closes before the logic behind it enters reset and opens after it leaves. A
+render reset clears the tiles, the FIFOs, the distributor and the counters.
+Quads taken before it and not yet written are abandoned, and records already
+written stay. At the tile's own ports the same holds with ``rst_sync_n``
+first sampled low at a + 4 and first sampled high again at b + 19. The
+tile's handshakes are 0 at every edge from the first of these to the
+second.
 
 For the fabric reset, let f be the first edge at which ``fabric_rst_n`` is
 sampled low and g the first edge after it at which it is sampled high. The
@@ -268,7 +280,8 @@ other domain, is given in the Biak-IDW specification, section 5.3.
 
 In ``scan_mode``, ``px_ready``, ``qd_ready``, ``sc_rd_valid`` and
 ``sc_wr_valid`` are 0, and the reset pins act directly, without the
-synchronisers. The AHB outputs are not gated, and the bus must not select
+synchronisers. The hold counter and the reset copies still take their
+cycles. The AHB outputs are not gated, and the bus must not select
 the slave while ``scan_mode`` is 1.
 
 
@@ -311,15 +324,19 @@ Bit    Name          1 when
 3      SNAPSHOT      a snapshot is wanted or in flight, until the read registers hold its copy
 =====  ============  ==========================================================================================
 
-IDLE is reported only after every event of the quads taken has reached the
-counters, so a snapshot requested after IDLE reads 1 holds exact totals.
-RENDER_RESET does not cover the 16-cycle hold and can fall up to about 16
-render cycles before the render logic leaves reset. UPDATE stays 1 while a
-new pitch waits for the render side to be idle.
+IDLE is reported one render edge after the render side's own idle flag, so
+it is 1 only after every event of the quads taken has reached the counters,
+and a snapshot requested after IDLE reads 1 holds exact totals. IDLE is 0
+while the render domain is in reset. RENDER_RESET does not cover the
+16-cycle hold and can fall up to about 17 render cycles before the render
+logic leaves reset. UPDATE stays 1 while a new pitch waits for the render
+side to be idle.
 
-The counters count as the Biak-IDW specification, section 4.3, defines. The
-read registers change only when a snapshot completes, so a LO and HI pair
-read between snapshots is consistent.
+The counters count as the Biak-IDW specification, section 4.3, defines. They
+take an event or a stall cycle 4 render edges after a tile reports it or the
+pixel-export port shows it. The read registers change only when a snapshot
+completes, so a LO and HI pair read between snapshots is consistent. Bits
+31:16 of every HI register read 0.
 
 
 8 AHB-Lite transfers
@@ -379,14 +396,15 @@ listed below. Where a case is not listed, the order is free.
        If the two enter the tile back to back, the later waits one cycle.
    * - A pixel at the address of an older pixel whose write is accepted on
        the edge that closes the younger pixel's window check
-     - It counts as a miss and issues a read, taken at least two edges after
-       the write. It is not counted in REPEATS. The cache returns the written
-       record by its read-after-write requirement.
+     - It counts as a miss and issues a read, offered from that edge and
+       taken at the next edge at the earliest. It is not counted in REPEATS.
+       The cache returns the written record by its read-after-write
+       requirement.
    * - A read and a write to one address on one port
      - They are never offered so that both can be taken at one edge, and a
-       read follows every older write to the address (section 4). Reads and
-       writes to different addresses are independent and may be taken in any
-       order.
+       read is taken at a later edge than every older write to the address
+       (section 4). Reads and writes to different addresses are independent
+       and may be taken in any order.
    * - Equal addresses on different ports
      - Different records, with no order between them.
    * - A register access while the render domain is in reset, or in the
@@ -442,11 +460,11 @@ The block relies on its surroundings for the following.
 - The cache meets the requirements of section 4, read-after-write included.
 - Both clocks run during reset. Each reset pin is held low for at least two
   cycles of its clock.
-- At power-on both reset pins are low together for at least 8
-  ``fabric_clk`` cycles, and ``ahb_hready`` is 1 at some ``fabric_clk`` edge
-  in that time. The crossing's request registers and the slave's pending
-  access are cleared only when both domains are in reset, and the
-  address-phase flops only capture when ``ahb_hready`` is 1.
-- The bus does not access the slave while both reset pins are low.
+- At power-on both reset pins are low together for at least 6
+  ``fabric_clk`` cycles with both clocks running. The crossing's request
+  registers and the slave's pending access are cleared only when both
+  domains are in reset (Biak-IDW specification, section 5.3).
+- The bus does not access the slave while both reset pins are low. Such an
+  access is dropped.
 - Pixel export does not depend on progress while the block is disabled.
 - The bus does not select the slave while ``scan_mode`` is 1.
