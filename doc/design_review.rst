@@ -12,9 +12,22 @@ requirements before design work, by working concrete cases through the
 plan. The findings of the first review are DR-1 to DR-12,
 and those of the second are IR2-1 to IR2-6. Each row gives the failing case,
 its severity, the fix now in the specification (or the reason for none), and
-the test or run that covers it. Bench runs are named as ``tile:NAME`` for
-the tile's testbench and ``top:NAME`` for the top's. Their results are kept
-in the run table, and a cover marked planned has not been built or run yet.
+the test or run that covers it, with its state. Bench runs are named as
+``tile:NAME`` for the tile's testbench (``make sim-tile``) and ``top:NAME``
+for the top's (``make sim-top``).
+
+The states are those of the following runs. All nine tile runs pass in the
+tile's sign-off run (run record tile-signoff-2). The top testbench at commit
+4b4f384 passes six of its ten runs. The other four (``repeats``,
+``random_traffic``, ``reset_render`` and ``drops``) run to the end and fail
+on two checks that expect more than the RTL promises. One expects a read to
+be taken at least two edges after the older write to its address, where a
+read made a miss by rule 4 is taken one edge after it. The other expects the
+cache valids closed from the third edge of a render reset, where the reset
+copy in each tile's feed closes them at the fourth, still an edge before the
+tile's logic enters reset (Biak-IDW interface, section 6). Every other check
+of those runs passes. The top's sign-off bench check has not been run on
+the current RTL and testbench.
 
 The findings are listed below.
 
@@ -39,7 +52,7 @@ The findings are listed below.
        and the write-back queue is a plain in-order queue freed at acceptance
        (specification, section 3.2, rules 2 and 3).
      - ``make model`` (pipeline model at a size where 2Q + 1 <= W, passes,
-       Biak-IDW protocol model check), ``tile:repeat_links``
+       Biak-IDW protocol model check), ``tile:repeat_links`` (passes)
    * - DR-2
      - A link made on the edge its match's write is accepted reads a freed
        slot. Pixel C at address X links to the entry whose write to X is
@@ -52,7 +65,8 @@ The findings are listed below.
        (rule 4).
      - ``make model`` (same-edge link reached and passing, and two fault
        variants without rule 4 that fail), ``tile:repeat_sweep`` (repeat
-       distance over the whole window at latencies 1, 4, 7 and 10)
+       distance over the whole window at latencies 1, 4, 7 and 10, passes),
+       ``top:repeats`` (runs, fails on the two-edge check above)
    * - DR-3
      - A linked pixel without its own entry loses its update. O reads X, Y
        links to O, O's write waits on the port with ``sc_wr_ready`` low, O's
@@ -63,6 +77,7 @@ The findings are listed below.
        own write is accepted (rule 2).
      - ``make model`` (write port that stalls, passes, and a fault variant
        that releases the entry early and fails), ``tile:stalled_write``
+       (passes)
    * - DR-4
      - Returns for reads made before a short render reset reach the tile
        after it. The top leaves reset first, a new read goes out, and the
@@ -73,8 +88,10 @@ The findings are listed below.
        stays in reset 16 cycles after release so every stray return arrives
        in reset and is discarded, and the port handshakes are gated
        (specification, section 5.2).
-     - ``tile:reset_render``, ``top:reset_render`` (reads outstanding at the
-       10-cycle latency, a one-cycle pulse, a beat in the first cycle after)
+     - ``tile:reset_render`` (reads outstanding at the 10-cycle latency, a
+       one-cycle pulse, a quad in the first cycle after, passes),
+       ``top:reset_render`` (the same at the top, runs, fails on the two
+       checks above)
    * - DR-5
      - With checkerboard bumps at 50 um (each rail's bumps 70 um apart) the
        top alone drops about 3 to 4% at 2.5 W/mm2, above the whole 2.4% at
@@ -83,8 +100,12 @@ The findings are listed below.
      - Each rail's bumps on its own 50 um grid, offset 25 um from the other
        rail's. The split is 1.9% at the top and 0.5% in the tile, and M8 and
        M9 are wide power-only straps (specification, section 10).
-     - Planned: ``signoff run`` ir at both levels, and the per-instance IR
-       script at 1.25 times the virus power
+     - ``signoff run`` ir of the tile (passes at 0.35% against 0.5%, run
+       record tile-signoff-2). The top's sign-off drop is not run yet, and
+       its estimate is 1.55% against 1.9% (run record top-grid-1).
+       ``make ir-instances`` (per-instance sum at the virus power and 1.25
+       times it) is built and waits for the top's sign-off drop, so it has
+       no result yet
    * - DR-6
      - The lane-count rule could halve the fill rate. A four-lane tile of
        43,000 cells is nearer the 38,000 estimate with three lanes, but three
@@ -92,7 +113,8 @@ The findings are listed below.
      - Serious
      - Three lanes are never used. The rule that followed was itself replaced
        by the lane count fixed at 4 (IR2-6).
-     - The first synthesis run record (tile-synth-1), with cells by unit
+     - The first synthesis run record (tile-synth-1), with cells by unit:
+       41,189 cells, four lanes
    * - DR-7
      - With tile {qy[0], qx[1:0]}, a row beat puts two quads in each of four
        tiles and takes two cycles, so 16 quads take 4 cycles, and a column
@@ -103,7 +125,8 @@ The findings are listed below.
        bound is defined for a quad that waits behind no other
        (specification, sections 2 and 6).
      - ``top:conflicts`` (row, 4x2 block, column and one-tile beats, with the
-       rate of each), ``top:latency``
+       rate of each, passes at 1, 1, 4 and 8 cycles a beat),
+       ``top:latency`` (passes, 7 cycles)
    * - DR-8
      - The power virus and the latency figures cannot come from one run, and
        the first virus did not overflow. Alternating coverage on repeats
@@ -115,8 +138,9 @@ The findings are listed below.
        at 10 cycles, and prints only the fill rate. A separate run prints the
        latencies. The specification (section 3.3) states why the write-back
        queue cannot also run full.
-     - ``top:workload``, ``top:latency`` against the locked goals, and
-       ``tile:workload``, ``tile:latency``
+     - ``top:workload`` (passes, 44.818 Gpixel/s), ``top:latency`` (passes,
+       7 and 5 cycles) against the locked goals, and ``tile:workload``
+       (passes, 5.602), ``tile:latency`` (passes, 3 and 5)
    * - DR-9
      - Pitch 480 and enable 1 are set, then a render reset alone clears the
        render copy to pitch 0 while the registers still read 480, so every
@@ -124,8 +148,9 @@ The findings are listed below.
      - Moderate
      - The render side requests an update as it leaves reset, and the fabric
        side sends one as it leaves its own.
-     - ``top:reset_render``, ``top:reset_fabric`` (traffic resumes with the
-       register values)
+     - ``top:reset_fabric`` (traffic resumes with the register values,
+       passes), ``top:reset_render`` (the same, runs, fails on the two checks
+       above)
    * - DR-10
      - With an asynchronously asserted reset and a registered ready, a beat
        handshakes on the edge that resets the input register and is lost.
@@ -133,8 +158,11 @@ The findings are listed below.
      - Synchronous assertion through the synchroniser and handshakes gated by
        every reset stage. The AHB response during each reset alone is stated
        (interface description, sections 6 and 8).
-     - ``tile:reset_render``, ``top:reset_render``, ``top:reset_fabric``
-       (every handshake checked around the reset edges)
+     - ``tile:reset_render`` (passes), ``top:reset_fabric`` (passes),
+       ``top:reset_render`` (runs, fails on the two checks above), every
+       handshake checked around the reset edges. The four-state runs
+       ``make xcheck-tile`` and ``make xcheck-top`` (pass, no control output
+       unknown after reset)
    * - DR-11
      - 17,000 scan flops of 0.3645 um2 take 79% of the 7,800 um2 first
        planned for a tile.
@@ -143,7 +171,9 @@ The findings are listed below.
        about 1,090 x 136 um, and take the real figures from the first
        synthesis (specification, section 8).
      - The first synthesis and placement run records of the tile
-       (tile-synth-1, tile-place-1). The top's floorplan record is planned.
+       (tile-synth-1, tile-place-1) and the top's floorplan record
+       (top-floorplan-1). The tile now places at 70% in a core of 127.87 x
+       108.00 um (run record tile-signoff-2)
    * - DR-12
      - ``px_ready`` and the cache valids toggle with their flops during scan
        shift at 100 MHz, so neighbours that are not shifting see random
@@ -151,8 +181,9 @@ The findings are listed below.
      - Moderate
      - ``scan_mode`` holds ``px_ready``, ``qd_ready``, ``sc_rd_valid`` and
        ``sc_wr_valid`` low.
-     - Planned: the scan shift simulation, which checks that the handshakes
-       stay low
+     - The scan shift simulations ``make scan-flush-tile`` (passes, 36
+       chains up to 427 flops) and ``make scan-flush-top`` (passes, 310
+       chains), which check that the handshakes stay low
    * - IR2-1
      - Enable 1, P = 240, and a stalled cache keeps quads in the FIFOs. A
        fabric reset alone clears the registers, the update loads pitch 0,
@@ -163,7 +194,7 @@ The findings are listed below.
        side sets the enable to 0 at once and loads the pitch only when the
        distributor, FIFOs and tiles are empty. STATUS shows idle
        (specification, section 4.4).
-     - ``top:enable_pitch``, ``top:reset_fabric``
+     - ``top:enable_pitch`` (passes), ``top:reset_fabric`` (passes)
    * - IR2-2
      - An AHB access in the two cycles after ``fabric_rst_n`` rises, with
        ``ahb_hready`` high from another slave, is not sampled while the slave
@@ -175,7 +206,8 @@ The findings are listed below.
        ``ahb_hreadyout`` is held low in that access's data phase until the
        reset ends, when the access is performed.
      - ``top:reset_fabric`` (access during the fabric reset, with
-       ``ahb_hready`` driven as if by another slave)
+       ``ahb_hready`` driven as if by another slave, passes),
+       ``make xcheck-top`` (passes, with bus transfers around each reset)
    * - IR2-3
      - After a render reset alone the render-side enable is 0 until the
        update has crossed both ways, while pixel export offers beats. Accept
@@ -186,7 +218,8 @@ The findings are listed below.
        a render reset until the update arrives. Pixel export must not depend
        on progress while the block is disabled (interface description,
        sections 3 and 10).
-     - ``top:enable_pitch``, ``top:reset_render``
+     - ``top:enable_pitch`` (passes), ``top:reset_render`` (runs, fails on
+       the two checks above)
    * - IR2-4
      - P = 240 and software writes enable 1. A fabric reset clears the
        registers that drive the held bus while the render side captures it,
@@ -199,7 +232,9 @@ The findings are listed below.
        fabric-side handshake runs through the fabric reset. The snapshot
        registers are likewise kept through the render reset.
      - ``top:reset_fabric`` (fabric reset while an update crosses, checking
-       that only written pitches are applied)
+       that only written pitches are applied, passes), ``make xcheck-top``
+       (passes, the registers that no reset clears get their value in the
+       joint reset)
    * - IR2-5
      - The tile gated its handshakes with ``rst_sync_n`` alone and reset its
        logic from a registered copy, so ``qd_ready`` opened one cycle early
@@ -209,8 +244,10 @@ The findings are listed below.
      - Each handshake is gated by the incoming reset and by every later stage
        used by the logic behind it, the 16-cycle hold included, so gates
        close first and open last (specification, section 5.2).
-     - ``tile:reset_render`` (handshakes around the edges, one-cycle pulse),
-       ``top:reset_render`` (``px_valid`` held high through the hold)
+     - ``tile:reset_render`` (handshakes around the edges, one-cycle pulse,
+       passes), ``top:reset_render`` (``px_valid`` held high through the
+       hold, whose ``px_ready`` checks pass, runs and fails on the two checks
+       above)
    * - IR2-6
      - The lane-count rule of the plan picks two lanes if a four-lane tile
        synthesises at 50,000 cells, well below the ceiling of 76,000. The
@@ -221,4 +258,5 @@ The findings are listed below.
        the ceiling of 76,000 cells, and the size estimate is corrected, not
        met by changing lanes (specification, section 7).
      - The first synthesis run record (tile-synth-1): 41,189 cells against
-       the ceiling of 76,000, with four lanes
+       the ceiling of 76,000, with four lanes. The build of run record
+       tile-signoff-2 synthesizes 41,674
