@@ -7,8 +7,9 @@
 Biak-IDW integration notes
 ======================================
 
-Biak-IDW is a hard block of about 1,063 x 134 um in ASAP7 (from the first
-tile synthesis, fixed at RTL freeze). It sits between pixel export on its
+Biak-IDW is a hard block of 1,115.9 x 139.3 um in ASAP7, as routed by
+``make finish-top`` with the scripts of commit ca367a3. The outline is fixed
+at RTL freeze. It sits between pixel export on its
 north edge and the surface cache on its south edge, and it holds eight
 hardened copies of the tile ``idw_tile`` and the top's logic. Its ports,
 handshakes and registers are given in the Biak-IDW interface description,
@@ -64,16 +65,18 @@ least two cycles of its clock.
 
 After its synchroniser releases, the render domain stays in reset 16 more
 cycles. Returns for reads taken before the reset arrive in that time and are
-discarded, and no render port takes or offers a transfer until about 19
-render cycles after the pin is released. ``px_ready`` then stays low until
-the configuration has crossed from the fabric domain and set the enable.
+discarded. ``px_ready`` stays low for at least 18 render cycles after the pin
+is first sampled high, the cache ports for 19, and ``px_ready`` then stays
+low until the configuration has crossed from the fabric domain and set the
+enable. The cache ports close on the fourth render edge after the pin is
+first sampled low, so the cache must still serve a transfer at the third.
 
 The following sequence starts the block.
 
 1. Hold both reset pins low together, with both clocks running, for at least
-   8 ``fabric_clk`` cycles. Keep ``ahb_hready`` at 1 at some ``fabric_clk``
-   edge in that time and start no access to the slave. This gives the
-   crossing's handshake and the slave's address-phase flops a known value.
+   6 ``fabric_clk`` cycles, and start no access to the slave in that time.
+   This gives the crossing's handshakes and the slave's address-phase flag a
+   known value. An access captured while both pins are low is dropped.
 2. Release the pins in either order.
 3. Write PITCH, then write CTRL with ENABLE at 1. STATUS.UPDATE reads 0 once
    both have reached the render domain.
@@ -99,7 +102,8 @@ following requirements, which the block relies on for correct records.
 - It returns exactly one beat for every read beat it takes, in order, 1 to
   10 cycles after the read was taken. The return channel has no ready.
 - A read taken after a write to the same address of the same port was taken
-  returns that write's record (read-after-write).
+  returns that write's record (read-after-write), also when the read is
+  taken at the edge right after the write.
 - It takes writes without waiting for any read to be taken, or for any other
   port.
 - It accepts a request that is withdrawn without a transfer when the render
@@ -108,7 +112,8 @@ following requirements, which the block relies on for correct records.
   and are ignored on return.
 
 The block never offers a read of an address while an older write to it is
-not yet taken, and never has two reads of one address outstanding. To reach
+not yet taken, never offers a write to an address while a read of it is
+outstanding, and never has two reads of one address outstanding. To reach
 the full rate of 44.8 Gpixel/s the cache must answer within 10 cycles and
 keep ``sc_wr_ready`` high. Slower answers or write stalls reduce the rate and
 do not affect the records. The cache is not reset by the block.
@@ -126,7 +131,7 @@ Pins                        Edge    Placement
 ==========================  ======  =====================================================
 ``px_``                     north   centred over the distributor (650 pins)
 ``ahb_``                    north   beside the AHB slave (86 pins)
-``scan_``                   north   each tile's 96 scan pins over that tile, the top's at the centre
+``scan_``                   north   each tile's 72 scan pins over that tile, the top's at the centre
 clocks and resets           north   near the centre
 ``sc_`` of tile t           south   under tile t, straight below the tile's own pins (1,197 a tile)
 ==========================  ======  =====================================================
@@ -148,28 +153,32 @@ bumps must follow this grid.
 
 The static drop limit is 3% per rail at 1.25 times the power-virus power,
 which is 2.4% at the virus power. It is shared out between the levels as
-1.9% at the top and 0.5% in each tile instance. The virus power is estimated
-at 2.5 W/mm2, about 0.36 W for the block. Each tile instance sits at a
-different offset to the bumps, so the hand-off gives a drop map for every
-instance, with the top's drop at that instance's supply pins added to the
-tile's own.
+1.9% at the top and 0.5% in each tile instance. Each tile draws 35.5 mW at
+the typical corner in the power-virus workload (run record tile-signoff-2),
+about 0.28 W for the eight. Each tile instance sits at a different offset to
+the bumps, so the hand-off gives a drop map for every instance, with the
+top's drop at that instance's supply pins added to the tile's own. The
+tile's own drop is 0.35% at the virus power. The top's drop has so far only
+been estimated (1.55%, run record top-grid-1), so the maps are not yet
+made.
 
 
 6 Scan
 ======
 
 Every flop is on a scan chain of at most 500 flops, and no chain crosses a
-clock domain or a level. The chains are counted below. The counts are set in
-the package ``idw_pkg`` and can change after the first synthesis.
+clock domain or a level. The chains are counted below, with their lengths in
+the layouts named in the Biak-IDW specification, section 8.3. The counts are
+set in the package ``idw_pkg``.
 
-=============================  ======  =========================
-Chains                         Count   Scan port bits
-=============================  ======  =========================
-Tile t (t = 0 to 7)            48      [48t+47:48t]
-Top, render domain             20      [403:384]
-Top, fabric domain             2       [405:404]
-All                            406     ``scan_in``, ``scan_out``
-=============================  ======  =========================
+=============================  ======  =========================  =============
+Chains                         Count   Scan port bits             Flops a chain
+=============================  ======  =========================  =============
+Tile t (t = 0 to 7)            36      [36t+35:36t]               426 or 427
+Top, render domain             20      [307:288]                  433 or 434
+Top, fabric domain             2       [309:308]                  189 or 190
+All                            310     ``scan_in``, ``scan_out``  \-
+=============================  ======  =========================  =============
 
 A chain shifts on the clock of its domain, render chains on ``render_clk``
 and fabric chains on ``fabric_clk``, both at 10 ns. ``scan_en`` is 1 while
@@ -185,9 +194,10 @@ order and polarity come with the netlist.
 7 Views
 =======
 
-``make views`` builds the hand-off views of both levels from the signed-off
-databases. The views are listed below. This target is planned and is not
-built yet.
+``make handoff-top`` builds the top's views from its routed database and
+gathers them in one folder with the constraints, and ``make views-tile`` and
+``make gds-tile`` build the tile's. Neither level is signed off yet, so the
+views come from the latest routed databases. They are listed below.
 
 =========================  ===========================  ==========================================
 View                       Levels                       Contents
@@ -196,7 +206,7 @@ GDS                        ``biak_idw``, ``idw_tile``   layout, the top with the
 LEF                        ``biak_idw``, ``idw_tile``   outline, pins, obstructions, supply pins
 Liberty                    ``biak_idw``, ``idw_tile``   one file a corner (slow, typical, fast)
 Netlist                    ``biak_idw``, ``idw_tile``   routed Verilog with scan chains stitched
-SPEF                       ``biak_idw``, ``idw_tile``   parasitics, one file a corner
+SPEF                       ``biak_idw``, ``idw_tile``   parasitics of the routed database
 SDC                        ``biak_idw``                 constraints for ``func`` and ``shift``
 =========================  ===========================  ==========================================
 
