@@ -126,7 +126,7 @@ Unit                          Contents
 Input stage                   skid buffer, input register, two-stage address multiply and drop check
 Window                        20 rows of quad address and covered-lane mask, a CAM per lane, the read request register and a spare
 Return buffer                 15 slots of ID and coverage, and in each lane a 114-bit record and its state
-Merge lane, one a lane        two stages with the forward loop of rule 6
+Merge lanes                   one a lane, two stages with the forward loop of rule 6
 Write-back queue              8 entries of window row, and in each lane a 114-bit record, then the write request register
 ============================  =====================================================================
 
