@@ -13,7 +13,7 @@ by a whole ``signoff run signoff/idw_tile.toml -j 4`` in both modes.
 
 The run took 51 minutes and ended as follows. The ``exceptions``,
 ``constrained``, ``clocks`` and ``sdc`` checks took most of that time, about
-50 minutes, on the single-threaded audit of both modes.
+40 minutes, on the single-threaded audit of both modes.
 
 .. code-block:: text
 
