@@ -21,6 +21,11 @@ write_db  [file join $results final.odb]
 write_def [file join $results final.def]
 
 extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
-write_verilog [file join $results final.v]
+# The netlist leaves out fillers and taps, which have no logic
+set physical $finish_fillers
+if {[info exists floorplan_tap_cell]} {
+  lappend physical $floorplan_tap_cell
+}
+write_verilog -remove_cells $physical [file join $results final.v]
 write_spef    [file join $results final.spef]
 save_stage final 0
