@@ -38,6 +38,12 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set render_io [at_mean_arrival render_clk]
 
+# Port hold is closed 30 ps beyond the tile's own budgets: inputs are taken 30 ps early and
+# outputs must hold 30 ps late. The top reaches the eight tile clock pins over a spread of
+# about 25 ps and counts its budgets from the mean of all registers, and flat timing reads
+# hold 4 to 6 ps worse than the tile alone.
+set hold_margin 30
+
 # ==================================================================
 # render_clk: quad input
 # ==================================================================
@@ -45,13 +51,13 @@ set render_io [at_mean_arrival render_clk]
 # The FIFO output register sits in the band just above the tile: about 60 ps clock to output,
 # 40 ps of wire and a buffer, and 30 ps of skew leave a wide margin inside 250 ps
 set qd_inputs [get_ports {qd_valid qd_id* qd_cov* qd_lx* qd_ly*}]
-set_input_delay  {*}$render_io -max 250 $qd_inputs
-set_input_delay  {*}$render_io -min 0   $qd_inputs
+set_input_delay  {*}$render_io -max 250           $qd_inputs
+set_input_delay  {*}$render_io -min -$hold_margin $qd_inputs
 
 # The top pops its FIFO and picks the next entry for the output register (about 250 ps),
 # with 40 ps of wire and a setup time after the pin
-set_output_delay {*}$render_io -max 320 [get_ports qd_ready]
-set_output_delay {*}$render_io -min 0   [get_ports qd_ready]
+set_output_delay {*}$render_io -max 320           [get_ports qd_ready]
+set_output_delay {*}$render_io -min -$hold_margin [get_ports qd_ready]
 
 # ==================================================================
 # render_clk: configuration and reset
@@ -59,14 +65,14 @@ set_output_delay {*}$render_io -min 0   [get_ports qd_ready]
 
 # cfg_pitch changes only while the tile is idle, but it keeps a full-cycle budget: the pitch register
 # at the centre of the north band reaches the far tile over about 560 um of buffered wire (about 200 ps)
-set_input_delay  {*}$render_io -max 300 [get_ports cfg_pitch*]
-set_input_delay  {*}$render_io -min 0   [get_ports cfg_pitch*]
+set_input_delay  {*}$render_io -max 300           [get_ports cfg_pitch*]
+set_input_delay  {*}$render_io -min -$hold_margin [get_ports cfg_pitch*]
 
 # rst_sync_n passes one gate and the tile's height to the handshake outputs (350 ps budget), and
 # the late and early tree latencies of its budgets differ by about 35 ps, so it must arrive by 200 ps.
 # The top meets that with a copy of its reset register in the band over each tile.
-set_input_delay  {*}$render_io -max 200 [get_ports rst_sync_n]
-set_input_delay  {*}$render_io -min 0   [get_ports rst_sync_n]
+set_input_delay  {*}$render_io -max 200           [get_ports rst_sync_n]
+set_input_delay  {*}$render_io -min -$hold_margin [get_ports rst_sync_n]
 
 # ==================================================================
 # render_clk: events
@@ -74,8 +80,8 @@ set_input_delay  {*}$render_io -min 0   [get_ports rst_sync_n]
 
 # Events leave registers, so the tile needs only about 100 ps; the top keeps 400 ps for the
 # wire to its counters at the centre of the band and their first adder
-set_output_delay {*}$render_io -max 400 [get_ports ev_*]
-set_output_delay {*}$render_io -min 0   [get_ports ev_*]
+set_output_delay {*}$render_io -max 400           [get_ports ev_*]
+set_output_delay {*}$render_io -min -$hold_margin [get_ports ev_*]
 
 # ==================================================================
 # render_clk: surface cache
@@ -85,10 +91,10 @@ set_output_delay {*}$render_io -min 0   [get_ports ev_*]
 # its wire to the die edge and the skew between levels take another 30 ps
 set sc_inputs  [get_ports {sc_rd_ready sc_rt_valid sc_rt_data* sc_wr_ready}]
 set sc_outputs [get_ports {sc_rd_valid sc_rd_mask* sc_rd_addr* sc_wr_valid sc_wr_mask* sc_wr_addr* sc_wr_data*}]
-set_input_delay  {*}$render_io -max 350 $sc_inputs
-set_input_delay  {*}$render_io -min 0   $sc_inputs
-set_output_delay {*}$render_io -max 350 $sc_outputs
-set_output_delay {*}$render_io -min 0   $sc_outputs
+set_input_delay  {*}$render_io -max 350           $sc_inputs
+set_input_delay  {*}$render_io -min -$hold_margin $sc_inputs
+set_output_delay {*}$render_io -max 350           $sc_outputs
+set_output_delay {*}$render_io -min -$hold_margin $sc_outputs
 
 # ==================================================================
 # render_clk: scan ports
@@ -97,7 +103,7 @@ set_output_delay {*}$render_io -min 0   $sc_outputs
 # Scan pins join the top's ports (35% in, 40% out of the period) across the north band,
 # whose wire is given 50 ps. The enables are held by case analysis above.
 set scan_inputs [get_ports {scan_en scan_mode scan_in*}]
-set_input_delay  {*}$render_io -max 300 $scan_inputs
-set_input_delay  {*}$render_io -min 0   $scan_inputs
-set_output_delay {*}$render_io -max 340 [get_ports scan_out*]
-set_output_delay {*}$render_io -min 0   [get_ports scan_out*]
+set_input_delay  {*}$render_io -max 300           $scan_inputs
+set_input_delay  {*}$render_io -min -$hold_margin $scan_inputs
+set_output_delay {*}$render_io -max 340           [get_ports scan_out*]
+set_output_delay {*}$render_io -min -$hold_margin [get_ports scan_out*]

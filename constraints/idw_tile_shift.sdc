@@ -38,13 +38,17 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set render_io [at_mean_arrival render_clk]
 
+# Shift times the same cache and scan paths as func, so port hold keeps
+# the functional mode's 30 ps margin
+set hold_margin 30
+
 # ==================================================================
 # render_clk: every port
 # ==================================================================
 
 # The tester's 3 ns at the top's ports; the wire across the band is lost in it at 10 ns
 set shift_inputs [all_inputs -no_clocks]
-set_input_delay  {*}$render_io -max 3000 $shift_inputs
-set_input_delay  {*}$render_io -min 0    $shift_inputs
-set_output_delay {*}$render_io -max 3000 [all_outputs]
-set_output_delay {*}$render_io -min 0    [all_outputs]
+set_input_delay  {*}$render_io -max 3000          $shift_inputs
+set_input_delay  {*}$render_io -min -$hold_margin $shift_inputs
+set_output_delay {*}$render_io -max 3000          [all_outputs]
+set_output_delay {*}$render_io -min -$hold_margin [all_outputs]
