@@ -5,68 +5,89 @@ hier-flat-1: first flat timing of the top
 ``make flat-timing`` timed the top's routed netlist with the tile's netlist
 linked under each of ``u_tile0`` to ``u_tile7``, in both modes at SS and FF,
 with the committed SDC of each mode and propagated clocks. Each mode and
-corner is one session of about 20 s, and the whole target took 77 s at four
-threads. The tile's netlist and parasitics were those of its whole sign-off
-run (sign-off's extraction, on the same DEF as build/idw_tile/final.def). The
-top had no sign-off extraction yet, so its parasitics were the flow's
-final.spef. The scripts are those of commit 88bd2d3.
+corner is one session of about 20 s, and the whole target took 77 to 85 s
+at four threads. The tile's netlist and parasitics were those of its whole
+sign-off run (sign-off's extraction, on the same DEF as
+build/idw_tile/final.def). The top had no sign-off extraction yet, so its
+parasitics were the flow's final.spef. The scripts are those of commit
+88bd2d3.
 
 1 Result
 ========
 
 Setup is met at both corners in both modes. Hold fails at both corners, and
-every failing path crosses the tile boundary. The figures per mode and
-corner are listed below (ps).
+every failing path crosses the tile boundary. The target ran twice, first on
+the top's routed layout as it stood and again after that layout was rebuilt,
+with the same tile. The figures per mode and corner follow (ps).
 
-======  ======  =========  =========  =========  ===========  ==========
-Mode    Corner  Setup WNS  Setup TNS  Hold WNS   Hold TNS     Hold fails
-======  ======  =========  =========  =========  ===========  ==========
-func    SS      17.76      0          -7.83      -75.40       35
-shift   SS      6577.23    0          -7.83      -75.40       35
-func    FF      161.07     0          -19.28     -14559.91    2,100
-shift   FF      6750.66    0          -19.28     -14559.74    2,100
-======  ======  =========  =========  =========  ===========  ==========
+======  ======  =========  ========  =========  =========  ==========  ==========
+Mode    Corner  Setup WNS  Setup 2   Hold WNS   Hold 2     Hold TNS    Hold TNS 2
+======  ======  =========  ========  =========  =========  ==========  ==========
+func    SS      17.76      12.35     -7.83      -15.16     -75.40      -1405.12
+shift   SS      6577.23    6562.82   -7.83      -15.16     -75.40      -1405.12
+func    FF      161.07     159.54    -19.28     -17.93     -14559.91   -15386.10
+shift   FF      6750.66    6756.06   -19.28     -17.93     -14559.74   -15385.93
+======  ======  =========  ========  =========  =========  ==========  ==========
 
-The failing endpoints are sorted below by the level that their worst path
-starts and ends in. None lies wholly inside the top or inside a tile, and
-none runs from one tile to another.
+Setup TNS is 0 in every case. The failing endpoints of the second run are
+sorted below by the level that their worst path starts and ends in. None
+lies wholly inside the top or inside a tile, and none runs from one tile to
+another.
 
-======  =====================  =====================  ==================
-Corner  Top port into a tile   Tile out to top port   Worst path
-======  =====================  =====================  ==================
-SS      35                     0                      ``sc_rt_data``
-FF      1,785                  315                    ``sc_rt_data``
-======  =====================  =====================  ==================
+======  =====================  =====================
+Corner  Top port into a tile   Tile out to top port
+======  =====================  =====================
+SS      404                    0
+FF      2,208                  266
+======  =====================  =====================
 
 .. code-block:: text
 
-   func   FF  hold WNS   -19.28 ps  TNS  -14559.91 ps
-          worst into   -19.28 sc_rt_data[1538] -> u_tile3/g_lane[0].u_lane.return_record[2]$_DFF_P_/D
-          worst out    -9.35 u_tile6/u_input.input_quad[64]$_DFF_P_/QN -> scan_out[247]
-   func   SS  crossing setup 17.76 ps  sc_wr_ready[6] -> u_tile6/g_lane[3].u_lane.u_write_gate.u_icg/ENA
+   func   SS  hold WNS   -15.16 ps  TNS   -1405.12 ps
+          worst into   -15.16 sc_rt_data[1962] -> u_tile3/g_lane[3].u_lane.return_record[42]$_DFF_P_/D
+   func   FF  hold WNS   -17.93 ps  TNS  -15386.10 ps
+          worst into   -17.93 sc_rt_data[2] -> u_tile0/g_lane[0].u_lane.return_record[2]$_DFF_P_/D
+          worst out    -9.96 u_tile6/u_input.input_quad[64]$_DFF_P_/QN -> scan_out[247]
+   func   SS  crossing setup 12.35 ps  sc_wr_ready[6] -> u_tile6/g_lane[3].u_lane.u_write_gate.u_icg/ENA
 
 The worst setup path also crosses the boundary: ``sc_wr_ready`` of tile 6
-into its write clock gate. Of 444,584 drivers, 490 have no parasitics. They
-are tie cells (456) and gates whose outputs drive nothing (34), 0.11%
-against the check's 2%.
+into its write clock gate. Of 441,572 drivers, 496 have no parasitics. They
+are tie cells and gates whose outputs drive nothing, 0.11% against the
+check's 2%.
 
 2 Cause
 =======
 
 The port budgets count from one register nearest the mean clock arrival. In
-the flat session that mean covers every render register, the tiles'
-120,000 among them, so it lies at 570 ps at SS and 342 ps at FF. Each tile
-had its cache inputs repaired for hold against the mean of its own
-registers. At the top, the eight tile clock pins are reached over a spread of
-25 ps at SS and 21 ps at FF, as the next table shows (early arrival, ps).
-The latest tiles, ``u_tile3`` and ``u_tile0``, hold the worst paths, whose
-hold buffers then fall short by the difference.
+the flat session that mean covers every render register, the tiles' 120,000
+among them, and lies at 628 ps at SS in the second run. The worst path shows
+what follows from it.
+
+.. code-block:: text
+
+   586.33  586.33   clock network delay (propagated)     reference register, early
+     3.79  590.11 v sc_rt_data[1962] (in)
+    34.80  624.91 v u_tile3/input411/Y (BUFx2_ASAP7_75t_L)
+    34.66  659.57 v u_tile3/hold8983/Y (BUFx2_ASAP7_75t_L)
+    19.47  679.04 v u_tile3/hold8984/Y (BUFx2_ASAP7_75t_L)
+   679.05  679.05   clock network delay (propagated)     capturing register, late
+     0.00  687.05   clock reconvergence pessimism
+   -15.16           slack (VIOLATED)
+
+The reference register and the capturing register share only the top's
+trunk, so no reconvergence credit is given, and the 5% derates act on the
+whole of both latencies. At about 600 ps a side, that is some 60 ps between
+the early and the late arrival, where the tile alone, with about half the
+latency, saw some 30 ps. The tile's cache inputs were repaired for hold
+against that smaller figure. The eight tile clock pins add their own spread,
+as the next table shows (early arrival in the second run, ps), and the
+latest tiles, ``u_tile3`` and ``u_tile0``, hold the worst paths.
 
 =======  ======  ======  ======  ======  ======  ======  ======  ======
 Corner   tile 0  tile 1  tile 2  tile 3  tile 4  tile 5  tile 6  tile 7
 =======  ======  ======  ======  ======  ======  ======  ======  ======
-SS       322.2   317.2   319.2   324.6   308.5   310.5   300.0   308.2
-FF       201.3   196.1   196.9   202.3   182.6   184.4   181.3   188.8
+SS       372.9   366.8   365.0   376.4   374.3   365.3   356.8   357.7
+FF       227.0   221.6   219.3   224.9   224.2   219.8   212.0   213.0
 =======  ======  ======  ======  ======  ======  ======  ======  ======
 
 The top's own sign-off cannot show these paths, since it times each tile by
@@ -76,9 +97,9 @@ its Liberty view and counts its budgets from the top's registers alone.
 ======
 
 The check fails until these hold misses are mended or signoff/pending lists
-``biak_idw:flat_timing``. Two fixes are open to the layout: a tighter
-balance of the eight tile clock pins in the top's tree, and a hold margin
-of about 25 ps on the tile's port paths in its own repair. The top's
-parasitics were the flow's, not sign-off's extraction, and the top's layout
-was being rebuilt during the run, so the figures must be taken again on the
-next whole top sign-off.
+``biak_idw:flat_timing``. The tile's port paths now get 30 ps of hold beyond
+its own budgets in the flow, which takes effect when the tile is rebuilt,
+and a tighter balance of the eight tile clock pins in the top's tree would
+take off up to 20 ps more. The top's parasitics were the flow's, not
+sign-off's extraction, so the figures must be taken again on the next whole
+top sign-off.
