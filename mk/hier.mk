@@ -36,7 +36,8 @@ HIER_TILE_IR := $(BUILD)/signoff/idw_tile/ir
 
 # $(1) output folder, $(2) tile drop folder
 ir_instances = $(PYTHON) scripts/ir_instances.py --top biak_idw --block idw_tile --top-netlist $(BUILD)/biak_idw/final.v \
-                 --top-ir $(HIER_TOP_IR) --block-ir $(2) --scale 1.25 --limit-pct 3.0 \
+                 --top-ir $(HIER_TOP_IR) --block-ir $(2) --top-def $(BUILD)/biak_idw/final.def \
+                 --block-def $(BUILD)/idw_tile/final.def --scale 1.25 --limit-pct 3.0 \
                  --top-share-pct 1.9 --block-share-pct 0.5 --out $(1)
 
 ir-instances:

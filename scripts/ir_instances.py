@@ -5,6 +5,7 @@
 # ------------------------------------------------------------------
 
 import argparse
+import filecmp
 import re
 import sys
 from pathlib import Path
@@ -78,6 +79,16 @@ def block_instances(netlist, top, block):
     return names
 
 
+def layout_note(folder, layout):
+    """A note when the analysis was made on another layout than the flow's last."""
+    analysed = Path(folder).parent / "layout" / "final.def"
+    if not analysed.is_file():
+        return f"NOTE  ir instances: no layout beside {folder}, so its age against {layout} is unknown"
+    if not Path(layout).is_file() or not filecmp.cmp(analysed, layout, shallow=False):
+        return f"NOTE  ir instances: {folder} was analysed on another layout than {layout}"
+    return None
+
+
 # ==================================================================
 # Maps
 # ==================================================================
@@ -129,6 +140,8 @@ def main():
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--top-ir", required=True, help="folder of the top's NET.voltage.csv and NET.log")
     parser.add_argument("--block-ir", required=True, help="folder of the block's NET.voltage.csv and NET.log")
+    parser.add_argument("--top-def", required=True, help="the top's last layout, to tell a stale analysis")
+    parser.add_argument("--block-def", required=True, help="the block's last layout, to tell a stale analysis")
     parser.add_argument("--power-rail", default="VDD")
     parser.add_argument("--ground-rail", default="VSS")
     parser.add_argument("--scale", type=float, default=1.25, help="power over the workload's")
@@ -185,6 +198,11 @@ def main():
     # ==================================================================
     # Judgement
     # ==================================================================
+
+    for folder, layout in ((arguments.top_ir, arguments.top_def), (arguments.block_ir, arguments.block_def)):
+        note = layout_note(folder, layout)
+        if note:
+            print(note)
 
     failures = 0
     print(f"{'instance':10} {'rail':4} {'top mV':>7} {'tile mV':>7} {'sum %':>6} "
