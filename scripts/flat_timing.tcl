@@ -20,8 +20,7 @@ figure corner $::env(HIER_CORNER)
 # Libraries and netlists
 # ==================================================================
 
-# The cell LEFs only give the database its masters, so fill and tap
-# cells of the netlists link
+# Linking needs the cell masters of the LEFs beside the Liberty views
 foreach lef $::env(HIER_LEFS) {
   read_lef $lef
 }
@@ -82,7 +81,7 @@ set_propagated_clock [all_clocks]
 # Slack
 # ==================================================================
 
-# Slack in ps; no path at all gives none
+# Slack in ps, or none where no path was timed
 proc slack_of {value} {
   if {abs($value) > 1e20} {
     return none

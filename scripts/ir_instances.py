@@ -195,9 +195,7 @@ def main():
         print(f"FAIL  ir instances: {refusal}")
         return 1
 
-    # ==================================================================
     # Judgement
-    # ==================================================================
 
     for folder, layout in ((arguments.top_ir, arguments.top_def), (arguments.block_ir, arguments.block_def)):
         note = layout_note(folder, layout)
