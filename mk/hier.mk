@@ -34,15 +34,15 @@ flat-timing:
 HIER_TOP_IR   = $(firstword $(patsubst %/VDD.voltage.csv,%,$(wildcard $(BUILD)/signoff/biak_idw/ir/VDD.voltage.csv)) $(HIER)/top_ir/ir)
 HIER_TILE_IR := $(BUILD)/signoff/idw_tile/ir
 
-# $(1) output folder, $(2) tile drop folder
+# $(1) output folder, $(2) tile drop folder, $(3) top drop folder
 ir_instances = $(PYTHON) scripts/ir_instances.py --top biak_idw --block idw_tile --top-netlist $(BUILD)/biak_idw/final.v \
-                 --top-ir $(HIER_TOP_IR) --block-ir $(2) --top-def $(BUILD)/biak_idw/final.def \
+                 --top-ir $(3) --block-ir $(2) --top-def $(BUILD)/biak_idw/final.def \
                  --block-def $(BUILD)/idw_tile/final.def --scale 1.25 --limit-pct 3.0 \
                  --top-share-pct 1.9 --block-share-pct 0.5 --out $(1)
 
 ir-instances:
 	@echo "top drop from $(HIER_TOP_IR), tile drop from $(HIER_TILE_IR)"
-	@$(call ir_instances,$(HIER)/ir,$(HIER_TILE_IR))
+	@$(call ir_instances,$(HIER)/ir,$(HIER_TILE_IR),$(HIER_TOP_IR))
 
 # Power and drop of the top alone, which sign-off allows only while no
 # whole run holds the machine
@@ -74,10 +74,10 @@ FLAT_CASE_MODE   := --mode func constraints/biak_idw_func.sdc
 FLAT_CASE_SPEF    = $(firstword $(wildcard $(BUILD)/signoff/idw_tile/parasitics/SS.spef) $(BUILD)/idw_tile/final.spef)
 
 .PHONY: hier-case-flat-missing hier-case-flat-no-nets hier-case-flat-fast-clock
-.PHONY: hier-case-ir-missing hier-case-ir-hot-cell
+.PHONY: hier-case-ir-missing hier-case-ir-hot-cell hier-case-ir-unpowered
 
 hier-cases: hier-case-flat-missing hier-case-flat-no-nets hier-case-flat-fast-clock \
-            hier-case-ir-missing hier-case-ir-hot-cell
+            hier-case-ir-missing hier-case-ir-hot-cell hier-case-ir-unpowered
 
 hier-case-flat-missing:
 	@mkdir -p $(HIER_CASES)
@@ -97,10 +97,16 @@ hier-case-flat-fast-clock:
 
 hier-case-ir-missing:
 	@rm -rf $(HIER_CASES)/ir_missing && mkdir -p $(HIER_CASES)/ir_missing
-	$(call hier_expect_failure,ir missing tile map,$(call ir_instances,$(HIER_CASES)/ir_missing/out,$(HIER_CASES)/ir_missing),^FAIL  ir instances: drop analysis log missing: $(HIER_CASES)/ir_missing/)
+	$(call hier_expect_failure,ir missing tile map,$(call ir_instances,$(HIER_CASES)/ir_missing/out,$(HIER_CASES)/ir_missing,$(HIER_TOP_IR)),^FAIL  ir instances: drop analysis log missing: $(HIER_CASES)/ir_missing/)
 
 hier-case-ir-hot-cell:
 	@rm -rf $(HIER_CASES)/ir_hot && mkdir -p $(HIER_CASES)/ir_hot
 	@cp $(HIER_TILE_IR)/VDD.log $(HIER_TILE_IR)/VSS.log $(HIER_TILE_IR)/VSS.voltage.csv $(HIER_CASES)/ir_hot/
 	@awk -f tests/cases/hier_ir_hot_cell.awk $(HIER_TILE_IR)/VDD.voltage.csv > $(HIER_CASES)/ir_hot/VDD.voltage.csv
-	$(call hier_expect_failure,ir hot cell,$(call ir_instances,$(HIER_CASES)/ir_hot/out,$(HIER_CASES)/ir_hot),^FAIL  ir u_tile[0-9]+ VDD: [0-9.]+% at 1.25 times)
+	$(call hier_expect_failure,ir hot cell,$(call ir_instances,$(HIER_CASES)/ir_hot/out,$(HIER_CASES)/ir_hot,$(HIER_TOP_IR)),^FAIL  ir u_tile[0-9]+ VDD: [0-9.]+% at 1.25 times)
+
+hier-case-ir-unpowered:
+	@rm -rf $(HIER_CASES)/ir_unpowered && mkdir -p $(HIER_CASES)/ir_unpowered/power
+	@ln -s $(abspath $(HIER_TOP_IR)) $(HIER_CASES)/ir_unpowered/ir
+	@awk -f tests/cases/hier_ir_unpowered_tiles.awk $(HIER_TOP_IR)/../power/instances.tsv > $(HIER_CASES)/ir_unpowered/power/instances.tsv
+	$(call hier_expect_failure,ir unpowered tiles,$(call ir_instances,$(HIER_CASES)/ir_unpowered/out,$(HIER_TILE_IR),$(HIER_CASES)/ir_unpowered/ir),^FAIL  ir instances: the top.s drop analysis gave u_tile[0-9]+ no power)

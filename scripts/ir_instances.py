@@ -60,6 +60,26 @@ def read_map(folder, rail):
     return rows
 
 
+def instance_watts(folder, instances):
+    """Power that the top's analysis gave each block instance."""
+    path = Path(folder).parent / "power" / "instances.tsv"
+    if not path.is_file():
+        raise Refused(f"power of the top's instances missing: {path}")
+    watts = {}
+    with open(path) as text:
+        header = text.readline().rstrip("\n").split("\t")
+        if "instance" not in header or "total_w" not in header:
+            raise Refused(f"{path}: unexpected header {' '.join(header)}")
+        for line in text:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] in instances:
+                watts[fields[0]] = float(fields[header.index("total_w")])
+    for instance in instances:
+        if watts.get(instance, 0.0) <= 0.0:
+            raise Refused(f"the top's drop analysis gave {instance} no power ({path}), so its drop leaves the tiles out")
+    return watts
+
+
 def block_instances(netlist, top, block):
     names = []
     inside = False
@@ -157,6 +177,7 @@ def main():
     rails = [(arguments.power_rail, False), (arguments.ground_rail, True)]
     try:
         instances = block_instances(arguments.top_netlist, arguments.top, arguments.block)
+        watts = instance_watts(arguments.top_ir, instances)
         supply = supply_volts(arguments.top_ir, arguments.power_rail)
         block_supply = supply_volts(arguments.block_ir, arguments.power_rail)
         if abs(supply - block_supply) > 1e-6:
@@ -197,6 +218,8 @@ def main():
 
     # Judgement
 
+    print(f"power of each instance in the top's analysis: " + ", ".join(
+        f"{instance} {1000 * watts[instance]:.2f} mW" for instance in instances))
     for folder, layout in ((arguments.top_ir, arguments.top_def), (arguments.block_ir, arguments.block_def)):
         note = layout_note(folder, layout)
         if note:
