@@ -76,3 +76,21 @@ does not show how the top's drop varies across the instance. The tile's map
 was made on the tile's DEF that the top's views were written from. The top's
 layout was being rebuilt meanwhile, so the figures must be taken again from
 the next whole top sign-off, whose drop the check reads in place of its own.
+
+3 Second analysis
+=================
+
+A second ``make ir-top``, on the rebuilt top, gave every tile instance no
+power. The tile's GDS had been written again after its sign-off run, so
+sign-off no longer took that run's 35.47 mW for the tiles, and the top drew
+23.1 mW in all. The drop at the tile nodes then said nothing of the tiles.
+The check now reads the power of each instance from the top's analysis and
+fails when a tile instance has none.
+
+.. code-block:: text
+
+   note: the power of idw_tile is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   FAIL  ir instances: the top's drop analysis gave u_tile0 no power (build/hier/top_ir/power/instances.tsv), so its drop leaves the tiles out
+
+The figures of section 1 stand until a whole tile sign-off on the current
+GDS is followed by a drop analysis of the top.
