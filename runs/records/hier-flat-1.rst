@@ -103,3 +103,37 @@ and a tighter balance of the eight tile clock pins in the top's tree would
 take off up to 20 ps more. The top's parasitics were the flow's, not
 sign-off's extraction, so the figures must be taken again on the next whole
 top sign-off.
+
+4 Third run
+===========
+
+The tile was then rebuilt with the 30 ps of hold margin on its ports, and
+the target ran once more on that tile and the top of the second run. Neither
+level had a sign-off extraction of its new layout, so both came from the
+flow's final.spef. Hold is now met at both corners, and setup fails at SS in
+``func``, as the next table shows (ps).
+
+======  ======  =========  =========  =========  ==========
+Mode    Corner  Setup WNS  Setup TNS  Hold WNS   Setup fails
+======  ======  =========  =========  =========  ==========
+func    SS      -63.48     -205.06    23.78      52
+shift   SS      6562.18    0          23.78      0
+func    FF      154.12     0          5.33       0
+shift   FF      6755.44    0          5.33       0
+======  ======  =========  =========  =========  ==========
+
+Of the 52 failing endpoints, 28 are reached from the top and 24 lie inside a
+tile (worst -3.89 ps, inside ``u_tile1``).
+
+.. code-block:: text
+
+   -63.48  g_feed[7].u_fifo.pitch_q[0]$_DFF_P_/QN -> u_tile7/u_input.pitch_settled$_DFF_P_/D
+    -9.13  sc_rd_ready[6] -> u_tile6/u_window.read_mask[3]$_SDFFE_PP0P_/D
+    -6.26  sc_wr_ready[6] -> u_tile6/u_window.row_count[3]$_SDFFE_PP0P_/D
+
+The worst path leaves the pitch copy of tile 7's feed through an INVx1 and
+three HB1xp67 buffers of the top (about 260 ps), and meets four hold buffers
+on the tile's ``cfg_pitch`` input (about 110 ps), which the new margin
+added. The cache-ready inputs of the two eastern tiles miss by up to 9 ps
+for the same reason. The hold margin thus moved the misses from hold to
+setup on the tile's port paths, and the check stays open.
