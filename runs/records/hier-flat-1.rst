@@ -134,6 +134,6 @@ tile (worst -3.89 ps, inside ``u_tile1``).
 The worst path leaves the pitch copy of tile 7's feed through an INVx1 and
 three HB1xp67 buffers of the top (about 260 ps), and meets four hold buffers
 on the tile's ``cfg_pitch`` input (about 110 ps), which the new margin
-added. The cache-ready inputs of the two eastern tiles miss by up to 9 ps
-for the same reason. The hold margin thus moved the misses from hold to
-setup on the tile's port paths, and the check stays open.
+added. The cache-ready inputs of the two eastern tiles miss by up to 9 ps,
+whose paths were not traced. On the pitch path the hold margin moved the
+miss from hold to setup, and the check stays open.
