@@ -176,10 +176,10 @@ def main():
     (out / "maps").mkdir(parents=True, exist_ok=True)
     rails = [(arguments.power_rail, False), (arguments.ground_rail, True)]
     try:
+        block_supply = supply_volts(arguments.block_ir, arguments.power_rail)
         instances = block_instances(arguments.top_netlist, arguments.top, arguments.block)
         watts = instance_watts(arguments.top_ir, instances)
         supply = supply_volts(arguments.top_ir, arguments.power_rail)
-        block_supply = supply_volts(arguments.block_ir, arguments.power_rail)
         if abs(supply - block_supply) > 1e-6:
             raise Refused(f"supplies differ: {supply} V at the top, {block_supply} V in the block")
         if supply <= 0:
