@@ -13,7 +13,7 @@ HIER_CASES    := $(HIER)/cases
 # Flat timing
 # ==================================================================
 
-FLAT_KEY     := biak_idw:flat_timing
+FLAT_KEY     := flat_timing
 FLAT_CORNERS := --corner SS $(SLOW_LIBS) --corner FF $(FAST_LIBS)
 FLAT_MODES   := --mode func constraints/biak_idw_func.sdc --mode shift constraints/biak_idw_shift.sdc
 
