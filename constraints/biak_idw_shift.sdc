@@ -47,9 +47,9 @@ set fabric_io [at_mean_arrival fabric_clk]
 # Tile chains and the top's render chains come first, the fabric chains last
 set fabric_chains 2
 set chains        [llength [get_ports scan_in*]]
-set render_inputs  {render_rst_n scan_en scan_mode px_valid px_slot_valid* px_id* px_cov* px_qx* px_qy* sc_rd_ready* sc_rt_valid* sc_rt_data* sc_wr_ready*}
+set render_inputs  {scan_en scan_mode px_valid px_slot_valid* px_id* px_cov* px_qx* px_qy* sc_rd_ready* sc_rt_valid* sc_rt_data* sc_wr_ready*}
 set render_outputs {px_ready sc_rd_valid* sc_rd_mask* sc_rd_addr* sc_wr_valid* sc_wr_mask* sc_wr_addr* sc_wr_data*}
-set fabric_inputs  {fabric_rst_n ahb_hsel ahb_hwrite ahb_hready ahb_haddr* ahb_htrans* ahb_hsize* ahb_hwdata*}
+set fabric_inputs  {ahb_hsel ahb_hwrite ahb_hready ahb_haddr* ahb_htrans* ahb_hsize* ahb_hwdata*}
 set fabric_outputs {ahb_hreadyout ahb_hresp ahb_hrdata*}
 for {set chain 0} {$chain < $chains} {incr chain} {
   if {$chain < $chains - $fabric_chains} {
@@ -78,6 +78,18 @@ set_input_delay  {*}$fabric_io -max 3000 [get_ports $fabric_inputs]
 set_input_delay  {*}$fabric_io -min 0    [get_ports $fabric_inputs]
 set_output_delay {*}$fabric_io -max 3000 [get_ports $fabric_outputs]
 set_output_delay {*}$fabric_io -min 0    [get_ports $fabric_outputs]
+
+# ==================================================================
+# Resets
+# ==================================================================
+
+# Both reset pins are asynchronous, as in func, and carry no input delay. Every flop takes its scan
+# input while the chains shift, so the pins reach no data input that is captured, and one shift
+# period bounds their wires.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {render_rst_n fabric_rst_n}]
+
+# The tester changes the reset pins only between shifts, so they have no hold check
+set_false_path -hold -from [get_ports {render_rst_n fabric_rst_n}]
 
 # ==================================================================
 # Clock crossings

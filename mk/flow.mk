@@ -90,6 +90,7 @@ $$(call stamp,$$($(1)_DIR)/stamps/place,$(SDC_$(1)) $(LAYOUT_MACROS_$(1)) $(FLOW
 $$(call stamp,$$($(1)_DIR)/stamps/cts,$(SDC_$(1)) $(LAYOUT_MACROS_$(1)) $(FLOW_LIB) $(FLOW_HOOK_FILES) $(wildcard flow/$(1)/*.tcl),$(SLOW_LIBS) $(FAST_LIBS) $(LAYOUT_DONT_USE) $(LAYOUT_VERSION))
 $$(call stamp,$$($(1)_DIR)/stamps/route,$(SDC_$(1)) $(LAYOUT_MACROS_$(1)) $(FLOW_LIB) $(FLOW_HOOK_FILES) $(wildcard flow/$(1)/*.tcl),$(SLOW_LIBS) $(FAST_LIBS) $(LAYOUT_DONT_USE) $(LAYOUT_VERSION))
 $$(call stamp,$$($(1)_DIR)/stamps/final,$(SDC_$(1)) $(LAYOUT_MACROS_$(1)) $(FLOW_LIB) $(FLOW_HOOK_FILES) $(wildcard flow/$(1)/*.tcl),$(SLOW_LIBS) $(FAST_LIBS) $(LAYOUT_DONT_USE) $(LAYOUT_VERSION))
+$$(call stamp,$$($(1)_DIR)/stamps/gds,$(GDS_MACROS_$(1)),)
 
 $$($(1)_DIR)/synth.v: $$($(1)_DIR)/stamps/synth
 	@mkdir -p $$($(1)_DIR)/logs $$($(1)_DIR)/reports
@@ -157,8 +158,9 @@ $$($(1)_DIR)/views/$(1)_fast.lib: $$($(1)_DIR)/final.odb flow/lib/views.tcl
 	  || { tail -20 $$($(1)_DIR)/logs/views_fast.log; exit 1; }
 	@ln -sf views/$(1)_fast.lib $$($(1)_DIR)/$(1)_fast.lib
 
-# Routed DEF merged with the kit's cell layouts
-$$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.odb flow/lib/stream_gds.py $(GDS_MACROS_$(1))
+# Routed DEF merged with the kit's cell layouts. A macro's GDS counts by its
+# content, so the parent's GDS does not set off the macro's own stages.
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.odb flow/lib/stream_gds.py $$($(1)_DIR)/stamps/gds
 	@echo "gds $(1)"
 	@$(PYTHON) flow/lib/stream_gds.py --def $$($(1)_DIR)/final.def --top $(1) --out $$@ \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(KIT_LEFS) $(filter %.lef,$(LAYOUT_MACROS_$(1)))) \

@@ -62,16 +62,19 @@ check-bumps-top: $(TOP_DIR)/floorplan.odb
 # $(1) block. Facts of the block's final layout, then the judgement
 define flow_gate
 	@mkdir -p $(GATE_DIR)/$(1)
+	@test -f $(BUILD)/$(1)/final.odb || { echo "FAIL  $(1): no final layout under $(BUILD)/$(1)"; exit 1; }
 	@$(call layout_env,$(1)) FLOW_GATE_STAGE=final FLOW_GATE_REPORT=$(GATE_DIR)/$(1)/gate.tsv \
 	  $(LAYOUT_RUN) flow/lib/gate.tcl > $(GATE_DIR)/$(1)/gate.log 2>&1 \
 	  || { tail -20 $(GATE_DIR)/$(1)/gate.log; echo "FAIL  $(1): the flow's facts could not be read"; exit 1; }
 	$(PYTHON) scripts/flow_gate.py --block $(1) --report $(GATE_DIR)/$(1)/gate.tsv --pending signoff/pending
 endef
 
-flow-gate-tile: $(BUILD)/idw_tile/final.odb
+# The gate judges the layout that the flow left and builds none, so a
+# missing database fails it
+flow-gate-tile:
 	$(call flow_gate,idw_tile)
 
-flow-gate-top: $(TOP_DIR)/final.odb
+flow-gate-top:
 	$(call flow_gate,biak_idw)
 
 # Each bad case must be refused on its own item

@@ -103,3 +103,14 @@ reason = "the render domain's reset and idle status bits, read by the register s
 scheme = "static"
 from   = ["u_tile*.sc_wr_data", "u_tile*.sc_wr_addr", "u_tile*.sc_rd_addr"]
 reason = "bits 127:114 of each written record and the two lane bits of each address are constants inside the tile, whose timing view gives them no clock"
+
+# Structure
+[[allow]]
+what   = "unread_input"
+names  = [
+  "ahb_htrans[0]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]",
+  "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]",
+  "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
+  "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"
+]
+reason = "the register slave treats NONSEQ and SEQ transfers alike, so htrans[0] is not read, and no register holds a bit above 9 of a written word"

@@ -21,7 +21,11 @@ repair_clock_nets
 # ==================================================================
 
 # The scan enable and the distributor's slot selects fan out to thousands
-# of pins, so slew and load are repaired again around the new tree
+# of pins, so slew and load are repaired again around the new tree.
+# Sign-off judges slew on the mode pins' nets although both modes hold
+# them constant, so they are freed for this repair; the stage reads the
+# constraints again afterwards.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 repair_design
 

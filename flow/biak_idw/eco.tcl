@@ -19,6 +19,26 @@ repair_timing -hold -hold_margin $eco_hold_margin
 
 # Only the nets whose pins the repair moved or changed are routed again
 global_route -start_incremental
+
+# Reordering the chains after the tree leaves some repair buffers that
+# drove a scan input driving nothing. They are taken out once the global
+# route tracks changes, so the nets that fed them are routed again.
+set unloaded 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr unloaded
+  }
+}
+puts "eco: $unloaded unloaded buffers taken out"
+
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc [file join $reports eco_drc.rpt] -verbose 0

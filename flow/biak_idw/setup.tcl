@@ -131,13 +131,19 @@ set place_density           0.55
 # centre's west edge.
 set place_guides            [concat centre registers [lmap index {0 1 2 3 4 5 6 7} {string cat fifo_ $index}]]
 
-# Every port that meets logic gets a buffer of its own. The cache ports meet only their tile's pin,
-# whose buffer stands inside the tile, and their held nets get none.
+# Every port that meets logic gets a buffer of its own. A cache port is wired straight to its tile's
+# pin, whose buffer stands inside the tile, and its held net gets none.
 set place_port_buffer       BUFx2_ASAP7_75t_L
 
 # ==================================================================
 # Clock tree
 # ==================================================================
+
+# Port budgets count from a register's clock arrival, and the 5% derates on the tree's 400 ps at the
+# fast corner ask about 45 ps of hold delay on every input that meets a flop. Buffers gave about
+# 10 ps each and hold repair stopped at its limit of 8,000 with 70 ps still missing. The kit's
+# delay cells, which the layout's list of barred cells takes out with all small cells, left 11 ps.
+set layout_use_cells        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 set cts_corners             {slow fast}
 set cts_root_buffer         BUFx12_ASAP7_75t_L

@@ -48,6 +48,11 @@ proc load_libraries {corners} {
     }
   }
   set_dont_use $::env(FLOW_DONT_USE)
+
+  # A block may free cells that the list bars, such as delay cells for hold
+  if {[info exists ::layout_use_cells]} {
+    unset_dont_use $::layout_use_cells
+  }
 }
 
 proc load_constraints {} {

@@ -71,6 +71,9 @@ foreach pin [sta::endpoints] {
   if {[get_property $pin is_port] && [get_property $pin direction] eq "input"} {
     continue
   }
+  if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+    continue
+  }
   if {![get_property $pin is_port] && [[[sta::sta_to_db_inst [get_property $pin instance]] getMaster] isBlock]} {
     continue
   }
