@@ -1,0 +1,61 @@
+.. ------------------------------------------------------------------
+.. README.rst
+.. Table of the implementation runs
+.. ------------------------------------------------------------------
+
+==============
+Biak-IDW runs
+==============
+
+Each run that decided something has a record under ``records/``, with the
+failing paths or report lines, the cause, the fix and the figures before and
+after. The table below gives the main figures of each. Setup slack is at SS
+and hold slack at FF, both with 5% derates on cells and nets and the
+specification's uncertainty. Overflow is the number of global-route edges
+over capacity, DRC the router's violations. A dash marks a figure that the
+stage does not give.
+
+1 Tile
+======
+
+The tile runs compare as follows.
+
+================  ========  ==========  =========  =========  =========  ========  =====  ====================
+Record            Commit    Reached     Setup WNS  Setup TNS  Hold WNS   Overflow  DRC    Cell area, util.
+================  ========  ==========  =========  =========  =========  ========  =====  ====================
+tile-synth-1      6952844   synthesis   \-         \-         \-         \-        \-     7,653 um2 (no scan)
+tile-place-1      6952844   placement   +14.3 ps   0          \-         \-        \-     8,763 um2, 67%
+tile-cts-1        6952844   clock tree  +1.7 ps    0          +9.1 ps    \-        \-     69%
+tile-route-1      8368b01   finish      +9.2 ps    0          +10.8 ps   0         0      70%
+tile-slices-1     34f8fef   finish      met        0          met        0         0      +3.8% buffer area
+tile-signoff-1    26bf7dd   sign-off    +18.4 ps   0          +8.3 ps    0         0      9,641 um2, 70%
+tile-signoff-2    66d0540   sign-off    +25.0 ps   0          +9.1 ps    0         0      9,711 um2, 70%
+================  ========  ==========  =========  =========  =========  ========  =====  ====================
+
+tile-signoff-1 failed on port buffers, IR drop (0.85% against 0.5%) and a
+netlist older than the RTL. tile-signoff-2 ended open only on the missing
+row of ``signoff.csv``, with the drop at 0.35%.
+
+2 Top
+=====
+
+The top runs compare as follows.
+
+================  ========  ==========  =========  =========  =========  ========  =====  ====================
+Record            Commit    Reached     Setup WNS  Setup TNS  Hold WNS   Overflow  DRC    Cell area, util.
+================  ========  ==========  =========  =========  =========  ========  =====  ====================
+top-floorplan-1   b93c1d3   placement   -205.9 ps  -37.6 ns   \-         \-        \-     band 27 um
+top-grid-1        b93c1d3   placement   \-         \-         \-         \-        \-     drop estimate only
+top-layout-1      27d818d   finish      0.0 ps     0          -15.8 ps   103       72     79%
+================  ========  ==========  =========  =========  =========  ========  =====  ====================
+
+top-floorplan-1 found the RTL paths that the top's second RTL pass
+shortened (the beat count from the pins, the reset copies, ``px_ready`` and
+the event wires). top-layout-1 is the first top taken to GDS.
+
+3 Across the levels
+===================
+
+The checks that join both levels are recorded in ``hier-flat-1`` (flat
+timing of the top with every tile instance) and ``hier-ir-1`` (the drop of
+every tile instance, the top's at its pins plus the tile's own map).
