@@ -658,7 +658,7 @@ wide. Its height is 1.08 um of
 margin, 110.16 um of tile, 27.00 um of band (100 rows) and 1.08 um of margin,
 139.32 um in all. The strip is therefore 8.0:1 and covers 0.155 mm2. These
 are the figures of the routed top named above. The outline is fixed at RTL
-freeze.
+freeze (section 8.5).
 
 The band's height is set by its east-west wires rather than by the top's
 cells. Over the tiles no horizontal layer is free, so the trunk, the
@@ -669,6 +669,32 @@ counted 2,464 nets that must cross the edges of the centre region. A band of
 (run record top-floorplan-1). The channels carry the top's supply straps
 between the tiles and hold no cells.
 
+
+8.5 RTL freeze
+--------------
+
+The RTL is frozen at commit 00871cd, after the first whole sign-off of the
+tile and the first layout of the top called for their last changes (the
+masks' reset, the tile reset copies in the feeds, the registered beat count,
+the single ready register, the per-unit reset copies and the event
+registers in each feed). A later RTL change needs a reason from a report, a
+review or a failing test, and is recorded with it.
+
+The outline that follows from 64% starting utilization in the tile is
+derived below.
+
+=====================================  ====================================
+Step                                   Figure
+=====================================  ====================================
+Tile cell area with scan               8,840 um2 (synthesis, scan twins)
+Tile core at 64%                       13,810 um2, 127.87 x 108.00 um
+Tile outline with 1.08 um margins      130.03 x 110.16 um (14,324 um2)
+Die width                              8 x 130.03 + 7 x 10.37 + 3.03
+                                       = 1,115.86 um
+Die height                             1.08 + 110.16 + 27.00 + 1.08
+                                       = 139.32 um
+Die area                               0.1555 mm2, 8.0:1
+=====================================  ====================================
 
 9 Floorplan
 ===========
