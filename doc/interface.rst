@@ -389,10 +389,15 @@ listed below. Where a case is not listed, the order is free.
    * - Case
      - Outcome
    * - Two slots of one beat at the same quad position
-     - Both go to the same tile in slot order, so each pixel of the later
-       slot is a repeat of the earlier one. It issues no read, merges into the
-       earlier slot's result, and is counted in REPEATS. Each slot gives its
-       own write, in slot order, and the second write holds the final record.
+     - Both go to the same tile in slot order, and each covered pixel of
+       the later slot merges after the earlier one. Where the earlier pixel
+       is covered and its entry is still live at the later pixel's window
+       check, the later pixel issues no read, merges into the earlier
+       result and is counted in REPEATS. This is the case unless the
+       earlier write was accepted first (for example when other quads for
+       the tile lie between the two slots and the cache is quick), and then
+       the later pixel reads as in the next row. Each slot gives its own
+       write, in slot order, and the second write holds the final record.
        If the two enter the tile back to back, the later waits one cycle.
    * - A pixel at the address of an older pixel whose write is accepted on
        the edge that closes the younger pixel's window check
