@@ -29,6 +29,26 @@ set_timing_derate -late  1.05 -net_delay
 set_case_analysis 1 [get_ports {scan_en scan_mode}]
 
 # ==================================================================
+# Tile constants
+# ==================================================================
+
+# Lane k of every tile drives bits 1:0 of its read and write addresses with k, and bits 127:114 of
+# its written records with 0. The tile's timing view gives these outputs no arc, so the ports they
+# reach are held at their values here rather than left as endpoints that no path reaches.
+for {set tile 0} {$tile < 8} {incr tile} {
+  for {set lane 0} {$lane < 4} {incr lane} {
+    set address [expr {80 * $tile + 20 * $lane}]
+    foreach field {sc_rd_addr sc_wr_addr} {
+      set_case_analysis [expr {$lane & 1}] [get_ports "$field\[$address\]"]
+      set_case_analysis [expr {$lane >> 1}] [get_ports "$field\[[expr {$address + 1}]\]"]
+    }
+    for {set bit 114} {$bit < 128} {incr bit} {
+      set_case_analysis 0 [get_ports "sc_wr_data\[[expr {512 * $tile + 128 * $lane + $bit}]\]"]
+    }
+  }
+}
+
+# ==================================================================
 # Drivers and loads
 # ==================================================================
 

@@ -98,12 +98,6 @@ scheme = "synchroniser"
 from   = ["u_reset_ctrl.render_awake_q", "u_idle_detect.report_q"]
 reason = "the render domain's reset and idle status bits, read by the register slave through two-flop synchronisers"
 
-# Tile outputs without timing arcs
-[[crossing]]
-scheme = "static"
-from   = ["u_tile*.sc_wr_data", "u_tile*.sc_wr_addr", "u_tile*.sc_rd_addr"]
-reason = "bits 127:114 of each written record and the two lane bits of each address are constants inside the tile, whose timing view gives them no clock"
-
 # Structure
 [[allow]]
 what   = "unread_input"
