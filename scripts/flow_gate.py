@@ -18,7 +18,7 @@ COUNTS = {
     ("macros", "illegal_macros"): "illegal macros",
     ("grid", "unconnected_supplies"): "unconnected supply pins or broken supply nets",
     ("routing", "unrouted_nets"): "unrouted nets",
-    ("routing", "router_violations"): "router DRC violations",
+    ("routing", "rules/router"): "router DRC violations",
 }
 
 

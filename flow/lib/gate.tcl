@@ -211,13 +211,13 @@ foreach name {route_drc.rpt eco_drc.rpt} {
   }
 }
 if {[llength $drc_reports] == 0} {
-  fact routing router_violations missing "no report of the detailed route"
+  fact routing rules/router missing "no report of the detailed route"
 } else {
   set path [lindex [lsort -integer -index 0 $drc_reports] end 1]
   set source [open $path]
   set violations [regexp -all -line {^violation type:} [read $source]]
   close $source
-  fact routing router_violations $violations [file tail $path]
+  fact routing rules/router $violations [file tail $path]
 }
 
 close $gate
