@@ -101,24 +101,27 @@ to ``HB4xp67``) freed for the top, the same repair left -10.7 ps.
 The stages of the final run end as follows. Slack at the finish stage rests
 on the router's own extraction.
 
-==========  ===========  ===========  ===========  ========  ==========  =======
-Stage       Setup WNS    Setup TNS    Hold WNS     Overflow  Router DRC  Util.
-==========  ===========  ===========  ===========  ========  ==========  =======
-place       0.0 ps       0.0 ns       +9.5 ps      \-        \-          78%
-cts         -3.2 ps      -0.003 ns    -18.8 ps     \-        \-          79%
-route       -28.6 ps     -0.239 ns    -39.9 ps     147       41          79%
-finish      0.0 ps       0.0 ns       -15.8 ps     103       72          79%
-==========  ===========  ===========  ===========  ========  ==========  =======
+==========  =========  =========  =========  ========  ==========  ======  ========
+Stage       Setup WNS  Setup TNS  Hold WNS   Overflow  Router DRC  Util.   Cells
+==========  =========  =========  =========  ========  ==========  ======  ========
+place       0.0 ps     0.0 ns     +9.5 ps    \-        \-          78%     27,399
+cts         -3.2 ps    -0.003 ns  -18.8 ps   \-        \-          79%     31,371
+route       -28.6 ps   -0.239 ns  -39.9 ps   147       41          79%     33,024
+finish      0.0 ps     0.0 ns     -15.8 ps   103       72          79%     33,129
+==========  =========  =========  =========  ========  ==========  ======  ========
 
 Overflow is the number of gcell edges over the adjusted capacity, all with
-free tracks. The hold misses left after the finish stage are at the tiles'
-cache inputs, whose nets run straight from the port to the tile pin and take
-no buffer:
+free tracks. Utilization counts the tiles with the band's cells over the
+core, and cells leave out taps, fillers and the tiles. Of the cells at the
+finish stage 7,382 are delay cells, most of them from hold repair.
+
+The hold misses left after the finish stage are at the tiles' cache inputs,
+whose nets run straight from the port to the tile pin and take no buffer:
 
 .. code-block:: text
 
-   hold/func/FF  -16.3 ps at u_tile0/sc_rt_data[2]
-   hold/func/SS   -3.9 ps at u_tile3/sc_rt_data[426]
+   hold/func/FF  -15.8 ps at u_tile0/sc_rt_data[2]
+   hold/func/SS   -3.1 ps at u_tile3/sc_rt_data[426]
 
 The tile's pin asks 110 ps of hold at FF, while its pin is clocked 98 ps
 ahead of the top's mean arrival, from which the port's minimum delay of 0
@@ -129,5 +132,5 @@ on M5 and M6, the same pins in every tile).
 4 Not checked
 =============
 
-Flat timing across the levels was not run here. The hand-off views, the
-GDS and sign-off are in the next record.
+Flat timing across the levels was not run here. Sign-off is in record
+top-signoff-1.
