@@ -57,7 +57,6 @@ set_input_delay  {*}$render_io -min -$hold_margin $qd_inputs
 # The top pops its FIFO and picks the next entry for the output register (about 250 ps),
 # with 40 ps of wire and a setup time after the pin
 set_output_delay {*}$render_io -max 320           [get_ports qd_ready]
-set_output_delay {*}$render_io -min -$hold_margin [get_ports qd_ready]
 
 # ==================================================================
 # render_clk: configuration and reset
@@ -90,11 +89,22 @@ set_output_delay {*}$render_io -min -$hold_margin [get_ports ev_*]
 # Cache pins pass straight to the top's ports (320 ps each way); the top's port buffer,
 # its wire to the die edge and the skew between levels take another 30 ps
 set sc_inputs  [get_ports {sc_rd_ready sc_rt_valid sc_rt_data* sc_wr_ready}]
-set sc_outputs [get_ports {sc_rd_valid sc_rd_mask* sc_rd_addr* sc_wr_valid sc_wr_mask* sc_wr_addr* sc_wr_data*}]
+set sc_valids  [get_ports {sc_rd_valid sc_wr_valid}]
+set sc_outputs [get_ports {sc_rd_mask* sc_rd_addr* sc_wr_mask* sc_wr_addr* sc_wr_data*}]
 set_input_delay  {*}$render_io -max 350           $sc_inputs
 set_input_delay  {*}$render_io -min -$hold_margin $sc_inputs
+set_output_delay {*}$render_io -max 350           $sc_valids
 set_output_delay {*}$render_io -max 350           $sc_outputs
 set_output_delay {*}$render_io -min -$hold_margin $sc_outputs
+
+# ==================================================================
+# render_clk: handshake outputs
+# ==================================================================
+
+# The handshakes keep a hold budget of 0. rst_sync_n reaches them through one gate, a path that
+# starts and ends at the top, where the spread of the tile clock pins does not apply. A margin at
+# both ends would ask 60 ps of hold buffers on it, more than its setup budget leaves at SS.
+set_output_delay {*}$render_io -min 0             [get_ports {qd_ready sc_rd_valid sc_wr_valid}]
 
 # ==================================================================
 # render_clk: scan ports
