@@ -47,11 +47,16 @@ Record            Commit    Reached     Setup WNS  Setup TNS  Hold WNS   Overflo
 top-floorplan-1   b93c1d3   placement   -205.9 ps  -37.6 ns   \-         \-        \-     band 27 um
 top-grid-1        b93c1d3   placement   \-         \-         \-         \-        \-     drop estimate only
 top-layout-1      27d818d   finish      0.0 ps     0          -15.8 ps   103       72     79%
+top-signoff-1     27d818d   sign-off    -4.4 ps    -0.006 ns  -16.7 ps   \-        202    5,503 um2, 79%
 ================  ========  ==========  =========  =========  =========  ========  =====  ====================
 
 top-floorplan-1 found the RTL paths that the top's second RTL pass
 shortened (the beat count from the pins, the reset copies, ``px_ready`` and
 the event wires). top-layout-1 is the first top taken to GDS.
+top-signoff-1 failed on slack, electrical, constrained, routing, gatesim,
+levels and record, with every miss on the cache ports or the tile boundary;
+its items stand in ``signoff/pending``. The top's cell area counts its own
+cells; the tiles add 114,595 um2 of macro area.
 
 3 Across the levels
 ===================
