@@ -70,8 +70,10 @@ set_input_delay  {*}$render_io -min -$hold_margin [get_ports cfg_pitch*]
 # rst_sync_n passes one gate and the tile's height to the handshake outputs (350 ps budget), and
 # the late and early tree latencies of its budgets differ by about 35 ps, so it must arrive by 200 ps.
 # The top meets that with a copy of its reset register in the band over each tile.
+# Its hold budget stays 0: its paths to registers hold by over 30 ps at FF without the margin,
+# and its one-gate path to the handshake outputs would otherwise carry the margin twice.
 set_input_delay  {*}$render_io -max 200           [get_ports rst_sync_n]
-set_input_delay  {*}$render_io -min -$hold_margin [get_ports rst_sync_n]
+set_input_delay  {*}$render_io -min 0             [get_ports rst_sync_n]
 
 # ==================================================================
 # render_clk: events
