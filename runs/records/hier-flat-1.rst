@@ -1,6 +1,6 @@
-========================================
+=========================================
 hier-flat-1: first flat timing of the top
-========================================
+=========================================
 
 ``make flat-timing`` timed the top's routed netlist with the tile's netlist
 linked under each of ``u_tile0`` to ``u_tile7``, in both modes at SS and FF,
@@ -137,3 +137,31 @@ on the tile's ``cfg_pitch`` input (about 110 ps), which the new margin
 added. The cache-ready inputs of the two eastern tiles miss by up to 9 ps,
 whose paths were not traced. On the pitch path the hold margin moved the
 miss from hold to setup, and the check stays open.
+
+5 Fourth run
+============
+
+The tile was built again on commit 6f26543, which keeps ``rst_sync_n`` at a
+hold budget of 0, and the target ran on that tile, with sign-off's
+extraction of it, and on the top rebuilt on the tile's views with the margin
+(record top-layout-2, the flow's final.spef). Setup and hold now meet in
+both modes at both corners, and the check passes (ps).
+
+======  ======  =========  =========  =========  ==============
+Mode    Corner  Setup WNS  Setup TNS  Hold WNS   Worst crossing
+======  ======  =========  =========  =========  ==============
+func    SS      12.00      0          20.16      setup 12.00
+shift   SS      6557.59    0          20.16      hold 25.36
+func    FF      159.54     0          6.16       hold 9.35
+shift   FF      6757.77    0          6.16       hold 9.35
+======  ======  =========  =========  =========  ==============
+
+.. code-block:: text
+
+   func   SS  crossing setup  12.00 ps  sc_wr_ready[6] -> u_tile6/u_window.read_valid
+   func   FF  crossing hold    9.35 ps  u_tile6/g_lane[0].u_lane.write_record[63]/QN -> sc_wr_data[3135]
+   PASS  flat timing biak_idw: every mode and corner meets setup and hold (84 s)
+
+The top's side still rests on the flow's extraction, since no whole top run
+has extracted this layout, and the margin of 12 ps on the cache-ready inputs
+of tile 6 is the thinnest.
