@@ -1,6 +1,6 @@
-=========================================
+============================================
 hier-ir-1: first drop of every tile instance
-=========================================
+============================================
 
 ``make ir-instances`` added the top's static drop at each tile instance to
 the tile's own drop map, for both rails, and scaled the sum to 1.25 times
