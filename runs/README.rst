@@ -30,11 +30,15 @@ tile-route-1      8368b01   finish      +9.2 ps    0          +10.8 ps   0      
 tile-slices-1     34f8fef   finish      met        0          met        0         0      +3.8% buffer area
 tile-signoff-1    26bf7dd   sign-off    +18.4 ps   0          +8.3 ps    0         0      9,641 um2, 70%
 tile-signoff-2    66d0540   sign-off    +25.0 ps   0          +9.1 ps    0         0      9,711 um2, 70%
+tile-signoff-3    eb4a453   sign-off    +12.2 ps   0          +9.2 ps    0         0      9,823 um2, 72%
 ================  ========  ==========  =========  =========  =========  ========  =====  ====================
 
 tile-signoff-1 failed on port buffers, IR drop (0.85% against 0.5%) and a
 netlist older than the RTL. tile-signoff-2 ended open only on the missing
-row of ``signoff.csv``, with the drop at 0.35%.
+row of ``signoff.csv``, with the drop at 0.35%. tile-signoff-3 added 30 ps
+of hold margin at the tile's ports for the flat view and wrote
+``signoff.csv``. Every check passed, and the run failed only on the pending
+row of the record check, under which nothing failed any more.
 
 2 Top
 =====
@@ -48,6 +52,8 @@ top-floorplan-1   b93c1d3   placement   -205.9 ps  -37.6 ns   \-         \-     
 top-grid-1        b93c1d3   placement   \-         \-         \-         \-        \-     drop estimate only
 top-layout-1      27d818d   finish      0.0 ps     0          -15.8 ps   103       72     79%
 top-signoff-1     27d818d   sign-off    -4.4 ps    -0.006 ns  -16.7 ps   \-        202    5,503 um2, 79%
+top-signoff-2     d841647   stopped     \-         \-         \-         \-        \-     \-
+top-layout-2      2862398   finish      0.0 ps     0          +6.4 ps    920       91     79%
 ================  ========  ==========  =========  =========  =========  ========  =====  ====================
 
 top-floorplan-1 found the RTL paths that the top's second RTL pass
@@ -56,11 +62,19 @@ the event wires). top-layout-1 is the first top taken to GDS.
 top-signoff-1 failed on slack, electrical, constrained, routing, gatesim,
 levels and record, with every miss on the cache ports or the tile boundary;
 its items stand in ``signoff/pending``. The top's cell area counts its own
-cells; the tiles add 114,595 um2 of macro area.
+cells; the tiles add 114,595 um2 of macro area. top-signoff-2 was stopped
+after nine minutes to give the machine to the tile's runs, and judged no
+more than lock, size, placement, structure, design, crossings, equiv and
+lvs, which passed. top-layout-2 is the top rebuilt on the tile's views with
+the hold margin, where hold at the cache inputs closes.
 
 3 Across the levels
 ===================
 
 The checks that join both levels are recorded in ``hier-flat-1`` (flat
 timing of the top with every tile instance) and ``hier-ir-1`` (the drop of
-every tile instance, the top's at its pins plus the tile's own map).
+every tile instance, the top's at its pins plus the tile's own map). Flat
+timing missed hold by 19.3 ps at FF until the tile's ports took a hold
+margin, and its fourth run meets setup (+12.0 ps at SS) and hold (+6.2 ps at
+FF) in both modes. The drop of every instance is at most 1.16% at 1.25 times
+the virus power, against 3%.
