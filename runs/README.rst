@@ -53,7 +53,7 @@ top-grid-1        b93c1d3   placement   \-         \-         \-         \-     
 top-layout-1      27d818d   finish      0.0 ps     0          -15.8 ps   103       72     79%
 top-signoff-1     27d818d   sign-off    -4.4 ps    -0.006 ns  -16.7 ps   \-        202    5,503 um2, 79%
 top-signoff-2     d841647   stopped     \-         \-         \-         \-        \-     \-
-top-layout-2      2862398   finish      0.0 ps     0          +6.4 ps    920       91     79%
+top-layout-2      d841647   finish      0.0 ps     0          +6.4 ps    920       91     79%
 ================  ========  ==========  =========  =========  =========  ========  =====  ====================
 
 top-floorplan-1 found the RTL paths that the top's second RTL pass
