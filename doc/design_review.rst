@@ -17,17 +17,13 @@ the test or run that covers it, with its state. Bench runs are named as
 for the top's (``make sim-top``).
 
 The states are those of the following runs. All nine tile runs pass in the
-tile's sign-off run (run record tile-signoff-2). The top testbench at commit
-4b4f384 passes six of its ten runs. The other four (``repeats``,
-``random_traffic``, ``reset_render`` and ``drops``) run to the end and fail
-on two checks that expect more than the RTL promises. One expects a read to
-be taken at least two edges after the older write to its address, where a
-read made a miss by rule 4 is taken one edge after it. The other expects the
-cache valids closed from the third edge of a render reset, where the reset
-copy in each tile's feed closes them at the fourth, still an edge before the
-tile's logic enters reset (Biak-IDW interface, section 6). Every other check
-of those runs passes. The top's sign-off bench check has not been run on
-the current RTL and testbench.
+tile's sign-off runs (run records tile-signoff-2 and tile-signoff-3). All
+ten top runs pass in the top's sign-off run (run record top-signoff-1) and in
+CI on commit 4249215, after the top testbench was brought to the interface
+description as it now stands: a read made a miss by rule 4 is taken one edge
+after the older write at the earliest, and the cache valids close from the
+fourth edge of a render reset, an edge before the tile's logic enters reset
+(Biak-IDW interface, sections 4 and 6).
 
 The findings are listed below.
 
@@ -66,7 +62,7 @@ The findings are listed below.
      - ``make model`` (same-edge link reached and passing, and two fault
        variants without rule 4 that fail), ``tile:repeat_sweep`` (repeat
        distance over the whole window at latencies 1, 4, 7 and 10, passes),
-       ``top:repeats`` (runs, fails on the two-edge check above)
+       ``top:repeats`` (passes)
    * - DR-3
      - A linked pixel without its own entry loses its update. O reads X, Y
        links to O, O's write waits on the port with ``sc_wr_ready`` low, O's
@@ -90,8 +86,7 @@ The findings are listed below.
        (specification, section 5.2).
      - ``tile:reset_render`` (reads outstanding at the 10-cycle latency, a
        one-cycle pulse, a quad in the first cycle after, passes),
-       ``top:reset_render`` (the same at the top, runs, fails on the two
-       checks above)
+       ``top:reset_render`` (the same at the top, passes)
    * - DR-5
      - With checkerboard bumps at 50 um (each rail's bumps 70 um apart) the
        top alone drops about 3 to 4% at 2.5 W/mm2, above the whole 2.4% at
@@ -101,11 +96,11 @@ The findings are listed below.
        rail's. The split is 1.9% at the top and 0.5% in the tile, and M8 and
        M9 are wide power-only straps (specification, section 10).
      - ``signoff run`` ir of the tile (passes at 0.35% against 0.5%, run
-       record tile-signoff-2). The top's sign-off drop is not run yet, and
-       its estimate is 1.55% against 1.9% (run record top-grid-1).
-       ``make ir-instances`` (per-instance sum at the virus power and 1.25
-       times it) is built and waits for the top's sign-off drop, so it has
-       no result yet
+       record tile-signoff-2). The top's sign-off drop passes at 0.42%
+       against 1.9% without the tiles' power (top-signoff-1), and at 0.60%
+       with it. ``make ir-instances`` (the top's drop at each tile's pins
+       plus the tile's own map) gives at most 1.16% at 1.25 times the virus
+       power against 3% (run record hier-ir-1)
    * - DR-6
      - The lane-count rule could halve the fill rate. A four-lane tile of
        43,000 cells is nearer the 38,000 estimate with three lanes, but three
@@ -149,8 +144,7 @@ The findings are listed below.
      - The render side requests an update as it leaves reset, and the fabric
        side sends one as it leaves its own.
      - ``top:reset_fabric`` (traffic resumes with the register values,
-       passes), ``top:reset_render`` (the same, runs, fails on the two checks
-       above)
+       passes), ``top:reset_render`` (the same, passes)
    * - DR-10
      - With an asynchronously asserted reset and a registered ready, a beat
        handshakes on the edge that resets the input register and is lost.
@@ -159,7 +153,7 @@ The findings are listed below.
        every reset stage. The AHB response during each reset alone is stated
        (interface description, sections 6 and 8).
      - ``tile:reset_render`` (passes), ``top:reset_fabric`` (passes),
-       ``top:reset_render`` (runs, fails on the two checks above), every
+       ``top:reset_render`` (passes), every
        handshake checked around the reset edges. The four-state runs
        ``make xcheck-tile`` and ``make xcheck-top`` (pass, no control output
        unknown after reset)
@@ -218,8 +212,7 @@ The findings are listed below.
        a render reset until the update arrives. Pixel export must not depend
        on progress while the block is disabled (interface description,
        sections 3 and 10).
-     - ``top:enable_pitch`` (passes), ``top:reset_render`` (runs, fails on
-       the two checks above)
+     - ``top:enable_pitch`` (passes), ``top:reset_render`` (passes)
    * - IR2-4
      - P = 240 and software writes enable 1. A fabric reset clears the
        registers that drive the held bus while the render side captures it,
@@ -246,8 +239,7 @@ The findings are listed below.
        close first and open last (specification, section 5.2).
      - ``tile:reset_render`` (handshakes around the edges, one-cycle pulse,
        passes), ``top:reset_render`` (``px_valid`` held high through the
-       hold, whose ``px_ready`` checks pass, runs and fails on the two checks
-       above)
+       hold, passes)
    * - IR2-6
      - The lane-count rule of the plan picks two lanes if a four-lane tile
        synthesises at 50,000 cells, well below the ceiling of 76,000. The
