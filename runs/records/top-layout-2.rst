@@ -44,9 +44,35 @@ The flow gate finds only what signoff/pending lists:
 All 91 router markers lie at tile pins on the tiles' south edge (49
 end-of-line keep-out and 32 spacing markers on M5, 10 spacing markers on M6).
 
-2 Not checked
+2 On the tile's views of 06:53
+==============================
+
+The tile's flow wrote its views and GDS again at 06:53, and the top was
+rebuilt on them with the same scripts. The outline did not change.
+
+==========  =========  =========  =========  ========  ==========  ======  ========
+Stage       Setup WNS  Setup TNS  Hold WNS   Overflow  Router DRC  Util.   Cells
+==========  =========  =========  =========  ========  ==========  ======  ========
+place       0.0 ps     0.0 ns     +8.9 ps    \-        \-          78%     27,806
+cts         -5.9 ps    -0.022 ns  +3.2 ps    \-        \-          79%     30,524
+route       -27.8 ps   -0.270 ns  -9.3 ps    675       46          79%     32,610
+finish      0.0 ps     0.0 ns     +8.3 ps    1,120     42          79%     32,589
+==========  =========  =========  =========  ========  ==========  ======  ========
+
+The tree reaches the tile pins between 361.9 and 383.7 ps at SS (21.8 ps
+apart) and the band's flops between 635.9 and 656.8 ps (mean 645.3 ps),
+against the tile's insertion delay of 254 to 262 ps. The routed ECO took out
+20 unloaded buffers. The flow gate again finds only the pending items:
+
+.. code-block:: text
+
+   OPEN  biak_idw:slack:setup/func/SS  -3.8 ps at u_tile6/sc_wr_ready (pending)
+   OPEN  biak_idw:routing:rules/router  42 router DRC violations (pending)
+   8 passed, 0 failed
+
+3 Not checked
 =============
 
 Flat timing across the levels was not run. The global route's overflow rose
-from 103 to 920 gcell edges against the earlier views, all within free
+from 103 to 1,120 gcell edges against the views of 03:25, all within free
 tracks; its cause was not looked into.
