@@ -3,6 +3,19 @@
 # signoff_all.sh
 # Rebuilds both levels and signs them off
 # ------------------------------------------------------------------
+#
+# Every step runs, so one miss does not hide the next; the list of misses
+# ends the log. Work that does not depend on each other runs side by side,
+# but never two whole sign-off runs at once:
+#
+#   1  the tile's layout, views and GDS
+#   2  the tile's sign-off (4 cores)  |  the top's layout on the tile's views
+#                                     |  (8 threads), then the tile's own checks
+#   3  the top's sign-off (4 cores)   |  the top's own checks and flat timing
+#   4  the drop of every tile instance, from both sign-off runs
+#
+# SIGNOFF_RECORD=1 makes both sign-off runs write their figures to
+# runs/signoff.csv, for a run after a change that moves them.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -11,27 +24,56 @@ export TMPDIR=/tmp
 STEP_LOGS=build/signoff_steps
 source scripts/steps.sh
 jobs=${SIGNOFF_JOBS:-4}
+record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
 
-# Tile, then the top on its views
+# Steps of one lane, one after the other
+lane() {
+  local name
+  for name in "$@"; do
+    case $name in
+      scan_flush_tile) step "$name" make scan-flush-tile ;;
+      xcheck_tile)     step "$name" make xcheck-tile ;;
+      slvt_tile)       step "$name" make slvt-share BLOCK=idw_tile ;;
+      floorplan_tile)  step "$name" make check-floorplan-tile ;;
+      flow_gate_tile)  step "$name" make flow-gate-tile ;;
+      equiv_tile)      step "$name" make equiv-tile ;;
+      build_top)       step "$name" make gds-top views-top ;;
+      bumps_top)       step "$name" make check-bumps-top ;;
+      flat_timing)     step "$name" make flat-timing ;;
+      scan_flush_top)  step "$name" make scan-flush-top ;;
+      xcheck_top)      step "$name" make xcheck-top ;;
+      slvt_top)        step "$name" make slvt-share BLOCK=biak_idw ;;
+      flow_gate_top)   step "$name" make flow-gate-top ;;
+      equiv_top)       step "$name" make equiv-top ;;
+      *)               echo "FAIL  $name: no such step"; return 1 ;;
+    esac
+  done
+  steps_summary > /dev/null
+}
+
+# 1  Tile
 step build_tile make gds-tile views-tile
-step signoff_tile signoff run signoff/idw_tile.toml -j "$jobs"
-step build_top make gds-top views-top
-step bumps_top make check-bumps-top
-step signoff_top signoff run signoff/biak_idw.toml -j "$jobs"
 
-# Checks that sign-off does not make
-step flat_timing make flat-timing
+# 2  Tile sign-off beside the top's layout and the tile's own checks
+step_start signoff_tile signoff run signoff/idw_tile.toml -j "$jobs" "${record[@]}"
+step_start lane_tile_top lane build_top bumps_top scan_flush_tile xcheck_tile slvt_tile \
+  floorplan_tile flow_gate_tile equiv_tile
+step_wait signoff_tile
+step_wait lane_tile_top
+sed -n '/^\(PASS\|FAIL\)  /p' "$STEP_LOGS/lane_tile_top.log"
+
+# 3  Top sign-off beside the top's own checks; flat timing reads the
+#    tile's sign-off extraction
+step_start signoff_top signoff run signoff/biak_idw.toml -j "$jobs" "${record[@]}"
+step_start lane_top lane flat_timing scan_flush_top xcheck_top slvt_top flow_gate_top equiv_top
+step_wait signoff_top
+step_wait lane_top
+sed -n '/^\(PASS\|FAIL\)  /p' "$STEP_LOGS/lane_top.log"
+
+# 4  The drop of every tile instance needs both sign-off runs' maps
 step ir_instances make ir-instances
-step scan_flush_tile make scan-flush-tile
-step scan_flush_top make scan-flush-top
-step xcheck_tile make xcheck-tile
-step xcheck_top make xcheck-top
-step slvt_tile make slvt-share BLOCK=idw_tile
-step slvt_top make slvt-share BLOCK=biak_idw
-step floorplan_tile make check-floorplan-tile
-step flow_gate_tile make flow-gate-tile
-step flow_gate_top make flow-gate-top
-step equiv_tile make equiv-tile
-step equiv_top make equiv-top
 
 steps_summary
