@@ -31,6 +31,8 @@ tile-slices-1     34f8fef   finish      met        0          met        0      
 tile-signoff-1    26bf7dd   sign-off    +18.4 ps   0          +8.3 ps    0         0      9,641 um2, 70%
 tile-signoff-2    66d0540   sign-off    +25.0 ps   0          +9.1 ps    0         0      9,711 um2, 70%
 tile-signoff-3    eb4a453   sign-off    +12.2 ps   0          +9.2 ps    0         0      9,823 um2, 72%
+tile-signoff-4    6f26543   sign-off    +13.4 ps   0          -9.6 ps    0         0      9,885 um2, 72%
+tile-signoff-5    d46b785   sign-off    +13.4 ps   0          +9.1 ps    0         0      9,885 um2, 72%
 ================  ========  ==========  =========  =========  =========  ========  =====  ====================
 
 tile-signoff-1 failed on port buffers, IR drop (0.85% against 0.5%) and a
@@ -39,6 +41,11 @@ row of ``signoff.csv``, with the drop at 0.35%. tile-signoff-3 added 30 ps
 of hold margin at the tile's ports for the flat view and wrote
 ``signoff.csv``. Every check passed, and the run failed only on the pending
 row of the record check, under which nothing failed any more.
+tile-signoff-4 failed only on hold in mode shift at ``rst_sync_n`` (-9.6 ps
+at FF), which now keeps a hold budget of 0 there too. tile-signoff-5, the
+first inside one ``make signoff``, passed every check that judged the
+layout, slack included, and failed on four checks whose constraint audit
+ran out of its 60 minutes while the machine also ran the top's layout.
 
 2 Top
 =====
