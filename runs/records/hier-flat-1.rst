@@ -165,3 +165,18 @@ shift   FF      6757.77    0          6.16       hold 9.35
 The top's side still rests on the flow's extraction, since no whole top run
 has extracted this layout, and the margin of 12 ps on the cache-ready inputs
 of tile 6 is the thinnest.
+
+Run inside make signoff
+=======================
+
+The first ``make signoff`` from an empty build folder (commit d46b785) ran
+``make flat-timing`` on the top rebuilt there, with the tile's extraction
+from its whole run tile-signoff-5. It passed in both modes and corners in
+163 seconds:
+
+.. code-block:: text
+
+   func   SS  setup WNS     6.88 ps  TNS  0.00 ps  hold WNS  25.30 ps  TNS  0.00 ps
+              crossing setup  10.16 ps  sc_wr_ready[6] -> u_tile6/u_window.read_valid$_SDFFE_PP0P_/D
+   func   FF  setup WNS   156.10 ps  TNS  0.00 ps  hold WNS   5.72 ps  TNS  0.00 ps
+              crossing hold    5.72 ps  u_tile6/g_lane[0].u_lane.write_record[63]$_DFF_P_/QN -> sc_wr_data[3135]
