@@ -61,6 +61,7 @@ top-layout-1      27d818d   finish      0.0 ps     0          -15.8 ps   103    
 top-signoff-1     27d818d   sign-off    -4.4 ps    -0.006 ns  -16.7 ps   \-        202    5,503 um2, 79%
 top-signoff-2     d841647   stopped     \-         \-         \-         \-        \-     \-
 top-layout-2      d841647   finish      0.0 ps     0          +6.4 ps    920       91     79%
+top-signoff-4     d46b785   sign-off    met        0          met        \-        238    79%
 ================  ========  ==========  =========  =========  =========  ========  =====  ====================
 
 top-floorplan-1 found the RTL paths that the top's second RTL pass

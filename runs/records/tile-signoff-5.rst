@@ -32,7 +32,7 @@ minutes. It started at 14:59 and was still writing its table at 15:59.
 2 Cause
 =======
 
-The same audit, run alone on the placed tile by the early check of this
+The audit of the placed tile, run by the early check of this
 build (``signoff run signoff/idw_tile.toml --early build/idw_tile/place.def
 -j 1``), passed sdc, exceptions and constrained in 1,248 seconds. In the
 whole run it shared the machine with that early run, the top's layout on 8
@@ -50,7 +50,10 @@ um2, power 36.43 against 36.33 mW), so that file was left as it was.
 3 Next
 ======
 
-The four checks were started again alone,
+The audit of the routed tile is larger than that of the placed one: run
+again beside the top's whole run, it had written 3.9 MB of its table in 25
+minutes, against 5.6 MB in the 60 minutes of the whole run, so a time-out
+is likely under load at either size. The four checks were started again,
 ``signoff run signoff/idw_tile.toml -j 2 --only sdc,exceptions,clocks,constrained``
 (its own output folder), beside the top's whole run. A whole run of the
 tile that reaches them within their time is still needed for a verdict;
