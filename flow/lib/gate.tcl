@@ -32,9 +32,19 @@ foreach query $queries {
   }]
 }
 
+# The block's own extraction is read ahead of the constraints: their port
+# budgets count from the register nearest the mean clock arrival, and that
+# register is chosen when the constraints are read, so the wires must be
+# known by then, as in sign-off, which reads its extraction first
 set ::clock_tree_built 1
 load_libraries $finish_corners
 read_db [file join $results $stage.odb]
+set spef [file join $results $stage.spef]
+if {[file exists $spef]} {
+  foreach corner $finish_corners {
+    read_spef -corner $corner $spef
+  }
+}
 load_constraints
 
 foreach query $queries {
@@ -47,12 +57,7 @@ foreach query [lrange $::unmatched 0 $details] {
 }
 
 set_propagated_clock [all_clocks]
-set spef [file join $results $stage.spef]
-if {[file exists $spef]} {
-  foreach corner $finish_corners {
-    read_spef -corner $corner $spef
-  }
-} else {
+if {![file exists $spef]} {
   estimate_parasitics -placement
 }
 
