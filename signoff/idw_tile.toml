@@ -3,8 +3,14 @@
 # Sign-off configuration of the tile
 # ------------------------------------------------------------------
 
-include = "signoff/idw_tile.limits.toml"
-design  = "designs/idw_tile.json"
+include  = "signoff/idw_tile.limits.toml"
+design   = "designs/idw_tile.json"
+
+# The constraint audit of the routed tile is one single-threaded session
+# per mode and corner, and at func/SS it ran past its 60 minutes in a whole
+# run beside the top's layout (record tile-signoff-5); three times the
+# time-outs leave it room under the load of make signoff
+patience = 3
 
 [files]
 synth = "build/idw_tile/synth.v"
