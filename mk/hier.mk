@@ -106,7 +106,9 @@ hier-case-ir-hot-cell:
 	$(call hier_expect_failure,ir hot cell,$(call ir_instances,$(HIER_CASES)/ir_hot/out,$(HIER_CASES)/ir_hot,$(HIER_TOP_IR)),^FAIL  ir u_tile[0-9]+ VDD: [0-9.]+% at 1.25 times)
 
 hier-case-ir-unpowered:
-	@rm -rf $(HIER_CASES)/ir_unpowered && mkdir -p $(HIER_CASES)/ir_unpowered/power
-	@ln -s $(abspath $(HIER_TOP_IR)) $(HIER_CASES)/ir_unpowered/ir
-	@awk -f tests/cases/hier_ir_unpowered_tiles.awk $(HIER_TOP_IR)/../power/instances.tsv > $(HIER_CASES)/ir_unpowered/power/instances.tsv
+	@rm -rf $(HIER_CASES)/ir_unpowered && mkdir -p $(HIER_CASES)/ir_unpowered/ir
+	@for file in $(abspath $(HIER_TOP_IR))/*; do ln -s $$file $(HIER_CASES)/ir_unpowered/ir/; done
+	@rm $(HIER_CASES)/ir_unpowered/ir/VDD.tcl
+	@sed -E -f tests/cases/hier_ir_unpowered_tiles.sed $(HIER_TOP_IR)/VDD.tcl > $(HIER_CASES)/ir_unpowered/ir/VDD.tcl
+	@if cmp -s $(HIER_TOP_IR)/VDD.tcl $(HIER_CASES)/ir_unpowered/ir/VDD.tcl; then echo "FAIL  case ir unpowered: the sed script changed nothing"; exit 1; fi
 	$(call hier_expect_failure,ir unpowered tiles,$(call ir_instances,$(HIER_CASES)/ir_unpowered/out,$(HIER_TILE_IR),$(HIER_CASES)/ir_unpowered/ir),^FAIL  ir instances: the top.s drop analysis gave u_tile[0-9]+ no power)

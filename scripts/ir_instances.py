@@ -60,20 +60,29 @@ def read_map(folder, rail):
     return rows
 
 
-def instance_watts(folder, instances):
-    """Power that the top's analysis gave each block instance."""
-    path = Path(folder).parent / "power" / "instances.tsv"
+def instance_watts(folder, instances, rail):
+    """Power that the top's drop analysis gave each block instance, from its own script."""
+    path = Path(folder) / f"{rail}.tcl"
     if not path.is_file():
-        raise Refused(f"power of the top's instances missing: {path}")
-    watts = {}
+        raise Refused(f"the top's drop analysis script is missing: {path}")
+    listing = None
     with open(path) as text:
-        header = text.readline().rstrip("\n").split("\t")
-        if "instance" not in header or "total_w" not in header:
-            raise Refused(f"{path}: unexpected header {' '.join(header)}")
         for line in text:
-            fields = line.rstrip("\n").split("\t")
-            if fields[0] in instances:
-                watts[fields[0]] = float(fields[header.index("total_w")])
+            if line.startswith("set ::so::watts [list "):
+                listing = line
+                break
+    if listing is None:
+        raise Refused(f"{path}: no power list of the instances")
+    words = [word.replace("\\", "") for word in re.findall(r'"((?:[^"\\]|\\.)*)"', listing)]
+    if len(words) % 2:
+        raise Refused(f"{path}: the power list has an odd number of words")
+    watts = {}
+    for name, value in zip(words[0::2], words[1::2]):
+        if name in instances:
+            try:
+                watts[name] = float(value)
+            except ValueError:
+                raise Refused(f"{path}: power of {name} not parsed: {value}")
     for instance in instances:
         if watts.get(instance, 0.0) <= 0.0:
             raise Refused(f"the top's drop analysis gave {instance} no power ({path}), so its drop leaves the tiles out")
@@ -178,7 +187,7 @@ def main():
     try:
         block_supply = supply_volts(arguments.block_ir, arguments.power_rail)
         instances = block_instances(arguments.top_netlist, arguments.top, arguments.block)
-        watts = instance_watts(arguments.top_ir, instances)
+        watts = instance_watts(arguments.top_ir, instances, arguments.power_rail)
         supply = supply_volts(arguments.top_ir, arguments.power_rail)
         if abs(supply - block_supply) > 1e-6:
             raise Refused(f"supplies differ: {supply} V at the top, {block_supply} V in the block")
