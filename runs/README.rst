@@ -33,6 +33,7 @@ tile-signoff-2    66d0540   sign-off    +25.0 ps   0          +9.1 ps    0      
 tile-signoff-3    eb4a453   sign-off    +12.2 ps   0          +9.2 ps    0         0      9,823 um2, 72%
 tile-signoff-4    6f26543   sign-off    +13.4 ps   0          -9.6 ps    0         0      9,885 um2, 72%
 tile-signoff-5    d46b785   sign-off    +13.4 ps   0          +9.1 ps    0         0      9,885 um2, 72%
+tile-signoff-6    98eedd0   sign-off    +13.4 ps   0          +9.1 ps    0         0      9,885 um2, 72%
 ================  ========  ==========  =========  =========  =========  ========  =====  ====================
 
 tile-signoff-1 failed on port buffers, IR drop (0.85% against 0.5%) and a
@@ -46,6 +47,8 @@ at FF), which now keeps a hold budget of 0 there too. tile-signoff-5, the
 first inside one ``make signoff``, passed every check that judged the
 layout, slack included, and failed on four checks whose constraint audit
 ran out of its 60 minutes while the machine also ran the top's layout.
+tile-signoff-6, the second inside one ``make signoff``, with three times
+the time-outs, said SIGNOFF PASS: the audit ended after about 53 minutes.
 
 2 Top
 =====
@@ -62,6 +65,7 @@ top-signoff-1     27d818d   sign-off    -4.4 ps    -0.006 ns  -16.7 ps   \-     
 top-signoff-2     d841647   stopped     \-         \-         \-         \-        \-     \-
 top-layout-2      d841647   finish      0.0 ps     0          +6.4 ps    920       91     79%
 top-signoff-4     d46b785   sign-off    met        0          met        \-        238    79%
+top-signoff-5     98eedd0   sign-off    +2.2 ps    0          +8.0 ps    \-        238    5,486 um2, 79%
 ================  ========  ==========  =========  =========  =========  ========  =====  ====================
 
 top-floorplan-1 found the RTL paths that the top's second RTL pass
@@ -75,6 +79,12 @@ after nine minutes to give the machine to the tile's runs, and judged no
 more than lock, size, placement, structure, design, crossings, equiv and
 lvs, which passed. top-layout-2 is the top rebuilt on the tile's views with
 the hold margin, where hold at the cache inputs closes.
+top-signoff-4 ran inside the first ``make signoff`` and gave no verdict
+before that session ended. top-signoff-5, inside the second, is the first
+top run that reached every check. It met setup and hold at every corner
+and failed only on four M6 spacing markers at tile pins in drc, which now
+stand in ``signoff/pending`` beside the port buffers and the router's
+markers.
 
 3 Across the levels
 ===================
@@ -85,4 +95,8 @@ every tile instance, the top's at its pins plus the tile's own map). Flat
 timing missed hold by 19.3 ps at FF until the tile's ports took a hold
 margin, and its fourth run meets setup (+12.0 ps at SS) and hold (+6.2 ps at
 FF) in both modes. The drop of every instance is at most 1.16% at 1.25 times
-the virus power, against 3%.
+the virus power, against 3%. In the second ``make signoff`` (commit
+98eedd0, record top-signoff-5) flat timing met setup by 6.88 ps at SS and
+hold by 5.72 ps at FF, and the drop of every instance was at most 1.23%
+(u_tile7, VDD) once the script read the tiles' power from the top's drop
+analysis itself.
