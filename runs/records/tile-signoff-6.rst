@@ -48,6 +48,7 @@ The record check wrote these figures to ``runs/signoff.csv``, not compared:
    cell area      9,885.2 um2     (9,885 um2)
    wire length    424,530 um
    power           36.43 mW       (36.43 mW)
+   IR drop          0.37% on VDD and on VSS, limit 0.5%
    synth cells     41,674
    timed endpoints 62,889, 2 exceptions, 0 excepted endpoints
 

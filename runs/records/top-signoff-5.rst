@@ -87,7 +87,19 @@ same outputs, it passed: worst u_tile7 VDD 1.23% at 1.25 times the
 workload's power, limit 3%. Its refusal of a top without tile power was
 seen again on a bad input.
 
-5 Notes and what was not checked
+5 Trial at the tiles' edges
+===========================
+
+One fix was tried on the top's own layout after this run. The floorplan
+put an obstruction on M2, M4 and M6 over every strip narrower than 0.2 um
+between a tile's south or north edge and an obstruction of its abstract
+(4,360 strips in all), to keep top wires out of them. The router then left
+1,042 violations instead of 42, among them 312 shorts, and the extraction
+refused the layout (4 nets touching metal of another net at
+``sc_rt_data``). The change was not kept. The abstract itself, rather than
+the top's floorplan, is the place for the fix.
+
+6 Notes and what was not checked
 ================================
 
 - The lock check was not applicable, as the clone stood where the locked
