@@ -106,9 +106,53 @@ the top's floorplan, is the place for the fix.
   limits are not beside it. The command's own comparison from the working
   copy said LOCK PASS.
 - The top's mutant check passed its bars (27 of 30 ``all`` and 20 of 20
-  control mutants caught) with three survivors: the render side's update
-  request cleared right after its reset, the clock gate of the STALLS
-  snapshot register left open in functional mode, and one link of tile 2's
-  return buffer (entry 18) stuck at 0. They need better tests.
+  control mutants caught) with three survivors, which section 7 answers.
 - DRC judged 314 of 1,568 windows; 767,227 markers in 14 rules that stock
   blocks also break were not judged.
+
+7 Surviving mutants
+===================
+
+The top's mutant check left three survivors. The testbench then gained two
+checks (commit 311e060), and ``signoff run signoff/biak_idw.toml -j 4
+--only bench,mutants`` on that commit passed both checks in 12.6 minutes:
+bench 14 of 14, mutants 28 of 30 ``all`` and 20 of 20 control, with
+survivors 13 and 26 left. The ten bench runs took about 5 s.
+
+============================================  ========  ==========================================
+Mutant                                        Now       Answer
+============================================  ========  ==========================================
+STALLS snapshot clock gate, test enable       caught    run ``registers``: a snapshot swept over
+inverted (16)                                           16 offsets ahead of a render reset must
+                                                        hold STALLS of the same instant as QUADS
+Update request cleared on the first edge      survives  argued equivalent, below
+after the render reset (13)
+Window row 18 held at 0 in tile 2's           survives  argued equivalent, below
+write-back lookup of a link (26)
+============================================  ========  ==========================================
+
+The two arguments were made by reading the RTL and were not proved by a
+tool.
+
+Mutant 26 masks bit 18 of ``link_match`` against write-back slot 5 (the
+slot that the mutated gate's other input selects in the netlist). In a
+tile the window row advances once per allocated quad and the write-back
+slot once per quad taken into the queue, every quad passes both exactly
+once and in order, and both clear on the same reset. Quad n after a reset
+therefore holds window row n mod 20 and write-back slot n mod 8, so while
+slot 5 is in use its row is 1, 5, 9, 13 or 17, never 18. The new repeats
+rounds link every row and slot pair that can occur in every tile; the same
+fault on row 18 with slot 6, a pair that can occur, hangs the run.
+
+Mutant 13 clears the render side's update request one edge after its
+reset ends instead of when an update is applied. The request is high
+throughout the render reset, at least 17 render cycles (12.1 ns), while
+the fabric side, when out of reset, starts an update or already has one in
+flight within three or four fabric cycles (at most 5 ns), and keeps it in
+flight until the render side applies it after its reset. A fabric reset
+in that window marks an update of its own, which starts when it ends. So
+an update is always in flight or wanted when the render reset ends, and
+the request has no further effect in either design. The argument holds
+while the fabric clock stays above about 300 MHz; the specification runs it
+at 800 MHz. In a copy of the design with this change, the runs
+``reset_render``, ``reset_fabric`` and ``enable_pitch`` passed.
