@@ -54,6 +54,11 @@ spacing fault in the merged GDS, not a marker of the abstract alone, and
 windows that the deck did not draw are likely to hold the same fault at
 the other six tiles.
 
+With the row in place, ``signoff run signoff/biak_idw.toml -j 4 --only drc``
+on the same layout (its own output folder) judged drc OPEN on the same four
+markers, and its verdict was SIGNOFF PARTIAL, as for every run of some
+checks only.
+
 3 Figures
 =========
 
