@@ -92,8 +92,8 @@ same outputs, it passed: worst u_tile7 VDD 1.23% at 1.25 times the
 workload's power, limit 3%. Its refusal of a top without tile power was
 seen again on a bad input.
 
-5 Trial at the tiles' edges
-===========================
+5 Trials at the tiles' edges
+============================
 
 One fix was tried on the top's own layout after this run. The floorplan
 put an obstruction on M2, M4 and M6 over every strip narrower than 0.2 um
@@ -101,8 +101,16 @@ between a tile's south or north edge and an obstruction of its abstract
 (4,360 strips in all), to keep top wires out of them. The router then left
 1,042 violations instead of 42, among them 312 shorts, and the extraction
 refused the layout (4 nets touching metal of another net at
-``sc_rt_data``). The change was not kept. The abstract itself, rather than
-the top's floorplan, is the place for the fix.
+``sc_rt_data``). The change was not kept.
+
+A second trial wrote the tile's abstract with its shapes grown by a factor
+of 2 instead of the default 10, so that fewer obstructions merge across
+the pins (16 MB of LEF instead of 0.8 MB). The top's router then left 920
+violations after its ECO route (736 end-of-line keep-out, 184 spacing)
+instead of 42, with setup met and hold at +8.7 ps. That change was not kept
+either. The abstract's obstruction over the pin's own wire is still the
+cause to remove, by cutting it back from each pin rather than by changing
+how far all shapes grow.
 
 6 Notes and what was not checked
 ================================
