@@ -79,8 +79,8 @@ after nine minutes to give the machine to the tile's runs, and judged no
 more than lock, size, placement, structure, design, crossings, equiv and
 lvs, which passed. top-layout-2 is the top rebuilt on the tile's views with
 the hold margin, where hold at the cache inputs closes.
-top-signoff-4 ran inside the first ``make signoff`` and gave no verdict
-before that session ended. top-signoff-5, inside the second, is the first
+top-signoff-4 ran inside the first ``make signoff`` and was stopped in
+its drc check, with no verdict. top-signoff-5, inside the second, is the first
 top run that reached every check. It met setup and hold at every corner
 and failed only on four M6 spacing markers at tile pins in drc, which now
 stand in ``signoff/pending`` beside the port buffers and the router's
