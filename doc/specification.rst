@@ -803,6 +803,37 @@ Each sum must stay within 2.4% at the virus power and 3% at 1.25 times it.
 The script needs the top's sign-off drop, which has not been run, so these
 figures are still open.
 
+``make ir-maps`` reads the same inputs and the bump file, and draws the
+drop at the virus power of every tile instance and of the top, one picture
+for each rail. An instance's picture is the tile's own map raised by the
+top's drop at the instance's node, the one point where the top's analysis
+loads the tile. The top's picture holds its own cells and every instance's
+map inside its outline. All pictures of a rail share one colour scale,
+from 0 to the rail's worst drop rounded up. The rail's bumps are drawn as
+boxes around their feed points, the worst point as a cross, and bins over
+2.4% in magenta. The script fails when an input is missing or one of its
+lines is not parsed, and when the bump file is not the set of feed points
+that the top's analysis was given.
+
+The same target writes a table with one row for each instance and rail and
+one for the top's own cells. Its columns are listed below.
+
+=================  ===================================================================
+Column             Content
+=================  ===================================================================
+Instance, Rail     tile instance or top, and the rail
+mV 1x, % 1x        worst drop at the virus power, in mV and in percent of the supply
+mV 1.25x, % 1.25x  the same at 1.25 times the virus power
+x um, y um         the worst point, in the top's coordinates
+Bump um            distance from the worst point to the centre of the nearest bump
+=================  ===================================================================
+
+Below the table, the worst instance of each rail is named with the facts
+that set it apart: the top's drop at its node, the distance from the node to
+the nearest bump, the bumps within one tile width of the node, and its
+power. The pictures in this document's folder ``doc/images/ir`` are written
+only by ``make images-ir``, from the maps of a signed-off run.
+
 
 11 Clock tree
 =============

@@ -12,7 +12,7 @@
 #   2  the tile's sign-off (4 cores)  |  the top's layout on the tile's views
 #                                     |  (8 threads), then the tile's own checks
 #   3  the top's sign-off (4 cores)   |  the top's own checks and flat timing
-#   4  the drop of every tile instance, from both sign-off runs
+#   4  the drop of every tile instance and its maps, from both sign-off runs
 #
 # SIGNOFF_RECORD=1 makes both sign-off runs write their figures to
 # runs/signoff.csv, for a run after a change that moves them.
@@ -73,7 +73,8 @@ step_wait signoff_top
 step_wait lane_top
 sed -n '/^\(PASS\|FAIL\)  /p' "$STEP_LOGS/lane_top.log"
 
-# 4  The drop of every tile instance needs both sign-off runs' maps
+# 4  Drop and maps of every tile instance, from both sign-off runs
 step ir_instances make ir-instances
+step ir_maps make ir-maps
 
 steps_summary
