@@ -96,6 +96,7 @@ foreach port [get_ports *] {
 }
 set_io_pin_constraint -pin_names $north -region top:*
 
+set_pin_length -hor_length $pin_length -ver_length $pin_length
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
            -exclude left:* -exclude right:*
 
@@ -169,3 +170,45 @@ add_pdn_connect -layers {M5 M6}
 add_pdn_connect -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
+
+# ==================================================================
+# Strips at the pin edges
+# ==================================================================
+
+# The tile's own routing keeps out of a strip along the north and south
+# edges, so that it meets each pin only at its inner end. The strip leaves
+# each pin and its spacing open on the pin's own layer.
+set tech  [[ord::get_db] getTech]
+set strip [expr {round($pin_edge_strip * $dbu)}]
+set edges [list [$die yMin] [expr {[$die yMin] + $strip}] [expr {[$die yMax] - $strip}] [$die yMax]]
+set strip_pieces 0
+foreach name $pin_strip_layers {
+  set layer [$tech findLayer $name]
+  set grow  [expr {[dict exists $pin_strip_clearance $name] ? round([dict get $pin_strip_clearance $name] * $dbu) : [$layer getSpacing]}]
+  foreach {bottom top} $edges {
+    set holes {}
+    foreach bterm [$block_db getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[$box getTechLayer] eq $layer && [$box yMin] < $top && [$box yMax] > $bottom} {
+            lappend holes [list [expr {[$box xMin] - $grow}] [expr {[$box xMax] + $grow}]]
+          }
+        }
+      }
+    }
+    set x [$die xMin]
+    foreach hole [lsort -integer -index 0 $holes] {
+      lassign $hole west east
+      if {$west > $x} {
+        odb::dbObstruction_create $block_db $layer $x $bottom $west $top
+        incr strip_pieces
+      }
+      set x [expr {max($x, $east)}]
+    }
+    if {$x < [$die xMax]} {
+      odb::dbObstruction_create $block_db $layer $x $bottom [$die xMax] $top
+      incr strip_pieces
+    }
+  }
+}
+puts "floorplan: $strip_pieces obstructions keep the tile's routing out of the pin edges"

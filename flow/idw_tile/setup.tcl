@@ -18,9 +18,10 @@ set layout_free_ports   {scan_en}
 set floorplan_corners       {slow}
 set floorplan_site          asap7sc7p5t
 set floorplan_utilization   0.64
-# A tile about 130 x 110 um puts eight of them, 10.4 um channels and the 27 um
-# north band (the narrowest that routes) into an 8:1 die
-set floorplan_aspect        [expr {110.0 / 130.0}]
+# A core of about 129 x 107 um puts eight tiles, 10.4 um channels, the 27 um
+# north band (the narrowest that routes) and the cache ports' buffer band into
+# an 8:1 die
+set floorplan_aspect        [expr {106.92 / 129.16}]
 set floorplan_margins       {1.08 1.08 1.08 1.08}
 set floorplan_tap_cell      TAPCELL_ASAP7_75t_L
 set floorplan_tap_distance  25
@@ -35,6 +36,17 @@ set route_clock_layers      M5-M6
 set clock_wire_layer        M5
 set pin_layers_vertical     {M3 M5}
 set pin_layers_horizontal   {M4}
+
+# Pins on the north and south edges run 0.5 um into the tile, and the tile's
+# own wires keep out of the outer 0.3 um, so the parent's wire lands on a
+# pin's outer end with nothing of the tile's beside it
+set pin_length              0.5
+set pin_edge_strip          0.3
+set pin_strip_layers        {M2 M3 M4 M5 M6}
+
+# Open space beside each pin in the strip: a strip piece is a wide shape,
+# and M5 asks 72 nm between a wide shape and a wire
+set pin_strip_clearance     {M3 0.018 M5 0.072}
 
 # ==================================================================
 # Scan

@@ -31,6 +31,7 @@ read_spef [file join $results final.spef]
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${design_top}_$corner [file join $views ${design_top}_$corner.lib]
+# The abstract's obstructions are cut back from the pins afterwards, by abstract_pins.py
 if {$corner eq "slow"} {
-  write_abstract_lef [file join $views $design_top.lef]
+  write_abstract_lef [file join $views ${design_top}_abstract.lef]
 }
