@@ -159,8 +159,9 @@ $$($(1)_DIR)/views/$(1)_fast.lib: $$($(1)_DIR)/final.odb flow/lib/views.tcl
 	@ln -sf views/$(1)_fast.lib $$($(1)_DIR)/$(1)_fast.lib
 
 # Routed DEF merged with the kit's cell layouts. A macro's GDS counts by its
-# content, so the parent's GDS does not set off the macro's own stages.
-$$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.odb flow/lib/stream_gds.py $$($(1)_DIR)/stamps/gds
+# content, so the parent's GDS does not set off the macro's own stages, but
+# it must exist before the merge reads it.
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.odb flow/lib/stream_gds.py $$($(1)_DIR)/stamps/gds | $(GDS_MACROS_$(1))
 	@echo "gds $(1)"
 	@$(PYTHON) flow/lib/stream_gds.py --def $$($(1)_DIR)/final.def --top $(1) --out $$@ \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(KIT_LEFS) $(filter %.lef,$(LAYOUT_MACROS_$(1)))) \

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # top.mk
-# Top-level hand-off, bump sources and the flow gate
+# Top-level picture, bump sources and the flow gate
 # ------------------------------------------------------------------
 
 TOP_DIR      := $(BUILD)/biak_idw
@@ -8,27 +8,12 @@ GATE_DIR     := $(BUILD)/flow_gate
 TILE_LEF     := $(TILE_VIEWS)/idw_tile.lef
 BUMPS        := signoff/biak_idw_bumps.toml
 
-.PHONY: finish-top views-top gds-top picture-top handoff-top bumps-top check-bumps-top
+.PHONY: finish-top views-top gds-top picture-top bumps-top check-bumps-top
 .PHONY: flow-gate-tile flow-gate-top flow-gate-cases
 
 finish-top: $(TOP_DIR)/final.odb
 views-top:  $(addprefix $(TOP_DIR)/views/biak_idw,.lef _slow.lib _typical.lib _fast.lib)
 gds-top:    $(TOP_DIR)/final.gds
-
-# ==================================================================
-# Hand-off views
-# ==================================================================
-
-# GDS, abstract, Liberty of each corner, netlist, parasitics and the
-# constraints of both modes, side by side
-HANDOFF := $(TOP_DIR)/handoff
-
-handoff-top: views-top gds-top
-	@mkdir -p $(HANDOFF)
-	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(HANDOFF)/
-	cp $(addprefix $(TOP_DIR)/views/biak_idw,.lef _slow.lib _typical.lib _fast.lib) $(HANDOFF)/
-	cp constraints/biak_idw_func.sdc constraints/biak_idw_shift.sdc $(HANDOFF)/
-	@ls -l $(HANDOFF)
 
 # ==================================================================
 # Layout picture

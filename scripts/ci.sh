@@ -50,6 +50,7 @@ step equiv_top make equiv-top
 step floorplan_cases make check-floorplan-cases
 step flow_gate_cases make flow-gate-cases
 step verify_cases make verify-cases
+step handoff_cases make handoff-case-missing-layout
 
 step_wait function_tile
 step_wait function_top
