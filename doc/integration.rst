@@ -3,214 +3,326 @@
 .. Integration notes for Biak-IDW in the render backend
 .. ------------------------------------------------------------------
 
-======================================
+==========================
 Biak-IDW integration notes
-======================================
+==========================
 
-Biak-IDW is a hard block of 1,115.9 x 139.3 um in ASAP7, as routed by
-``make finish-top`` with the scripts of commit ca367a3. The outline is fixed
-at RTL freeze. It sits between pixel export on its
-north edge and the surface cache on its south edge, and it holds eight
-hardened copies of the tile ``idw_tile`` and the top's logic. Its ports,
-handshakes and registers are given in the Biak-IDW interface description,
-and its design in the Biak-IDW specification. These notes give what the
-surrounding chip must provide and what it receives.
+Biak-IDW is a hard block in ASAP7 that sits between pixel export on its
+north edge and the surface cache on its south edge. It holds eight placed
+copies of the hardened tile ``idw_tile`` in one row and the top's logic
+(``biak_idw``) in a band above them. The ports, handshakes and registers are
+given in the Biak-IDW interface description and the design in the Biak-IDW
+specification. These notes give what the chip receives and what it must
+provide.
 
 
-1 Clocks
-========
+1 Hand-off views
+================
+
+``make handoff`` gathers the views of both levels under
+``build/handoff/idw_tile/`` and ``build/handoff/biak_idw/``. It reads the
+finished layout of each level, the one that ``make signoff`` built and
+judged, and never runs the layout again. A level whose finished layout is
+missing, or whose layout the flow would rebuild from changed sources, stops
+the hand-off with a ``FAIL`` line. Views and GDS that are missing are made
+from that layout by their own targets, and the rest is copied.
+``make check-handoff`` then lists every file with its size and fails if
+one is missing, empty or does not name its level.
+
+The files of one level (``L``) and the targets that make them are listed
+below.
+
+=========================  =====================  ==============================================================
+File                       Made by                Contents
+=========================  =====================  ==============================================================
+``L.gds``                  ``make gds-tile``,     routed layout merged with the kit's cells, the top with the tile
+                           ``make gds-top``
+``L.lef``                  ``make views-tile``,   abstract: outline, pins, obstructions, M7 supply pins (tile)
+                           ``make views-top``
+``L_slow.lib``,            same                   timing model of one corner each (SS, TT, FF), written in a
+``L_typical.lib``,                                session of its own from the level's SPEF
+``L_fast.lib``
+``L.v``                    ``make finish-tile``,  routed netlist, scan chains stitched, no fillers or taps
+                           ``make finish-top``
+``L.spef``                 same                   parasitics of the routed layout, for every corner
+``L.odb``, ``L.def``       same                   the finished database
+``L_func.sdc``,            copied                 constraints of the two modes, as in ``constraints/``
+``L_shift.sdc``
+=========================  =====================  ==============================================================
+
+One SPEF serves all three corners. The kit's extraction rules hold a single
+model with no corner tables, and the finish stage extracts once, so three
+files would be three copies of it. The Liberty views are written from
+constraints without the ``set_driving_cell`` lines, because the parent
+drives the ports and a driving cell in every arc would hide hold at the
+fast corner. The SDC files source the sign-off command's helper for
+``at_mean_arrival`` from its installation, so a chip flow without it must
+replace those lines by the clock's mean arrival at the block's registers.
+
+The drop of every tile instance at the power-virus workload (section 5)
+and the final timing reports are written by ``make signoff`` under
+``build/hier/`` and ``build/signoff/``, beside the hand-off.
+
+
+2 Floorplan and pins
+====================
+
+The die is an 8:1 strip. The eight tiles stand in one row near the south
+edge, all in orientation R0, tile 0 at the west. A tile's index is the bit
+of ``sc_rd_valid`` that it drives. The tile step is a whole multiple of
+0.432 um, so every tile meets the same sites and M3 and M5 tracks, and the
+channels between tiles are at most 12 um wide. The band above the tiles
+holds the distributor, the FIFOs, the register slave and the counters. The
+outline is read from ``biak_idw.lef``, and its figures for a given layout
+are in that run's record.
+
+2.1 Top
+-------
+
+The top's pins are placed by ``flow/biak_idw/floorplan.tcl`` with the
+settings of ``flow/biak_idw/setup.tcl``, as shown below. No pin is on the
+east or west edge.
+
+==========================================  ======  =====  ========================================================
+Pins                                        Edge    Layer  Placement
+==========================================  ======  =====  ========================================================
+``px_``, ``render_clk``, ``render_rst_n``,  north   M5     centred on the die, handshake first, then each field by
+``scan_en``                                                slot, with the clock, reset and scan enable in the middle
+``scan_in``, ``scan_out`` of the top's      north   M5     over the quarter points of each chain's column of flops
+chains
+``ahb_``, ``fabric_clk``, ``fabric_rst_n``  north   M5     in order over the register region at the east end
+other ports (the tiles' scan ports)         north   M5     by the pin placer, near their logic
+``sc_`` of tile t                           south   M3,    straight below the tile pin, on its layer and at its
+                                                    M5     width
+==========================================  ======  =====  ========================================================
+
+The centre and scan pins are 0.024 um wide and 0.5 um deep, and every pin
+on the north edge keeps at least 0.096 um from the next. The top routes
+signals on M2 to M7 and clocks on M4 to M7. M1 holds the cells' own pins,
+and M8 and M9 carry power only, so the chip routes no signal over the
+block.
+
+2.2 Tile
+--------
+
+The tile's pins are placed by ``flow/idw_tile/floorplan.tcl`` with the
+settings of ``flow/idw_tile/setup.tcl``, as shown below.
+
+============================================  ======  =======  ============================================
+Pins                                          Edge    Layers   Placement
+============================================  ======  =======  ============================================
+``sc_`` addresses, masks and data             south   M3, M5   each lane's pins under its quarter of the
+                                                               edge, lane 0 at the west
+``sc_`` handshakes                            south   M3, M5   anywhere along the edge
+``scan_in[i]``, ``scan_out[i]``               north   M3, M5   side by side in the i-th of 36 equal parts,
+                                                               chain 0 at the west
+``qd_``, ``cfg_``, ``ev_``, ``render_clk``,   north   M3, M5   anywhere along the edge
+``rst_sync_n``, ``scan_en``, ``scan_mode``
+============================================  ======  =======  ============================================
+
+The tile routes signals on M2 to M6 and clocks on M5 and M6. Its supply
+pins are its M7 straps, and M7 carries no signal in the tile.
+
+2.3 Floorplan change under way
+------------------------------
+
+The floorplan is being changed, so the die's height and the position of
+the tile row will change. A band of rows for the cache ports' buffers is
+added between the die's south edge and the tile row, about 8 rows with a
+gap of about 4 rows above them. Each cache port gets a top-level
+``BUFx2_ASAP7_75t_L`` in the column of its port and tile pin. The tile's
+pins on its north and south edges become 0.5 um long, and a strip of
+0.3 um along those edges is kept free of the tile's own routing. The rows
+in the channels are removed. The pin sides and layers above stay as they
+are.
+
+
+3 Clocks and port budgets
+=========================
 
 The block takes two clocks, with no phase or frequency relation between
-them. Both must run during reset and while the configuration or a snapshot
-crosses.
+them. Both are also the shift clocks of scan and enter on the north edge.
 
-==========  =======================  ==================  ==============================================
-Clock       Functional               Scan shift          Use
-==========  =======================  ==================  ==============================================
-render_clk  1.40 GHz (0.714 ns) max  100 MHz (10 ns)     pixel export and surface-cache ports, tiles
-fabric_clk  800 MHz (1.250 ns) max   100 MHz (10 ns)     AHB-Lite slave
-==========  =======================  ==================  ==============================================
+==========  ====================  =========  =======================================
+Clock       ``func``              ``shift``  Logic
+==========  ====================  =========  =======================================
+render_clk  0.714 ns (1.40 GHz)   10 ns      tiles, distributor, FIFOs, counters
+fabric_clk  1.250 ns (800 MHz)    10 ns      AHB-Lite slave, configuration registers
+==========  ====================  =========  =======================================
 
-Both clocks enter at the north edge near the centre. The render clock's
-tree reaches the eight tile clock pins and the top's flops, balanced with
-each tile's insertion delay. Setup uncertainty is 21 ps and hold 8 ps in
-both modes, with 5% OCV.
+Setup uncertainty is 21 ps and hold uncertainty 8 ps in both modes, with
+5% OCV on cells and nets. Setup is timed at SS and hold at SS and FF.
 
-The port budgets of the hand-off apply at the block's pins in ``func``,
-counted from the mean arrival of the port's clock at its registers, with a
-``BUFx2_ASAP7_75t_L`` driver and a load of 4 fF. They are listed below.
+The top's port budgets are the specification's limits. They apply at the
+block's pins, counted from the mean arrival of the port's clock at its
+registers, with a ``BUFx2_ASAP7_75t_L`` driver and a load of 4 fF. Every
+minimum delay is 0.
 
-=============================  ==========  ===========
-Ports                          Input       Output
-=============================  ==========  ===========
-``px_`` (pixel export)         250 ps      280 ps
-``sc_`` (surface cache)        320 ps      320 ps
-``ahb_`` (AHB-Lite)            560 ps      560 ps
-Other ports, ``func``          35%         40% of the period
-Every port, ``shift``          3.0 ns      3.0 ns
-=============================  ==========  ===========
+==========================================  ========  =========  ==========
+Ports                                       Mode      Input      Output
+==========================================  ========  =========  ==========
+``px_`` (pixel export, render_clk)          func      250 ps     280 ps
+``sc_`` (surface cache, render_clk)         func      320 ps     320 ps
+``ahb_`` (AHB-Lite, fabric_clk)             func      560 ps     560 ps
+``scan_`` (by the chain's clock)            func      35%        40% of the period
+every port                                  shift     3.0 ns     3.0 ns
+==========================================  ========  =========  ==========
 
-A counter read that follows a SNAPSHOT write waits until the render domain
-has answered, so ``render_clk`` must run whenever software reads counters,
-unless the render domain is held in reset.
+The reset pins are asynchronous and carry no input delay. Their wires are
+bounded by one period of their own clock, and they have no hold check.
+Paths between the clocks are bounded by one render period and have no hold
+check, because every crossing passes a two-flop synchroniser or a held bus
+qualified by one. A counter read that follows a SNAPSHOT write waits for
+the render domain's answer, so ``render_clk`` must run whenever software
+reads counters, unless the render domain is held in reset.
+
+The tile's budgets are derived from the top's, and the top's timing holds
+with them. They are listed below for the tile's timing view. Port hold is
+closed 30 ps beyond the budget (a minimum of -30 ps), except on
+``rst_sync_n`` in both modes and on the handshake outputs in ``func``,
+whose minimum is 0.
+
+======================================================  =========  ==========
+Tile ports (render_clk, ``func``)                       Input      Output
+======================================================  =========  ==========
+``qd_`` quad inputs                                     250 ps     \-
+``qd_ready``                                            \-         320 ps
+``cfg_pitch``                                           300 ps     \-
+``rst_sync_n``                                          200 ps     \-
+``ev_`` events                                          \-         400 ps
+``sc_`` cache port                                      350 ps     350 ps
+``scan_en``, ``scan_mode``, ``scan_in`` / ``scan_out``  300 ps     340 ps
+every port in ``shift``                                 3.0 ns     3.0 ns
+======================================================  =========  ==========
 
 
-2 Resets and start-up
+4 Resets and start-up
 =====================
 
-``render_rst_n`` and ``fabric_rst_n`` are active low and asynchronous at the
-pins. Each passes a two-flop synchroniser in its own domain, so assertion and
-release take two edges of that domain's clock. A pin must be held low for at
-least two cycles of its clock.
+``render_rst_n`` and ``fabric_rst_n`` are active low and asynchronous at
+the pins. Each passes a two-flop synchroniser in its own domain, and every
+flop resets synchronously, so a pin must be held low for at least two
+cycles of its clock, and both clocks must run during reset. After its
+synchroniser releases, the render domain stays in reset 16 more cycles, so
+returns for reads taken before the reset arrive in that time and are
+discarded. The top passes the synchronised render reset to each tile as
+``rst_sync_n`` from a register in the band over that tile.
 
-After its synchroniser releases, the render domain stays in reset 16 more
-cycles. Returns for reads taken before the reset arrive in that time and are
-discarded. ``px_ready`` stays low for at least 18 render cycles after the pin
-is first sampled high, the cache ports for 19, and ``px_ready`` then stays
-low until the configuration has crossed from the fabric domain and set the
-enable. The cache ports close on the fourth render edge after the pin is
-first sampled low, so the cache must still serve a transfer at the third.
+The edges at the ports are given in the interface description (section 6).
+The cache ports close on the fourth render edge after the pin is first
+sampled low, so the cache must still serve a transfer at the third.
+``px_ready`` opens no earlier than the 19th render edge after the pin is
+first sampled high, and only once the configuration has crossed and set
+the enable.
 
-The following sequence starts the block.
+The block is started as follows.
 
-1. Hold both reset pins low together, with both clocks running, for at least
-   6 ``fabric_clk`` cycles, and start no access to the slave in that time.
-   This gives the crossing's handshakes and the slave's address-phase flag a
-   known value. An access captured while both pins are low is dropped.
+1. Hold both reset pins low together, with both clocks running, for at
+   least 6 ``fabric_clk`` cycles, and start no access to the slave in that
+   time. An access captured while both pins are low is dropped.
 2. Release the pins in either order.
-3. Write PITCH, then write CTRL with ENABLE at 1. STATUS.UPDATE reads 0 once
-   both have reached the render domain.
+3. Write PITCH, then write CTRL with ENABLE at 1. STATUS.UPDATE reads 0
+   once both have reached the render domain.
 4. Offer beats. ``px_ready`` rises once the enable is applied.
 
-To change the pitch, write PITCH and, if the block should stay enabled,
-leave CTRL as it is. The render side stops taking beats at once, finishes
-the queued quads with the old pitch, and then applies the new pitch and the
-enable together. Pixel export must not depend on progress while the block is
-disabled, because ``px_ready`` is then low. A reset of either domain alone
-may be applied at any time, with the effects that the specification
-(section 5.3) gives.
+A reset of either domain alone may be applied at any time, with the effects
+that the specification gives (section 5.3). Pixel export must not depend
+on progress while the block is disabled, because ``px_ready`` is then low.
 
 
-3 Surface cache
-===============
+5 Supply, bumps and IR drop
+===========================
 
-Each tile has its own cache port, and the 20-bit address on it names a
-record of that tile only. The surface address of a record is therefore {t,
-address}, where t is the tile (port) number. The cache must meet the
-following requirements, which the block relies on for correct records.
-
-- It returns exactly one beat for every read beat it takes, in order, 1 to
-  10 cycles after the read was taken. The return channel has no ready.
-- A read taken after a write to the same address of the same port was taken
-  returns that write's record (read-after-write), also when the read is
-  taken at the edge right after the write.
-- It takes writes without waiting for any read to be taken, or for any other
-  port.
-- It accepts a request that is withdrawn without a transfer when the render
-  domain enters reset or ``scan_mode`` rises.
-- It keeps the block's written records whole. Bits 127:114 are written as 0
-  and are ignored on return.
-
-The block never offers a read of an address while an older write to it is
-not yet taken, never offers a write to an address while a read of it is
-outstanding, and never has two reads of one address outstanding. To reach
-the full rate of 44.8 Gpixel/s the cache must answer within 10 cycles and
-keep ``sc_wr_ready`` high. Slower answers or write stalls reduce the rate and
-do not affect the records. The cache is not reset by the block.
-
-
-4 Floorplan and pins
-====================
-
-The block is an 8:1 strip. The eight tiles stand in one row along its south
-edge, tile 0 at the west, all in orientation R0, and a north band holds the
-top's logic. Its pins are placed by edge as follows.
-
-==========================  ======  =====================================================
-Pins                        Edge    Placement
-==========================  ======  =====================================================
-``px_``                     north   centred over the distributor (650 pins)
-``ahb_``                    north   beside the AHB slave (86 pins)
-``scan_``                   north   each tile's 72 scan pins over that tile, the top's at the centre
-clocks and resets           north   near the centre
-``sc_`` of tile t           south   under tile t, straight below the tile's own pins (1,197 a tile)
-==========================  ======  =====================================================
-
-Pixel export abuts the north edge, and each tile's part of the surface cache
-abuts the south edge under that tile. The block routes signals on M1 to M7.
-M8 and M9 carry the block's power only, so the chip routes no signal over
-the block.
-
-
-5 Supply and IR drop
-====================
-
-The block has one supply, VDD and VSS. Each rail is fed from bumps on its own
-50 um grid over the whole outline. The VDD grid starts 25 um in from the
-block's lower-left corner, and the VSS grid is offset by a further 25 um in
-both directions. The block's M9 straps lie under the bumps, and the chip's
-bumps must follow this grid.
+The block has one supply, VDD and VSS, at 0.70 V at the typical corner and
+0.63 V at SS. Each rail is fed from bumps on its own 50 um grid over the
+whole outline. The VDD grid starts 25 um in from the die's lower-left
+corner, and the VSS grid is offset from it by a further 25 um in both
+directions. Each bump is modelled at sign-off as source points on the M9
+straps under a 25 um pad, one where each of the rail's M9 straps crosses
+one of its M8 straps. The M8 and M9 straps are 1.6 um wide at a 5.2 um
+pitch over the whole die (``flow/biak_idw/grid.tcl``), and the chip's bumps
+must follow this grid. ``make bumps-top`` writes the points from the
+floorplan into ``signoff/biak_idw_bumps.toml``, and
+``make check-bumps-top`` fails when the floorplan would change them. For
+the floorplan of run top-signoff-5 the file holds 66 VDD and 44 VSS bumps.
 
 The static drop limit is 3% per rail at 1.25 times the power-virus power,
-which is 2.4% at the virus power. It is shared out between the levels as
-1.9% at the top and 0.5% in each tile instance. Each tile draws 35.5 mW at
-the typical corner in the power-virus workload (run record tile-signoff-2),
-about 0.28 W for the eight. Each tile instance sits at a different offset to
-the bumps, so the hand-off gives a drop map for every instance, with the
-top's drop at that instance's supply pins added to the tile's own. The
-tile's own drop is 0.35% at the virus power. The top's drop has so far only
-been estimated (1.55%, run record top-grid-1), so the maps are not yet
-made.
+which is 2.4% at the virus power. It is shared out as 1.9% at the top and
+0.5% in each tile instance. Each instance sits at a different offset to
+the bumps, so ``make ir-instances`` adds the top's drop at that instance's
+M7 supply pins to the tile's own drop map. It writes
+``build/hier/ir/summary.tsv``, one row for each instance and rail (top's
+drop, tile's drop, their sum in percent at the virus power and at 1.25
+times it), and a map of each instance and rail in 5 um bins under
+``build/hier/ir/maps/``. The figures of the last run are given below.
+
+==============================  ===================  ==============
+Figure                          Value                Run
+==============================  ===================  ==============
+Tile's own drop, virus power    0.37%                tile-signoff-6
+Top's own drop, virus power     0.61%                top-signoff-5
+Worst instance, 1.25x virus     1.23% (u_tile7 VDD)  top-signoff-5
+==============================  ===================  ==============
 
 
 6 Scan
 ======
 
 Every flop is on a scan chain of at most 500 flops, and no chain crosses a
-clock domain or a level. The chains are counted below, with their lengths in
-the layouts named in the Biak-IDW specification, section 8.3. The counts are
-set in the package ``idw_pkg``.
+clock domain or a level. The chain counts are set in the package
+``idw_pkg``, and the scan port bits are assigned as below. The chain
+lengths of the current layouts are given in the specification (section 12).
 
 =============================  ======  =========================  =============
-Chains                         Count   Scan port bits             Flops a chain
+Chains                         Count   Scan port bits             Clock
 =============================  ======  =========================  =============
-Tile t (t = 0 to 7)            36      [36t+35:36t]               426 or 427
-Top, render domain             20      [307:288]                  433 or 434
-Top, fabric domain             2       [309:308]                  189 or 190
-All                            310     ``scan_in``, ``scan_out``  \-
+Tile t (t = 0 to 7)            36      [36t+35:36t]               render_clk
+Top, render domain             20      [307:288]                  render_clk
+Top, fabric domain             2       [309:308]                  fabric_clk
+All                            310     ``scan_in``, ``scan_out``
 =============================  ======  =========================  =============
 
-A chain shifts on the clock of its domain, render chains on ``render_clk``
-and fabric chains on ``fabric_clk``, both at 10 ns. ``scan_en`` is 1 while
-shifting, and capture is broadside with ``scan_en`` at 0. ``scan_mode`` is 1
-throughout a test. It makes the reset pins act directly, without their
-synchronisers, and holds ``px_ready``, ``sc_rd_valid`` and ``sc_wr_valid``
-low, so pixel export and the cache see no transfer. The AHB outputs are not
-held, so the bus must not select the block while ``scan_mode`` is 1. SDFH
-scan flops have only an inverted output, so chains may invert, and the chain
-order and polarity come with the netlist.
+Chains shift at 10 ns with ``scan_en`` and ``scan_mode`` at 1. Capture is
+broadside with ``scan_en`` at 0. ``scan_mode`` is 1 throughout a test. It
+makes the reset pins act directly, without their synchronisers, and holds
+``px_ready``, ``sc_rd_valid`` and ``sc_wr_valid`` low, so pixel export and
+the cache see no transfer. The AHB outputs are not held, so the bus must
+not select the block while ``scan_mode`` is 1. The scan flops
+(``SDFH*_ASAP7_75t_*``) have only an inverted output, so a chain may invert.
+The chain order and polarity come with the netlist.
 
 
-7 Views
-=======
+7 Surface cache
+===============
 
-``make handoff-top`` builds the top's views from its routed database and
-gathers them in one folder with the constraints, and ``make views-tile`` and
-``make gds-tile`` build the tile's. Neither level is signed off yet, so the
-views come from the latest routed databases. They are listed below.
+Each tile has its own cache port, and its 20-bit address names a record of
+that tile only. The cache must return exactly one beat for every read beat
+it takes, in order, 1 to 10 cycles later, on a channel with no ready. A read
+taken after a write to the same address of the same port was taken must
+return that write's record, also when the read is taken at the next edge.
+Writes must be taken without waiting for a read or another port. Bits
+127:114 of a record are written as 0 and ignored on return. The full rate
+of 44.8 Gpixel/s needs answers within 10 cycles and ``sc_wr_ready`` held
+high. The cache is not reset by the block. The interface description gives
+the rest (sections 4 and 10).
 
-=========================  ===========================  ==========================================
-View                       Levels                       Contents
-=========================  ===========================  ==========================================
-GDS                        ``biak_idw``, ``idw_tile``   layout, the top with the tiles merged in
-LEF                        ``biak_idw``, ``idw_tile``   outline, pins, obstructions, supply pins
-Liberty                    ``biak_idw``, ``idw_tile``   one file a corner (slow, typical, fast)
-Netlist                    ``biak_idw``, ``idw_tile``   routed Verilog with scan chains stitched
-SPEF                       ``biak_idw``, ``idw_tile``   parasitics of the routed database
-SDC                        ``biak_idw``                 constraints for ``func`` and ``shift``
-=========================  ===========================  ==========================================
 
-Each Liberty view is written in a session of its own for its corner, from
-constraints without a driving cell on the clock port, so that fast-corner
-hold is not hidden. The hand-off also carries the drop map of each tile
-instance at the virus power and the final timing reports of both levels.
+8 Open items
+============
+
+The tile is signed off and the top is not. The items below are open in
+the README's status and in ``signoff/pending``.
+
+- Four M6 spacing markers in the top's DRC where a top wire meets the pin
+  of ``sc_rt_data`` bit 159 at the tiles' south edge, and 238 router
+  markers where top wires end on tile pins (run top-signoff-5). The
+  tile's pin and edge strip of section 2.3 are meant to remove both.
+- The 9,576 cache ports are wired straight to the tile pins with no
+  top-level buffer. The buffer band of section 2.3 is meant to close it.
+- The channel rows have no taps at the early check. They are removed by
+  the change of section 2.3.
+- The hand-off's SPEF is the finish stage's extraction. The kit's
+  technology LEF gives the cut layers no resistance, so it counts none,
+  while sign-off extracts the same layout again with the kit's via
+  resistances and times with that extraction. The Liberty views are
+  written from the finish stage's SPEF.
