@@ -88,15 +88,18 @@ set_output_delay {*}$render_io -min -$hold_margin [get_ports ev_*]
 # render_clk: surface cache
 # ==================================================================
 
-# Cache pins pass straight to the top's ports (320 ps each way); the top's port buffer,
-# its wire to the die edge and the skew between levels take another 30 ps
+# Cache pins reach the top's ports (320 ps each way) through a buffer of the top's in the band
+# under the tile, about 25 ps at SS. The top's 5% derates also act on its whole tree, about
+# 40 ps more between the band's registers and the tile's than inside the tile alone, and the
+# top clocks the tile about 20 ps late to keep hold at the outputs, which inputs gain and
+# outputs lose. Inputs therefore keep 60 ps beyond the top's budget and outputs 90 ps.
 set sc_inputs  [get_ports {sc_rd_ready sc_rt_valid sc_rt_data* sc_wr_ready}]
 set sc_valids  [get_ports {sc_rd_valid sc_wr_valid}]
 set sc_outputs [get_ports {sc_rd_mask* sc_rd_addr* sc_wr_mask* sc_wr_addr* sc_wr_data*}]
-set_input_delay  {*}$render_io -max 350           $sc_inputs
+set_input_delay  {*}$render_io -max 380           $sc_inputs
 set_input_delay  {*}$render_io -min -$hold_margin $sc_inputs
 set_output_delay {*}$render_io -max 350           $sc_valids
-set_output_delay {*}$render_io -max 350           $sc_outputs
+set_output_delay {*}$render_io -max 410           $sc_outputs
 set_output_delay {*}$render_io -min -$hold_margin $sc_outputs
 
 # ==================================================================

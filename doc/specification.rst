@@ -37,7 +37,7 @@ Tiles, lanes a tile            8, 4
 Synthesized cells, tile, top   41,674 and 22,063
 Placed cells, block            432,473 (8 x 49,540 in the tiles, 36,153 at the top)
 Flops, block                   131,955 on 310 scan chains
-Die                            1,115.9 x 139.3 um (8.0:1), from the routed top
+Die                            1,126.2 x 141.5 um (7.96:1), from the floorplan
 =============================  ====================================
 
 
@@ -645,30 +645,74 @@ estimate. Every unit is at the size that the rate and the latencies need,
 and both levels lie well within their ceilings of 76,000 and 50,000
 synthesized cells.
 
-8.4 Die and north band
-----------------------
+8.4 Die, north band and cache band
+----------------------------------
 
-The die is the tile row with channels, the north band above it and a margin
-around both. The tile is 130.03 x 110.16 um, an aspect of 110:130 chosen so
-that the strip comes to 8:1. The tile step is 140.40 um, kept on a 0.432 um
-grid so that every tile meets the same sites and M3 and M5 tracks, which
-leaves channels of 10.37 um, within the specification's 12 um. With margins
-of 1.30 um at the west end and 1.73 um at the east end the die is 1,115.86 um
-wide. Its height is 1.08 um of
-margin, 110.16 um of tile, 27.00 um of band (100 rows) and 1.08 um of margin,
-139.32 um in all. The strip is therefore 8.0:1 and covers 0.155 mm2. These
-are the figures of the routed top named above. The outline is fixed at RTL
-freeze (section 8.5).
+The die is, from the south, a margin, the cache band, a gap, the tile row
+with its channels, the north band and a margin. The tile is 131.33 x 109.08
+um. Its core aspect of 106.92:129.16 at 64% starting utilization is chosen so
+that the strip with the cache band still comes to 8:1 (section 8.5). The
+tile step is 141.70 um, kept on a 0.432 um grid so that every tile meets the
+same sites and M3 and M5 tracks, which leaves channels of 10.37 um, within
+the specification's 12 um. The die is 1,126.22 x 141.48 um, 7.96:1, and
+covers 0.1593 mm2 against the goal of 0.161 mm2.
 
-The band's height is set by its east-west wires rather than by the top's
-cells. Over the tiles no horizontal layer is free, so the trunk, the
+The north band's height is set by its east-west wires rather than by the
+top's cells. Over the tiles no horizontal layer is free, so the trunk, the
 distributor's crossbar and every other east-west wire share the band's M2,
 M4 and M6, about 40 tracks per um of band height. The first global route
 counted 2,464 nets that must cross the edges of the centre region. A band of
 17 um did not global-route, and 27 um is the narrowest tried that closes
 (run record top-floorplan-1). The channels carry the top's supply straps
-between the tiles and hold no cells.
+between the tiles and hold no rows, so they need no taps.
 
+Sign-off asks for a buffer of the judged level at every switching port, and
+the tile's own pin buffers stand inside a macro that the top sees only by
+its views. Every switching cache port therefore has a buffer of the top's
+own in the cache band, a band of rows between the die's south edge and the
+tile row. Each buffer stands in the column of its port and of its tile pin,
+so that port, buffer and pin lie on one vertical run of about 4 um. The
+band is derived in the next table, for one tile.
+
+=====================================  ==========================================
+Step                                   Figure
+=====================================  ==========================================
+Cache ports a tile                     1,197, of which 72 are constants (bits
+                                       1:0 of each lane's addresses, bits 127:114
+                                       of its written records), held by case
+                                       analysis and left unbuffered
+Buffers a tile                         1,125 BUFx2, 0.27 x 0.27 um
+Row length they take                   1,125 x 0.27 = 304 um
+Band row length under a tile           131.33 um of each row, less a tap
+                                       (0.108 um) every 25 um
+Rows at 100%                           2.3
+Rows chosen                            8 (2.16 um), 29% filled by the buffers,
+                                       which leaves room for hold and repair
+                                       buffers on the nets into the tile
+Gap to the tile row                    4 rows (1.08 um), the rows that the
+                                       tiles' row halo removes
+Tile pins on the south edge            702 on M3 and 495 on M5
+Vertical tracks under a tile           3,648 on M3 (0.036 um pitch) and 2,736
+                                       on M5 (0.048 um pitch), less the M5
+                                       straps (about 10%)
+Tracks the buffers' nets take          one a port on its pin's layer: 19% of
+                                       the M3 tracks and 20% of the free M5
+                                       tracks, since the net from the port and
+                                       the net to the pin share the column,
+                                       one under the buffer and one above it
+=====================================  ==========================================
+
+The band's rows are whole rows of the core and get the same taps, every 25
+um, and the same M1 and M2 rails as the north band. The top's own grid
+covers the band as it covers the north band: M5 straps at 2.7 um, M6 at
+5.4 um, M7 at 2.7 um, and M8 and M9 over the whole die. The buffers draw
+little current, so the band adds no drop of note.
+
+A buffer adds about 10 ps at the fast corner to every input, which only
+helps hold at the tiles' cache inputs. The tile already closes hold with
+its cache inputs taken 30 ps early (section 13). For setup, the tile's cache
+budgets are 350 ps against the top's 320 ps, and the 30 ps between them
+carry the top's buffer, its 4 um of wire and the skew between the levels.
 
 8.5 RTL freeze
 --------------
@@ -687,13 +731,14 @@ derived below.
 Step                                   Figure
 =====================================  ====================================
 Tile cell area with scan               8,840 um2 (synthesis, scan twins)
-Tile core at 64%                       13,810 um2, 127.87 x 108.00 um
-Tile outline with 1.08 um margins      130.03 x 110.16 um (14,324 um2)
-Die width                              8 x 130.03 + 7 x 10.37 + 3.03
-                                       = 1,115.86 um
-Die height                             1.08 + 110.16 + 27.00 + 1.08
-                                       = 139.32 um
-Die area                               0.1555 mm2, 8.0:1
+Tile core at 64%                       13,810 um2
+Tile core, aspect 106.92:129.16        129.17 x 106.92 um
+Tile outline with 1.08 um margins      131.33 x 109.08 um (14,325 um2)
+Die width                              8 x 131.33 + 7 x 10.37 + 3.02
+                                       = 1,126.22 um
+Die height                             1.08 + 2.16 + 1.08 + 109.08
+                                       + 27.00 + 1.08 = 141.48 um
+Die area                               0.1593 mm2, 7.96:1
 =====================================  ====================================
 
 9 Floorplan
@@ -730,12 +775,22 @@ clocks, resets                            top    north centre  4
 ``sc_`` (eight ports)                     top    south         9,576, each straight below its tile pin
 ========================================  =====  ============  =======================================
 
-A tile's 1,197 cache pins need 9.2 pin positions an um along 130 um. Every
+A tile's 1,197 cache pins need 9.1 pin positions an um along 131 um. Every
 other track of M3 and M5 gives 24 an um, so they take about 38% of the
 positions. Each top-level cache pin lies on the same layer as its tile pin,
-straight below it on the die edge. Every port of the tile has a buffer of
-its own next to its pin, and the net between pin and buffer is held from
+straight below it on the die edge, with the pin's buffer in the cache band
+between them (section 8.4). Every port of either level has a buffer of its
+own next to its pin, and the net between port and buffer is held from
 repair, so no port pin meets logic.
+
+The tile's pins on its north and south edges are 0.5 um long, and the
+tile's own routing keeps out of a strip 0.3 um deep along both edges on M2
+to M6, with each pin and its spacing left open on the pin's layer (72 nm on
+M5, where a strip counts as a wide shape). The tile's wire therefore meets a
+pin only at its inner end, and the top's wire lands on its outer end. The
+tile's abstract has its obstructions cut back from every pin by that
+layer's spacing to a wide shape, so the top's router sees the pin's outer
+end free, and no shape of either level lies beside the other's at a pin.
 
 Tiles route signals on M1 to M6 and have their supply pins on M7. The top
 routes signals on M1 to M7. M8 and M9 carry power only.
@@ -849,6 +904,15 @@ fabric clock has a small local tree at the AHB slave. ``scan_en`` reaches its
 loads through a buffer tree at both levels. Flat timing across both levels,
 with every tile's parasitics, is the final word on skew between the levels.
 
+Balanced that way, the tiles' registers came out ahead of the band's, whose
+mean arrival the port budgets count from. At the cache ports that cost
+setup into the tiles and hold out of them, where 550 hold buffers were
+placed on the tiles' cache outputs (record top-band-1). After the tree is
+built, one ``BUFx4_ASAP7_75t_SL`` is placed in front of each tile's clock pin,
+which moves the tile's registers about 20 ps later at SS. The cache inputs
+gain that in setup and the cache outputs in hold. The tile's cache budgets
+(section 13) give up the same amount on the other side.
+
 
 12 Test
 =======
@@ -897,7 +961,9 @@ tile's registers, with 21 ps of setup uncertainty. ``scan_en`` and
 =========================================================  ======  ======  ======================================================================================
 Tile port                                                  Input   Output  Outside the tile
 =========================================================  ======  ======  ======================================================================================
-``sc_`` (all)                                              350 ps  350 ps  the top's 320 ps, plus 30 ps for its port buffer, the wire and the skew between levels
+``sc_`` inputs                                             380 ps  \-      the top's 320 ps, the band's buffer and wire, the top's derates and its later clock
+``sc_`` outputs but the valids                             \-      410 ps  the top's 320 ps, the band's buffer and wire, the top's derates and its later clock
+``sc_rd_valid``, ``sc_wr_valid``                           \-      350 ps  the top's 320 ps and the band's buffer, for a feedthrough from ``rst_sync_n``
 ``qd_valid``, ``qd_id``, ``qd_cov``, ``qd_lx``, ``qd_ly``  250 ps  \-      the FIFO output register just above the tile, its wire and a buffer
 ``qd_ready``                                               \-      320 ps  the FIFO pop and the choice of the next output-register entry in the top
 ``cfg_pitch``                                              300 ps  \-      the pitch register's copy over the tile, kept at a full budget
@@ -907,8 +973,19 @@ Tile port                                                  Input   Output  Outsi
 every port, in ``shift``                                   3.0 ns  3.0 ns  the tester's 3 ns at the top's ports
 =========================================================  ======  ======  ======================================================================================
 
+The cache budgets are set by the band under the tiles (section 8.4). Every
+cache port passes a buffer of the top's, about 25 ps at SS. The top's 5%
+derates act on its whole tree, whose uncommon part between a band register
+and a tile register is over 600 ps, so a crossing loses about 40 ps more
+than inside the tile alone. The top clocks the tiles about 20 ps late
+(section 11), which the inputs gain and the outputs lose. The inputs
+therefore need 320 + 25 + 40 - 20 = 365 ps and keep 380 ps, and the outputs
+need 320 + 25 + 40 + 20 = 405 ps and keep 410 ps. At 350 ps each way, the top's layout missed setup by 12
+ps at ``sc_wr_ready`` and by up to 41 ps at ``sc_wr_addr`` (record
+top-band-1).
+
 The tightest tile inputs are ``sc_rd_ready`` and ``sc_wr_ready``. They leave
-714 - 350 - 21 = 343 ps to reach the request registers, the write-back queue
+714 - 380 - 21 = 313 ps to reach the request registers, the write-back queue
 and, for ``sc_wr_ready``, the CAM qualification of rule 4. The gates from
 ``rst_sync_n`` to ``qd_ready``, ``sc_rd_valid`` and ``sc_wr_valid`` are
 combinational paths through the tile. With the tile's tree built, the input

@@ -17,6 +17,26 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 repair_clock_nets
 
 # ==================================================================
+# Tile clock pins
+# ==================================================================
+
+# The tree counts each tile's insertion delay from its timing view and
+# leaves the tiles' registers ahead of the band's, whose mean arrival the
+# port budgets count from. At the cache ports that cost setup into the
+# tiles and hold out of them (record top-band-1). A buffer in front of each
+# tile's clock pin moves the tile's registers back towards the mean.
+set tile_clock_index 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $tile_master"] -filter "name == render_clk"] {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $cts_tile_clock_buffer -load_pins $pin \
+    -buffer_name "tile_clock_delay_$tile_clock_index" -net_name "tile_clock_delay_net_$tile_clock_index" \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]]
+  incr tile_clock_index
+}
+
+# ==================================================================
 # Limits
 # ==================================================================
 

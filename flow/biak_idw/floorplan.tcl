@@ -70,12 +70,15 @@ if {$channel > $tile_channel_max} {
   error "floorplan: channel of [format %.3f $channel] um exceeds $tile_channel_max um"
 }
 
-# Tile row flush with the core's south, west and east edges, band on top
-set tile_rows [expr {int(ceil($tile_height / $row_height - 1e-6))}]
-set band_rows [expr {int(ceil($band_height / $row_height - 1e-6))}]
+# From the south: the cache band, the gap that the tiles' row halo leaves, the tile row flush
+# with the core's west and east edges, and the north band
+set tile_rows  [expr {int(ceil($tile_height / $row_height - 1e-6))}]
+set band_rows  [expr {int(ceil($band_height / $row_height - 1e-6))}]
+set gap_rows   [expr {int(ceil($tile_row_halo / $row_height - 1e-6))}]
+set tile_floor [expr {($cache_band_rows + $gap_rows) * $row_height}]
 set core_width  [expr {($tile_count - 1) * $tile_step + $tile_width + $tile_step_grid}]
 set core_width  [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
-set core_height [expr {($tile_rows + $band_rows) * $row_height}]
+set core_height [expr {$tile_floor + ($tile_rows + $band_rows) * $row_height}]
 
 # Margins are whole multiples of the tile step grid across and of the rows upward
 set margin_x  [expr {round($floorplan_margin / $tile_step_grid) * $tile_step_grid}]
@@ -90,9 +93,11 @@ source [file join $::env(PLATFORM_DIR) openRoad make_tracks.tcl]
 flow_hook after_tracks
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 
-set band_bottom [expr {$margin_y + $tile_rows * $row_height}]
-puts [format "floorplan: die %.3f x %.3f um, tile %.3f x %.3f um, step %.3f um, channel %.3f um, band %.3f um" \
-  $die_width $die_height $tile_width $tile_height $tile_step $channel [expr {$core_height - $tile_rows * $row_height}]]
+set tile_bottom [expr {$margin_y + $tile_floor}]
+set band_bottom [expr {$tile_bottom + $tile_rows * $row_height}]
+puts [format "floorplan: die %.3f x %.3f um (%.0f um2, %.2f:1), tile %.3f x %.3f um, step %.3f um, channel %.3f um, north band %.3f um, cache band %d rows" \
+  $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}] $tile_width $tile_height \
+  $tile_step $channel [expr {$band_rows * $row_height}] $cache_band_rows]
 
 # ==================================================================
 # Tile placement
@@ -134,7 +139,7 @@ if {!$aligned} {
 
 dict for {index inst} $tile_by_index {
   set x [snap_um [expr {$margin_x + $shift_dbu / double($dbu) + $index * $tile_step}]]
-  place_macro -macro_name [$inst getName] -location [list $x $margin_y] -orientation R0 -exact
+  place_macro -macro_name [$inst getName] -location [list $x [snap_um $tile_bottom]] -orientation R0 -exact
   $inst setPlacementStatus FIRM
 }
 
@@ -217,51 +222,13 @@ foreach inst [$block_db getInsts] {
 puts "floorplan: $members cells fenced"
 
 # ==================================================================
-# Nets straight to tile pins
-# ==================================================================
-
-# A port wired straight to a tile pin, as every cache pin is, stays a bare wire of a micron or two.
-# The estimates see the tile as closed on every layer and would buffer it round through the band.
-set direct_nets 0
-foreach net [$block_db getNets] {
-  set iterms [$net getITerms]
-  if {[llength [$net getBTerms]] == 1 && [llength $iterms] == 1 && [[[lindex $iterms 0] getInst] getMaster] eq $tile_lib_cell} {
-    $net setDoNotTouch 1
-    incr direct_nets
-  }
-}
-puts "floorplan: $direct_nets nets from ports straight to tile pins left unbuffered"
-
-# ==================================================================
 # Taps
 # ==================================================================
 
+# Row pieces narrower than the widest channel are dropped, so the channels keep no rows. They
+# carry the grid and clock only.
 tapcell -tapcell_master $floorplan_tap_cell -endcap_master $floorplan_tap_cell -distance $floorplan_tap_distance \
-  -halo_width_x $tile_row_halo -halo_width_y $tile_row_halo
-
-# ==================================================================
-# Channels
-# ==================================================================
-
-# The channels carry grid and clock only. Their rows keep the rails but lose their taps and take no cells.
-set channel_taps 0
-dict for {index inst} $tile_by_index {
-  if {$index == $tile_count - 1} {
-    continue
-  }
-  set west [[$inst getBBox] xMax]
-  set east [[[dict get $tile_by_index [expr {$index + 1}]] getBBox] xMin]
-  set top  [expr {round($band_bottom * $dbu)}]
-  foreach cell [$block_db getInsts] {
-    set box [$cell getBBox]
-    if {[[$cell getMaster] getType] eq "CORE_WELLTAP" && [$box xMin] >= $west && [$box xMax] <= $east && [$box yMax] <= $top} {
-      odb::dbInst_destroy $cell
-      incr channel_taps
-    }
-  }
-  create_blockage -region [list [to_um $west] $margin_y [to_um $east] $band_bottom]
-}
-puts "floorplan: $channel_taps taps taken out of the channels"
+  -halo_width_x $tile_row_halo -halo_width_y $tile_row_halo -row_min_width $tile_channel_max
 
 # ==================================================================
 # Cache pins under their tile

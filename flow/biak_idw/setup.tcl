@@ -45,10 +45,11 @@ set floorplan_margin        1.08
 set floorplan_tap_cell      TAPCELL_ASAP7_75t_L
 set floorplan_tap_distance  25
 
-# Tile row and the north band
+# Tile row, the north band, and the rows under the tiles for the cache ports' buffers
 set tile_channel            10.0
 set tile_channel_max        12.0
 set band_height             27.0
+set cache_band_rows         8
 
 # Tile steps are whole multiples of this, so every tile meets the same sites and M3 and M5 tracks
 set tile_step_grid          0.432
@@ -131,9 +132,10 @@ set place_density           0.55
 # centre's west edge.
 set place_guides            [concat centre registers [lmap index {0 1 2 3 4 5 6 7} {string cat fifo_ $index}]]
 
-# Every port that meets logic gets a buffer of its own. A cache port is wired straight to its tile's
-# pin, whose buffer stands inside the tile, and its held net gets none.
+# Every port gets a buffer of its own. A cache port's buffer stands in the cache band in the column
+# of its port and its tile pin (ports.tcl).
 set place_port_buffer       BUFx2_ASAP7_75t_L
+set place_port_script       ports.tcl
 
 # ==================================================================
 # Clock tree
@@ -149,6 +151,7 @@ set cts_corners             {slow fast}
 set cts_root_buffer         BUFx12_ASAP7_75t_L
 set cts_buffers             {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_max_skew            25
+set cts_tile_clock_buffer   BUFx4_ASAP7_75t_SL
 set cts_hold_margin         10
 
 # ==================================================================

@@ -79,6 +79,11 @@ if {[info exists place_port_buffer]} {
       $net setDoNotTouch 1
     }
   }
+
+  # A block may place some port buffers itself
+  if {[info exists place_port_script]} {
+    source [file join $block_dir $place_port_script]
+  }
 }
 
 global_placement -timing_driven -incremental -density $place_density
