@@ -855,8 +855,8 @@ Each tile instance sits at a different offset to the bumps, so its figure
 differs. The script of ``make ir-instances`` adds the top's drop at each
 tile's M7 pins to the tile's own map and gives the sum for every instance.
 Each sum must stay within 2.4% at the virus power and 3% at 1.25 times it.
-The script needs the top's sign-off drop, which has not been run, so these
-figures are still open.
+The script reads the top's drop from its whole sign-off run, and the
+figures of each run are in its record.
 
 ``make ir-maps`` reads the same inputs and the bump file, and draws the
 drop at the virus power of every tile instance and of the top, one picture
@@ -888,6 +888,18 @@ that set it apart: the top's drop at its node, the distance from the node to
 the nearest bump, the bumps within one tile width of the node, and its
 power. The pictures in this document's folder ``doc/images/ir`` are written
 only by ``make images-ir``, from the maps of a signed-off run.
+
+A spot is called hot when it meets both of the following. Its drop at the
+virus power exceeds the median drop of its own instance's map by more than
+half of that map's spread (worst minus median), and it reaches at least
+half of the level's share (0.95% at the top, 0.25% in the tile). The first
+part finds a spot that stands clearly above its surroundings, such as a
+cluster of clock buffers or a corner far from a bump. The second keeps a
+map whose whole range lies far inside its share from calling its own
+highest point hot. A hot spot is cleared with added straps and vias, or by
+spreading the clock buffers around it, and each change is judged at global
+route and kept only if routing and timing still close. The top's grid pitch
+is never thinned.
 
 
 11 Clock tree
