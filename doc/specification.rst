@@ -867,8 +867,8 @@ map inside its outline. All pictures of a rail share one colour scale,
 from 0 to the rail's worst drop rounded up. The rail's bumps are drawn as
 boxes around their feed points, the worst point as a cross, and bins over
 2.4% in magenta. The script fails when an input is missing or one of its
-lines is not parsed, and when the bump file is not the set of feed points
-that the top's analysis was given.
+lines is not parsed, when a cell of a map is not in its layout, and when the
+bump file is not the set of feed points that the top's analysis was given.
 
 The same target writes a table with one row for each instance and rail and
 one for the top's own cells. Its columns are listed below.
@@ -900,6 +900,16 @@ highest point hot. A hot spot is cleared with added straps and vias, or by
 spreading the clock buffers around it, and each change is judged at global
 route and kept only if routing and timing still close. The top's grid pitch
 is never thinned.
+
+``make ir-maps`` applies this rule to every instance's map and to the top's
+own cells, rail by rail. In an instance's map the second part is judged on
+the tile's own drop, because the top's drop at the node belongs to the
+top's share. Hot points in touching 1 um bins form one spot. A second
+table lists every spot with its extent in the top's and the tile's
+coordinates, its worst drop, the median and worst of its map, and the cells
+under it, and it has one row for each map without a spot. The target prints
+a line for each map that has a hot spot, or else a line saying that no spot
+is hot by the rule.
 
 
 11 Clock tree

@@ -53,7 +53,8 @@ IR_IMAGES := doc/images/ir
 # $(1) output folder, $(2) tile drop folder, $(3) top drop folder, $(4) bump file
 ir_maps = $(PYTHON) scripts/ir_maps.py --top biak_idw --block idw_tile --top-netlist $(BUILD)/biak_idw/final.v \
             --top-ir $(3) --block-ir $(2) --top-def $(BUILD)/biak_idw/final.def \
-            --block-def $(BUILD)/idw_tile/final.def --bumps $(4) --scale 1.25 --limit-pct 3.0 --out $(1)
+            --block-def $(BUILD)/idw_tile/final.def --bumps $(4) --scale 1.25 --limit-pct 3.0 \
+            --top-share-pct 1.9 --block-share-pct 0.5 --out $(1)
 
 ir-maps:
 	@echo "top drop from $(HIER_TOP_IR), tile drop from $(HIER_TILE_IR), bumps from $(BUMPS)"
@@ -91,15 +92,30 @@ define hier_expect_failure
 	fi
 endef
 
+# $(1) case, $(2) command, $(3) expected finding
+define hier_expect_finding
+	@output=$$($(2) 2>&1); \
+	status=$$?; \
+	echo "$$output" | grep -E '^(PASS|FAIL|HOT|NOTE)'; \
+	if [ $$status -eq 0 ] && echo "$$output" | grep -Eq '$(3)'; then \
+	  echo "PASS  case $(1): found as expected"; \
+	else \
+	  echo "FAIL  case $(1): not found as expected (exit $$status)"; \
+	  exit 1; \
+	fi
+endef
+
 FLAT_CASE_CORNER := --corner SS $(SLOW_LIBS)
 FLAT_CASE_MODE   := --mode func constraints/biak_idw_func.sdc
 FLAT_CASE_SPEF    = $(firstword $(wildcard $(BUILD)/signoff/idw_tile/parasitics/SS.spef) $(BUILD)/idw_tile/final.spef)
 
 .PHONY: hier-case-flat-missing hier-case-flat-no-nets hier-case-flat-fast-clock
 .PHONY: hier-case-ir-missing hier-case-ir-hot-cell hier-case-ir-unpowered hier-case-maps-bad-bump
+.PHONY: hier-case-maps-hot-box hier-case-maps-unknown-cell
 
 hier-cases: hier-case-flat-missing hier-case-flat-no-nets hier-case-flat-fast-clock \
-            hier-case-ir-missing hier-case-ir-hot-cell hier-case-ir-unpowered hier-case-maps-bad-bump
+            hier-case-ir-missing hier-case-ir-hot-cell hier-case-ir-unpowered hier-case-maps-bad-bump \
+            hier-case-maps-hot-box hier-case-maps-unknown-cell
 
 hier-case-flat-missing:
 	@mkdir -p $(HIER_CASES)
@@ -140,3 +156,20 @@ hier-case-maps-bad-bump:
 	@sed -f tests/cases/hier_maps_bad_bump.sed $(BUMPS) > $(HIER_CASES)/maps_bad_bump/bumps.toml
 	@if cmp -s $(BUMPS) $(HIER_CASES)/maps_bad_bump/bumps.toml; then echo "FAIL  case maps bad bump: the sed script changed nothing"; exit 1; fi
 	$(call hier_expect_failure,maps bad bump,$(call ir_maps,$(HIER_CASES)/maps_bad_bump/out,$(HIER_TILE_IR),$(HIER_TOP_IR),$(HIER_CASES)/maps_bad_bump/bumps.toml),^FAIL  ir maps: .*bumps.toml: VSS feed point 1 not parsed)
+
+# The box spans tile x 100 to 110 um and y 10 to 20 um, and the spot must lie inside it
+MAPS_CASE_HOT_BOX := ^HOT   ir maps: u_tile0 VDD, 1 hot spot, .*\(tile x 1(0[0-9]|10)\.[0-9] to 1(0[0-9]|10)\.[0-9], y (1[0-9]|20)\.[0-9] to (1[0-9]|20)\.[0-9]\)
+
+hier-case-maps-hot-box:
+	@rm -rf $(HIER_CASES)/maps_hot_box && mkdir -p $(HIER_CASES)/maps_hot_box
+	@cp $(HIER_TILE_IR)/VDD.log $(HIER_TILE_IR)/VSS.log $(HIER_TILE_IR)/VSS.voltage.csv $(HIER_CASES)/maps_hot_box/
+	@awk -f tests/cases/hier_maps_hot_box.awk $(HIER_TILE_IR)/VDD.voltage.csv > $(HIER_CASES)/maps_hot_box/VDD.voltage.csv
+	@if cmp -s $(HIER_TILE_IR)/VDD.voltage.csv $(HIER_CASES)/maps_hot_box/VDD.voltage.csv; then echo "FAIL  case maps hot box: the awk script changed nothing"; exit 1; fi
+	$(call hier_expect_finding,maps hot box,$(call ir_maps,$(HIER_CASES)/maps_hot_box/out,$(HIER_CASES)/maps_hot_box,$(HIER_TOP_IR),$(BUMPS)),$(MAPS_CASE_HOT_BOX))
+
+hier-case-maps-unknown-cell:
+	@rm -rf $(HIER_CASES)/maps_unknown_cell && mkdir -p $(HIER_CASES)/maps_unknown_cell
+	@cp $(HIER_TILE_IR)/VDD.log $(HIER_TILE_IR)/VSS.log $(HIER_TILE_IR)/VDD.voltage.csv $(HIER_CASES)/maps_unknown_cell/
+	@sed -f tests/cases/hier_maps_unknown_cell.sed $(HIER_TILE_IR)/VSS.voltage.csv > $(HIER_CASES)/maps_unknown_cell/VSS.voltage.csv
+	@if cmp -s $(HIER_TILE_IR)/VSS.voltage.csv $(HIER_CASES)/maps_unknown_cell/VSS.voltage.csv; then echo "FAIL  case maps unknown cell: the sed script changed nothing"; exit 1; fi
+	$(call hier_expect_failure,maps unknown cell,$(call ir_maps,$(HIER_CASES)/maps_unknown_cell/out,$(HIER_CASES)/maps_unknown_cell,$(HIER_TOP_IR),$(BUMPS)),^FAIL  ir maps: VSS: 1 cells of the voltage map are not in .*final.def, the first no_such_cell)

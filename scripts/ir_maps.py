@@ -462,6 +462,173 @@ def write_tables(out, rows, reasons, scale):
 
 
 # ==================================================================
+# Hot spots
+# ==================================================================
+
+def read_cells(path):
+    """Cell type of every component of a DEF, and whether it is a physical-only cell."""
+    path = Path(path)
+    if not path.is_file():
+        raise Refused(f"layout missing: {path}")
+    declared = None
+    cells = {}
+    component = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s")
+    with open(path) as text:
+        for line in text:
+            if declared is None:
+                if line.startswith("COMPONENTS"):
+                    declared = int(line.split()[1])
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            if line.lstrip().startswith("-"):
+                match = component.match(line)
+                if not match:
+                    raise Refused(f"{path}: component not parsed: {line.strip()}")
+                cells[match.group(1)] = (match.group(2), "+ SOURCE DIST" in line)
+    if declared is None or len(cells) != declared:
+        raise Refused(f"{path}: {len(cells)} components read where the section declares {declared}")
+    return cells
+
+
+def check_names(names, cells, rail, layout):
+    unknown = [name for name in names if name not in cells]
+    if unknown:
+        raise Refused(f"{rail}: {len(unknown)} cells of the voltage map are not in {layout}, "
+                      f"the first {unknown[0]}, so the map and the layout differ")
+
+
+def cell_group(name):
+    """The unit a cell belongs to, or the stem of a flow-made cell's name."""
+    if "." in name:
+        return name.split(".")[0].replace("\\", "")
+    match = re.match(r"[A-Za-z]+(?:_[A-Za-z]+)*", name)
+    return match.group(0) if match else name
+
+
+def counted(words, most):
+    tally = {}
+    for word in words:
+        tally[word] = tally.get(word, 0) + 1
+    ranked = sorted(tally.items(), key=lambda item: (-item[1], item[0]))[:most]
+    return ", ".join(f"{word} {count}" for word, count in ranked)
+
+
+def hot_spots(own_drops, offset, floor, xs, ys, bin_um):
+    """Median, worst and threshold of a map, and its hot points merged into spots of touching bins."""
+    drops = own_drops + offset
+    median = float(np.median(drops))
+    worst = float(np.max(drops))
+    half_spread = median + (worst - median) / 2
+    hot = np.nonzero((drops > half_spread) & (own_drops >= floor))[0]
+    bins = {}
+    for index in hot:
+        bins.setdefault((int(math.floor(xs[index] / bin_um)), int(math.floor(ys[index] / bin_um))), []).append(index)
+    spots = []
+    seen = set()
+    for start in sorted(bins):
+        if start in seen:
+            continue
+        seen.add(start)
+        waiting = [start]
+        members = []
+        while waiting:
+            column, row = waiting.pop()
+            members += bins[(column, row)]
+            for neighbour in ((column + dx, row + dy) for dx in (-1, 0, 1) for dy in (-1, 0, 1)):
+                if neighbour in bins and neighbour not in seen:
+                    seen.add(neighbour)
+                    waiting.append(neighbour)
+        spots.append(np.array(members))
+    spots.sort(key=lambda members: -float(np.max(drops[members])))
+    return median, worst, max(half_spread, floor + offset), spots
+
+
+def describe_spot(members, drops, xs, ys, local_xs, local_ys, names, cells):
+    """Extent, worst drop and the cells under one spot."""
+    logic = [index for index in members if not cells[names[index]][1]]
+    worst_cell = max(logic, key=lambda index: drops[index]) if logic else None
+    spot = {
+        "x": (float(np.min(xs[members])), float(np.max(xs[members]))),
+        "y": (float(np.min(ys[members])), float(np.max(ys[members]))),
+        "local": None,
+        "mv": 1000 * float(np.max(drops[members])),
+        "points": len(members),
+        "cells": len(logic),
+        "worst_cell": names[worst_cell] if logic else "-",
+        "worst_type": cells[names[worst_cell]][0] if logic else "-",
+        "groups": counted([cell_group(names[index]) for index in logic], 4) or "physical cells only",
+        "types": counted([cells[names[index]][0] for index in logic], 4) or "-",
+    }
+    if local_xs is not None:
+        spot["local"] = ((float(np.min(local_xs[members])), float(np.max(local_xs[members]))),
+                         (float(np.min(local_ys[members])), float(np.max(local_ys[members]))))
+    return spot
+
+
+def span(pair):
+    return f"{pair[0]:.1f} to {pair[1]:.1f}"
+
+
+def write_hot_tables(out, maps, supply, top_floor_pct, block_floor_pct, bin_um):
+    columns = ["instance", "rail", "median_mv", "worst_mv", "hot_above_mv", "spot", "x0_um", "x1_um", "y0_um",
+               "y1_um", "tile_x0_um", "tile_x1_um", "tile_y0_um", "tile_y1_um", "spot_mv", "spot_pct",
+               "points", "cells", "worst_cell", "worst_type", "groups", "types"]
+    cells = []
+    with open(out / "ir_hotspots.tsv", "w") as table:
+        table.write("\t".join(columns) + "\n")
+        for item in maps:
+            head = [item["instance"], item["rail"], f"{item['median_mv']:.3f}", f"{item['worst_mv']:.3f}",
+                    f"{item['hot_above_mv']:.3f}"]
+            if not item["spots"]:
+                table.write("\t".join(head + ["none"] + ["-"] * (len(columns) - len(head) - 1)) + "\n")
+                cells.append([item["instance"], item["rail"], f"{item['median_mv']:.2f}", f"{item['worst_mv']:.2f}",
+                              f"{item['hot_above_mv']:.2f}", "none", "", "", "", "", "", ""])
+                continue
+            for number, spot in enumerate(item["spots"], start=1):
+                if spot["local"]:
+                    local_text = [f"{value:.2f}" for pair in spot["local"] for value in pair]
+                else:
+                    local_text = ["-"] * 4
+                table.write("\t".join(head + [str(number), f"{spot['x'][0]:.2f}", f"{spot['x'][1]:.2f}",
+                                              f"{spot['y'][0]:.2f}", f"{spot['y'][1]:.2f}"] + local_text + [
+                    f"{spot['mv']:.3f}", f"{100 * spot['mv'] / 1000 / supply:.3f}", str(spot["points"]),
+                    str(spot["cells"]), spot["worst_cell"], spot["worst_type"], spot["groups"], spot["types"]]) + "\n")
+                worst_cell = f"``{spot['worst_cell']}`` {spot['worst_type']}" if spot["cells"] else "-"
+                cells.append([item["instance"], item["rail"], f"{item['median_mv']:.2f}", f"{item['worst_mv']:.2f}",
+                              f"{item['hot_above_mv']:.2f}", str(number), span(spot["x"]), span(spot["y"]),
+                              f"{spot['mv']:.2f}", str(spot["cells"]), worst_cell, spot["groups"]])
+
+    found = sum(len(item["spots"]) for item in maps)
+    if found:
+        verdict = (f"The rule finds {found} hot spots in {sum(1 for item in maps if item['spots'])} of the "
+                   f"{len(maps)} maps.")
+    else:
+        verdict = f"No spot of any of the {len(maps)} maps is hot by the rule."
+    paragraphs = [
+        "A point of a map is hot when its drop at the workload's power exceeds the map's median by more than "
+        "half of the map's spread (worst minus median), and reaches at least half of its level's share "
+        f"({top_floor_pct:g}% of the supply for the top's own cells, {block_floor_pct:g}% for the tile). An "
+        "instance's map holds the top's drop at its node, so the second test takes the tile's own part of "
+        "the drop. Hot above gives the drop at which both tests are met. Hot points whose "
+        f"{bin_um:g} um bins touch form one spot, and its extent is that of its cells, in the top's "
+        "coordinates. " + verdict,
+        "The spots of every map are listed below, worst first, with one row for a map that has none. The "
+        "worst cell and the groups leave out fillers, decaps and tap cells. A group is the cell's unit, or "
+        "the stem of the name of a cell that the flow added.",
+        rst_table(["Instance", "Rail", "Median mV", "Worst mV", "Hot above mV", "Spot", "x um", "y um",
+                   "Spot mV", "Cells", "Worst cell", "Groups"], cells),
+    ]
+    lines = ["", "=========", "Hot spots", "=========", ""]
+    for paragraph in paragraphs:
+        lines += paragraph if isinstance(paragraph, list) else textwrap.wrap(paragraph, 76)
+        lines.append("")
+    with open(out / "ir_maps.rst", "a") as text:
+        text.write("\n".join(lines))
+    return found
+
+
+# ==================================================================
 # Figures
 # ==================================================================
 
@@ -479,7 +646,10 @@ def main():
     parser.add_argument("--ground-rail", default="VSS")
     parser.add_argument("--scale", type=float, default=1.25, help="power over the workload's")
     parser.add_argument("--limit-pct", type=float, default=3.0, help="limit per rail at the scaled power")
+    parser.add_argument("--top-share-pct", type=float, default=1.9, help="the top's share of the drop limit at the workload's power")
+    parser.add_argument("--block-share-pct", type=float, default=0.5, help="the block's share of the drop limit at the workload's power")
     parser.add_argument("--bin-um", type=float, default=1.0)
+    parser.add_argument("--spot-bin-um", type=float, default=1.0, help="hot points in touching bins form one spot")
     parser.add_argument("--block-pixels", type=int, default=2, help="pixels a bin in a block picture")
     parser.add_argument("--top-pixels", type=int, default=1, help="pixels a bin in the top's picture")
     parser.add_argument("--out", required=True)
@@ -514,16 +684,23 @@ def main():
             if not within(top_die, corners[0], corners[1]):
                 raise Refused(f"{instance} reaches outside the outline of {arguments.top_def}")
         tile_width = block_die[2] - block_die[0]
+        top_cells = read_cells(arguments.top_def)
+        block_cells = read_cells(arguments.block_def)
+        top_floor = supply * arguments.top_share_pct / 2 / 100
+        block_floor = supply * arguments.block_share_pct / 2 / 100
 
         # Drops per rail
         rows = []
         reasons = []
         layers = {}
+        hot_maps = []
         for rail, ground in rails:
             block_rows = read_map(arguments.block_ir, rail)
             block_x = np.array([row[1] for row in block_rows])
             block_y = np.array([row[2] for row in block_rows])
             block_drop = np.array([drop_of(row[3], supply, ground) for row in block_rows])
+            block_names = [row[0] for row in block_rows]
+            check_names(block_names, block_cells, rail, arguments.block_def)
             if not within(block_die, block_x, block_y):
                 raise Refused(f"{rail}: the block's map reaches outside the outline of {arguments.block_def}")
             hottest = int(np.argmax(block_drop))
@@ -532,6 +709,8 @@ def main():
             top_x = np.array([row[1] for row in own])
             top_y = np.array([row[2] for row in own])
             top_drop = np.array([drop_of(row[3], supply, ground) for row in own])
+            top_names = [row[0] for row in own]
+            check_names(top_names, top_cells, rail, arguments.top_def)
             if not within(top_die, top_x, top_y):
                 raise Refused(f"{rail}: the top's map reaches outside the outline of {arguments.top_def}")
             centres = bump_centres(bumps[rail])
@@ -546,6 +725,17 @@ def main():
                 pin_drop = drop_of(node[3], supply, ground)
                 xs, ys = to_top(block_x, block_y, block_die, placements[instance])
                 rail_layers.append((xs, ys, block_drop + pin_drop))
+
+                # The share test takes the tile's own part of the drop, since
+                # the top's part at the node belongs to the top's share
+                median, worst_drop, above, spots = hot_spots(block_drop, pin_drop, block_floor, xs, ys,
+                                                             arguments.spot_bin_um)
+                hot_maps.append({
+                    "instance": instance, "rail": rail, "median_mv": 1000 * median, "worst_mv": 1000 * worst_drop,
+                    "hot_above_mv": 1000 * above,
+                    "spots": [describe_spot(members, block_drop + pin_drop, xs, ys, block_x, block_y, block_names,
+                                            block_cells) for members in spots],
+                })
                 x, y = float(xs[hottest]), float(ys[hottest])
                 total = pin_drop + block_drop[hottest]
                 tiles.append({
@@ -563,6 +753,13 @@ def main():
                 "instance": arguments.top, "rail": rail, "total_mv": 1000 * top_drop[top_worst],
                 "pct": 100 * top_drop[top_worst] / supply, "x": x, "y": y, "bump_um": nearest(centres, x, y),
                 "pin_mv": 0.0, "block_mv": 0.0, "pin_bump_um": 0.0, "bumps_near": 0, "power_mw": 0.0,
+            })
+            median, worst_drop, above, spots = hot_spots(top_drop, 0.0, top_floor, top_x, top_y, arguments.spot_bin_um)
+            hot_maps.append({
+                "instance": arguments.top, "rail": rail, "median_mv": 1000 * median, "worst_mv": 1000 * worst_drop,
+                "hot_above_mv": 1000 * above,
+                "spots": [describe_spot(members, top_drop, top_x, top_y, None, None, top_names, top_cells)
+                          for members in spots],
             })
             worst, reason = judge(rail, tiles, 1000 * block_drop[hottest])
             reasons.append(reason)
@@ -603,6 +800,8 @@ def main():
             pictures += 1
 
     write_tables(out, rows, reasons, arguments.scale)
+    found = write_hot_tables(out, hot_maps, supply, arguments.top_share_pct / 2, arguments.block_share_pct / 2,
+                             arguments.spot_bin_um)
     for folder, layout in ((arguments.top_ir, arguments.top_def), (arguments.block_ir, arguments.block_def)):
         note = layout_note(folder, layout)
         if note:
@@ -614,7 +813,27 @@ def main():
               f"{arguments.scale * row['pct']:7.2f} {row['x']:7.1f} {row['y']:6.1f} {row['bump_um']:7.1f}")
     for reason in reasons:
         print(reason)
-    print(f"PASS  ir maps: {pictures} pictures and the table ir_maps.tsv and ir_maps.rst in {out}")
+
+    # Hot spots
+    rule = (f"over the map's median by half its spread and at least {arguments.top_share_pct / 2:g}% "
+            f"({1000 * top_floor:.2f} mV) at the top, {arguments.block_share_pct / 2:g}% "
+            f"({1000 * block_floor:.2f} mV) in the tile")
+    for item in hot_maps:
+        if item["spots"]:
+            spot = item["spots"][0]
+            where = f"x {span(spot['x'])}, y {span(spot['y'])} um"
+            if spot["local"]:
+                where += f" (tile x {span(spot['local'][0])}, y {span(spot['local'][1])})"
+            count = f"{len(item['spots'])} hot spot" + ("s" if len(item["spots"]) > 1 else "")
+            print(f"HOT   ir maps: {item['instance']} {item['rail']}, {count}, the worst "
+                  f"{spot['mv']:.2f} mV at {where}, median {item['median_mv']:.2f}, worst {item['worst_mv']:.2f}, "
+                  f"hot above {item['hot_above_mv']:.2f} mV, {spot['groups']}")
+    if found:
+        print(f"NOTE  ir maps: {found} hot spots in {sum(1 for item in hot_maps if item['spots'])} of "
+              f"{len(hot_maps)} maps by the rule ({rule}), listed in ir_hotspots.tsv")
+    else:
+        print(f"NOTE  ir maps: no spot is hot by the rule ({rule}) in any of the {len(hot_maps)} maps")
+    print(f"PASS  ir maps: {pictures} pictures and the tables ir_maps.tsv, ir_hotspots.tsv and ir_maps.rst in {out}")
     return 0
 
 
