@@ -34,6 +34,7 @@ tile-signoff-3    eb4a453   sign-off    +12.2 ps   0          +9.2 ps    0      
 tile-signoff-4    6f26543   sign-off    +13.4 ps   0          -9.6 ps    0         0      9,885 um2, 72%
 tile-signoff-5    d46b785   sign-off    +13.4 ps   0          +9.1 ps    0         0      9,885 um2, 72%
 tile-signoff-6    98eedd0   sign-off    +13.4 ps   0          +9.1 ps    0         0      9,885 um2, 72%
+tile-pins-1       ce8bab2   finish      met        0          +9.1 ps    0         0      9,956 um2, 72%
 ================  ========  ==========  =========  =========  =========  ========  =====  ====================
 
 tile-signoff-1 failed on port buffers, IR drop (0.85% against 0.5%) and a
@@ -66,6 +67,11 @@ top-signoff-2     d841647   stopped     \-         \-         \-         \-     
 top-layout-2      d841647   finish      0.0 ps     0          +6.4 ps    920       91     79%
 top-signoff-4     d46b785   sign-off    met        0          met        \-        238    79%
 top-signoff-5     98eedd0   sign-off    +2.2 ps    0          +8.0 ps    \-        238    5,486 um2, 79%
+top-rows-1        ce8bab2   placement   \-         \-         \-         \-        \-     no channel rows
+top-band-1 A      264d2fd   finish      -12.1 ps   -0.057 ns  +6.8 ps    \-        0      77%
+top-band-1 B      264d2fd   finish      -33.6 ps   \-         +8.1 ps    \-        0      77%
+top-band-1 C      ce8bab2   finish      0.0 ps     0          +5.6 ps    1,140     0      77%
+top-band-1 D      ce8bab2   finish      0.0 ps     0          +7.2 ps    \-        0      77%
 ================  ========  ==========  =========  =========  =========  ========  =====  ====================
 
 top-floorplan-1 found the RTL paths that the top's second RTL pass
@@ -85,6 +91,12 @@ top run that reached every check. It met setup and hold at every corner
 and failed only on four M6 spacing markers at tile pins in drc, which now
 stand in ``signoff/pending`` beside the port buffers and the router's
 markers.
+top-band-1 adds the cache band under the tiles, a buffer of the top's at
+every switching cache port, in four trials whose last (D) is the layout
+that the third ``make signoff`` rebuilds. Its overflow is that of the
+router's first global route, which detailed routing clears. top-rows-1
+takes the rows out of the channels, and the tile's pin change of
+tile-pins-1 leaves the top's router with no violation at a tile pin.
 
 3 Across the levels
 ===================
