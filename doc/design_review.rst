@@ -10,7 +10,12 @@ Biak-IDW design review
 The Biak-IDW architecture was reviewed twice against the Biak-IDW
 requirements before design work, by working concrete cases through the
 plan. The findings of the first review are DR-1 to DR-12,
-and those of the second are IR2-1 to IR2-6. Each row gives the failing case,
+and those of the second are IR2-1 to IR2-6. The cache band under the tiles
+changed the floorplan, and the requirements and the specification's
+floorplan and clocking sections were reviewed again in the same way. Its
+findings are CB-1 to CB-5, and the review found the outline, the band's
+row count, the track count at the pins, the input setup, the hold at the
+tiles' cache inputs, the drop shares and the taps to hold. Each row gives the failing case,
 its severity, the fix now in the specification (or the reason for none), and
 the test or run that covers it, with its state. Bench runs are named as
 ``tile:NAME`` for the tile's testbench (``make sim-tile``) and ``top:NAME``
@@ -252,3 +257,68 @@ The findings are listed below.
      - The first synthesis run record (tile-synth-1): 41,189 cells against
        the ceiling of 76,000, with four lanes. The build of run record
        tile-signoff-2 synthesizes 41,674
+   * - CB-1
+     - Setup at the tiles' cache outputs. At 350 ps, ``sc_wr_addr`` missed by
+       41 ps at routing with the tiles clocked 37 ps late. The derivation of
+       the 410 ps output budget from additive terms (320 + 25 + 40 + 20)
+       left 5 ps, and read against the trial it left -1 ps, because the
+       trials' output misses included an output-only term (hold cells).
+     - Serious
+     - The cache budgets are derived from the top's trials instead of from
+       additive terms (specification, section 13): 380 ps in and 410 ps out,
+       30 and 60 ps beyond the trials' misses, with the tiles clocked about
+       20 ps late.
+     - Record top-band-1 (trial D: the flow's own setup met at every stage
+       after the tree, flat timing passes at every mode and corner, a
+       timing-only sign-off meets setup by 21.7 ps), and the top's whole run
+       in ``make signoff``
+   * - CB-2
+     - Hold at the top's cache outputs is not met by construction. The
+       specification gave only maximum budgets for the cache ports, and the
+       buffer at the tile clock pin gives about 8 ps at FF, not 20. An
+       output more than 8 ps short at FF keeps a repair cell, which costs
+       about 25 ps of setup at SS. The same 8 ps comes off hold at the tile
+       inputs fed by top registers (``qd_``, ``cfg_pitch``).
+     - Moderate
+     - The tile's hold budgets (inputs taken 30 ps early, outputs held 30 ps
+       late, from the tile's mean arrival) are now stated in section 13,
+       with the 8 ps that the clock-pin buffer takes from them at FF. Hold
+       at the cache outputs is met by the tile's margin, the clock-pin
+       buffer and repair cells, 265 of them in trial D against 550 without
+       the buffer. The cells' setup cost is inside the 21.7 ps that D met.
+     - Record top-band-1 (hold cells by endpoint group), flat timing (hold
+       +7.4 ps at FF in trial D), and the top's whole run in ``make
+       signoff``
+   * - CB-3
+     - Section 8.4 said the cache budgets stayed at 350 ps with 30 ps for
+       buffer, wire and skew, which section 13 contradicts, cited a hold
+       margin that section 13 did not state, and said the buffer only helps
+       hold, ignoring the clock-pin buffer.
+     - Moderate
+     - Section 8.4 now refers to section 13, which states the setup and hold
+       budgets and the net effect of both buffers.
+     - Specification, sections 8.4 and 13
+   * - CB-4
+     - The tile step (141.696 um, 52.48 times 2.7 um) puts the band's M5
+       straps at a different place under each tile, 0 to 1.728 um from their
+       place under tile 0, so the straps' union covers about 44% of the M5
+       columns under some tile. Where a strap lies over an M5 pin's column,
+       the straight run from port through buffer to pin is blocked.
+     - Moderate
+     - None in the floorplan. Every such net takes a jog of about one strap
+       width, and the router completes every cache net with no violation.
+       A step on a 10.8 um grid (140.40 um) would align the straps but leave
+       9.07 um channels and moves the outline again.
+     - Record top-band-1 (router violations 0 in every trial), and the
+       routing and DRC checks of the top's whole run
+   * - CB-5
+     - The band may hold no M6 strap of one rail. With VSS's M6 straps at
+       4.86 + 5.4n um, the band's VSS M5 straps would be 4.32 um stubs fed
+       only along the rails from the channels, up to 65.7 um away.
+     - Moderate
+     - The case does not arise: the top's M6 straps of VDD and VSS stand
+       0.513 and 0.897 um above the core's south edge, both inside the
+       band's rows, and the specification now states their offsets
+       (section 10). The routed top has both straps across the whole band.
+     - The grid and IR checks of the top's whole run in ``make signoff``,
+       and ``make ir-maps`` for the band's cells

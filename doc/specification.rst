@@ -708,11 +708,9 @@ covers the band as it covers the north band: M5 straps at 2.7 um, M6 at
 5.4 um, M7 at 2.7 um, and M8 and M9 over the whole die. The buffers draw
 little current, so the band adds no drop of note.
 
-A buffer adds about 10 ps at the fast corner to every input, which only
-helps hold at the tiles' cache inputs. The tile already closes hold with
-its cache inputs taken 30 ps early (section 13). For setup, the tile's cache
-budgets are 350 ps against the top's 320 ps, and the 30 ps between them
-carry the top's buffer, its 4 um of wire and the skew between the levels.
+The buffers' effect on the tiles' cache budgets is derived in section 13.
+Each rail has one M6 strap in the cache band (section 10), which ties the
+band's rails and M5 straps to the M7 and M8 straps above.
 
 8.5 RTL freeze
 --------------
@@ -834,13 +832,18 @@ Layer  Use                             Pitch       Where
 =====  ==============================  ==========  =============================
 M1     rails                           0.54 um     every row, both levels
 M2     rails                           0.54 um     every row, both levels
-M5     straps                          2.7 um      band and channels, and tiles
-M6     straps                          5.4 um      band and channels, and tiles
-M7     straps, the tile's supply pins  2.7 um      band and channels
+M5     straps                          2.7 um      bands and channels, and tiles
+M6     straps                          5.4 um      bands and channels, and tiles
+M7     straps, the tile's supply pins  2.7 um      bands and channels
 M7     straps, the tile's supply pins  5.4 um      tiles
 M8     straps, 1.6 um wide             5.2 um      whole die
 M9     straps, 1.6 um wide             5.2 um      whole die
 =====  ==============================  ==========  =============================
+
+The top's M6 straps of VDD start 0.513 um and those of VSS 0.897 um above
+the core's south edge, so each rail has one M6 strap in the cache band,
+which is 2.16 um of rows above that edge. The band's M1 and M2 rails reach
+it through the M5 straps.
 
 The tile's M5 and M7 straps stand at half the pitch first planned. At the
 wider pitch the tile's drop was 0.85% against its 0.5%, with a hot spot over
@@ -996,15 +999,26 @@ every port, in ``shift``                                   3.0 ns  3.0 ns  the t
 =========================================================  ======  ======  ======================================================================================
 
 The cache budgets are set by the band under the tiles (section 8.4). Every
-cache port passes a buffer of the top's, about 25 ps at SS. The top's 5%
-derates act on its whole tree, whose uncommon part between a band register
-and a tile register is over 600 ps, so a crossing loses about 40 ps more
-than inside the tile alone. The top clocks the tiles about 20 ps late
-(section 11), which the inputs gain and the outputs lose. The inputs
-therefore need 320 + 25 + 40 - 20 = 365 ps and keep 380 ps, and the outputs
-need 320 + 25 + 40 + 20 = 405 ps and keep 410 ps. At 350 ps each way, the top's layout missed setup by 12
-ps at ``sc_wr_ready`` and by up to 41 ps at ``sc_wr_addr`` (record
-top-band-1).
+cache port passes a buffer of the top's, about 25 ps at SS and 10 ps at FF.
+The top's budgets count from the mean arrival of the band's registers, and
+its 5% derates act on the tile's whole clock path from the top's root,
+which an analysis of the tile alone does not see. The budgets were
+therefore set from the top's trials (record top-band-1). At 350 ps each way
+and with the tiles clocked as the tree left them, the inputs missed setup
+by 12 ps (``sc_wr_ready``) and hold at the outputs took 550 repair cells.
+With the tiles clocked about 37 ps later, the outputs missed setup by 34 ps
+(``sc_wr_addr``). The inputs keep 380 ps and the outputs 410 ps, 30 and 60
+ps more than before, and the top clocks the tiles about 20 ps late (section
+11). With these the top met setup by 21.7 ps and hold by 0.8 ps in a
+timing-only sign-off, with 265 repair cells left on the cache outputs.
+
+Hold is budgeted at every port but the handshake outputs and
+``rst_sync_n``: inputs are taken 30 ps early and outputs must hold 30 ps
+late, counted from the tile's mean clock arrival. The top reaches the tile
+clock pins over a spread of about 25 ps, and flat timing reads hold a few
+ps worse than the tile alone. The buffer at the tile clock pin moves the
+tile's registers about 8 ps later at FF, which the cache inputs, ``qd_``
+and ``cfg_pitch`` give up from these 30 ps.
 
 The tightest tile inputs are ``sc_rd_ready`` and ``sc_wr_ready``. They leave
 714 - 380 - 21 = 313 ps to reach the request registers, the write-back queue
