@@ -24,6 +24,10 @@ picture-top: $(TOP_DIR)/final.odb
 	@QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(KIT_LEFS) $(TILE_LEF)" FLOW_DEF=$(TOP_DIR)/final.def \
 	  FLOW_IMAGE=doc/images/biak_idw.png FLOW_IMAGE_RESOLUTION=0.8 FLOW_IMAGE_HIDE="V7 M8 V8 M9" openroad -exit flow/lib/picture.tcl \
 	  > $(TOP_DIR)/logs/picture.log 2>&1 || { tail -20 $(TOP_DIR)/logs/picture.log; exit 1; }
+	@QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(KIT_LEFS) $(TILE_LEF)" FLOW_DEF=$(TOP_DIR)/final.def \
+	  FLOW_IMAGE=doc/images/biak_idw_band.png FLOW_IMAGE_RESOLUTION=0.03 FLOW_IMAGE_AREA="545 0 590 9" \
+	  FLOW_IMAGE_HIDE="V6 M7 V7 M8 V8 M9" openroad -exit flow/lib/picture.tcl \
+	  > $(TOP_DIR)/logs/picture_band.log 2>&1 || { tail -20 $(TOP_DIR)/logs/picture_band.log; exit 1; }
 
 # ==================================================================
 # Bump sources for the drop analysis

@@ -24,4 +24,8 @@ set options {}
 foreach layer $hidden {
   lappend options -display_option [list Layers/$layer false]
 }
+# A window of the die, x0 y0 x1 y1 in microns, in place of the whole die
+if {[info exists ::env(FLOW_IMAGE_AREA)]} {
+  lappend options -area $::env(FLOW_IMAGE_AREA)
+}
 save_image -resolution $resolution -display_option {Instances/Physical/* false} {*}$options $::env(FLOW_IMAGE)
