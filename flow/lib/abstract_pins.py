@@ -18,11 +18,14 @@ args = parser.parse_args()
 # Layer spacing
 # ==================================================================
 
-# The larger of the plain spacing and the spacing table's widest entry, since
-# an obstruction counts as a wide shape (72 nm on M5 against 24 nm)
+# The largest of the plain spacing, the spacing table's widest entry (an
+# obstruction counts as a wide shape: 72 nm on M5 against 24 nm) and the
+# end-of-line spacings and keep-outs (31 nm on M3), since a top wire may end
+# on a pin's inner end, right before the obstruction
 spacing = {}
 layer = None
 in_table = False
+end_of_line = re.compile(r"(?:ENDOFLINE|WITHIN|ENDTOEND|EOLKEEPOUT|EXTENSION)((?:\s+[0-9.]+)+)")
 with open(args.tech) as tech:
     for line in tech:
         words = line.split("#")[0].split()
@@ -40,6 +43,10 @@ with open(args.tech) as tech:
             spacing[layer] = max([spacing.get(layer, 0.0)] + values)
             if words[-1] == ";":
                 in_table = False
+        elif layer is not None:
+            for match in end_of_line.finditer(line.split("#")[0]):
+                values = [float(word) for word in match.group(1).split()]
+                spacing[layer] = max([spacing.get(layer, 0.0)] + values)
 
 # ==================================================================
 # Pins and obstructions
@@ -143,5 +150,6 @@ output.extend(lines[obs_end:])
 with open(args.out, "w") as target:
     target.write("\n".join(output) + "\n")
 
-print(f"abstract_pins: {sum(len(shapes) for shapes in pins.values())} pin shapes, "
+print(f"abstract_pins: cut back by " + ", ".join(f"{name} {spacing[name]:.3f}" for name in sorted(pins)) + " um, "
+      f"{sum(len(shapes) for shapes in pins.values())} pin shapes, "
       f"{cut} obstructions cut back, {kept} obstruction rectangles written")
