@@ -11,8 +11,9 @@
 #   1  the tile's layout, views and GDS
 #   2  the tile's sign-off (4 cores)  |  the top's layout on the tile's views
 #                                     |  (8 threads), then the tile's own checks
-#   3  the top's sign-off (4 cores)   |  the top's own checks and flat timing
-#   4  the drop of every tile instance and its maps, from both sign-off runs
+#   3  the top's sign-off (4 cores)   |  the top's own checks
+#   4  flat timing on both sign-off runs' extractions, and the drop of every
+#      tile instance and its maps
 #
 # SIGNOFF_RECORD=1 makes both sign-off runs write their figures to
 # runs/signoff.csv, for a run after a change that moves them.
@@ -65,15 +66,16 @@ step_wait signoff_tile
 step_wait lane_tile_top
 sed -n '/^\(PASS\|FAIL\)  /p' "$STEP_LOGS/lane_tile_top.log"
 
-# 3  Top sign-off beside the top's own checks; flat timing reads the
-#    tile's sign-off extraction
+# 3  Top sign-off beside the top's own checks
 step_start signoff_top signoff run signoff/biak_idw.toml -j "$jobs" "${record[@]}"
-step_start lane_top lane flat_timing scan_flush_top xcheck_top slvt_top flow_gate_top equiv_top
+step_start lane_top lane scan_flush_top xcheck_top slvt_top flow_gate_top equiv_top
 step_wait signoff_top
 step_wait lane_top
 sed -n '/^\(PASS\|FAIL\)  /p' "$STEP_LOGS/lane_top.log"
 
-# 4  Drop and maps of every tile instance, from both sign-off runs
+# 4  Flat timing reads both levels' sign-off extractions, which exist only
+#    now; drop and maps of every tile instance, from both sign-off runs
+step flat_timing make flat-timing
 step ir_instances make ir-instances
 step ir_maps make ir-maps
 
