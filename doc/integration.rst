@@ -123,18 +123,19 @@ Pins                                          Edge    Layers   Placement
 The tile routes signals on M2 to M6 and clocks on M5 and M6. Its supply
 pins are its M7 straps, and M7 carries no signal in the tile.
 
-2.3 Floorplan change under way
-------------------------------
+2.3 Cache band and pin edges
+----------------------------
 
-The floorplan is being changed, so the die's height and the position of
-the tile row will change. A band of rows for the cache ports' buffers is
-added between the die's south edge and the tile row, about 8 rows with a
-gap of about 4 rows above them. Each cache port gets a top-level
-``BUFx2_ASAP7_75t_L`` in the column of its port and tile pin. The tile's
-pins on its north and south edges become 0.5 um long, and a strip of
-0.3 um along those edges is kept free of the tile's own routing. The rows
-in the channels are removed. The pin sides and layers above stay as they
-are.
+A band of 8 rows for the cache ports' buffers lies between the die's south
+margin and the tile row, with a gap of 4 rows under the tiles. Each
+switching cache port has a top-level ``BUFx2_ASAP7_75t_L`` in the column of
+its port and tile pin, 9,000 in all. The 576 constant cache outputs have
+none. The tile's pins on its north and south edges are 0.5 um long, and a
+strip of 0.3 um along those edges is kept free of the tile's own routing,
+so a parent's wire lands on a pin's outer end. The tile's abstract has its
+obstructions cut back from every pin by the pin layer's spacings,
+end-of-line rules included. The channels between the tiles hold no rows.
+The die is 1,126.224 x 141.480 um (run top-signoff-6).
 
 
 3 Clocks and port budgets
@@ -244,7 +245,8 @@ pitch over the whole die (``flow/biak_idw/grid.tcl``), and the chip's bumps
 must follow this grid. ``make bumps-top`` writes the points from the
 floorplan into ``signoff/biak_idw_bumps.toml``, and
 ``make check-bumps-top`` fails when the floorplan would change them. For
-the floorplan of run top-signoff-5 the file holds 66 VDD and 44 VSS bumps.
+the floorplan of run top-signoff-6 sign-off read 1,725 VDD and 1,130 VSS
+feed points from it.
 
 The static drop limit is 3% per rail at 1.25 times the power-virus power,
 which is 2.4% at the virus power. It is shared out as 1.9% at the top and
@@ -259,10 +261,15 @@ times it), and a map of each instance and rail in 5 um bins under
 ==============================  ===================  ==============
 Figure                          Value                Run
 ==============================  ===================  ==============
-Tile's own drop, virus power    0.37%                tile-signoff-6
-Top's own drop, virus power     0.61%                top-signoff-5
-Worst instance, 1.25x virus     1.23% (u_tile7 VDD)  top-signoff-5
+Tile's own drop, virus power    0.29%                tile-signoff-7
+Top's own drop, virus power     0.41%                top-signoff-6
+Worst instance, 1.25x virus     0.87% (u_tile0 VSS)  top-signoff-6
 ==============================  ===================  ==============
+
+``make ir-maps`` draws each instance's map and lists the hot spots by the
+rule of the specification (record ir-hotspots-1). The spots lie over each
+tile's input stage on its north edge and at single clock leaves, all far
+inside the limits, and none has been cleared yet.
 
 
 6 Scan
@@ -311,16 +318,16 @@ the rest (sections 4 and 10).
 ============
 
 The tile is signed off and the top is not. The items below are open in
-the README's status and in ``signoff/pending``.
+the README's status.
 
-- Four M6 spacing markers in the top's DRC where a top wire meets the pin
-  of ``sc_rt_data`` bit 159 at the tiles' south edge, and 238 router
-  markers where top wires end on tile pins (run top-signoff-5). The
-  tile's pin and edge strip of section 2.3 are meant to remove both.
-- The 9,576 cache ports are wired straight to the tile pins with no
-  top-level buffer. The buffer band of section 2.3 is meant to close it.
-- The channel rows have no taps at the early check. They are removed by
-  the change of section 2.3.
+- The top's whole run of the third ``make signoff`` (run top-signoff-6)
+  failed only on 160 end-of-line markers on M3 where top wires end on the
+  inner end of tile pins. The tile's abstract is now cut back from its pins
+  by M3's end-of-line distances, and the top rebuilt on it passed the
+  routing, slack and electrical checks. A whole run of the top on that
+  abstract decides the top's sign-off.
+- Hot spots by the specification's rule over each tile's input stage are
+  not cleared (record ir-hotspots-1).
 - The hand-off's SPEF is the finish stage's extraction. The kit's
   technology LEF gives the cut layers no resistance, so it counts none,
   while sign-off extracts the same layout again with the kit's via
