@@ -35,6 +35,8 @@ tile-signoff-4    6f26543   sign-off    +13.4 ps   0          -9.6 ps    0      
 tile-signoff-5    d46b785   sign-off    +13.4 ps   0          +9.1 ps    0         0      9,885 um2, 72%
 tile-signoff-6    98eedd0   sign-off    +13.4 ps   0          +9.1 ps    0         0      9,885 um2, 72%
 tile-pins-1       ce8bab2   finish      met        0          +9.1 ps    0         0      9,956 um2, 72%
+tile-signoff-7    ce8bab2   sign-off    +31.4 ps   0          +9.1 ps    0         0      9,904 um2, 72%
+tile-signoff-8    0734c1f   sign-off    +31.4 ps   0          +9.1 ps    0         0      9,904 um2, 72%
 ================  ========  ==========  =========  =========  =========  ========  =====  ====================
 
 tile-signoff-1 failed on port buffers, IR drop (0.85% against 0.5%) and a
@@ -72,6 +74,8 @@ top-band-1 A      264d2fd   finish      -12.1 ps   -0.057 ns  +6.8 ps    \-     
 top-band-1 B      264d2fd   finish      -33.6 ps   \-         +8.1 ps    \-        0      77%
 top-band-1 C      ce8bab2   finish      0.0 ps     0          +5.6 ps    1,140     0      77%
 top-band-1 D      ce8bab2   finish      0.0 ps     0          +7.2 ps    \-        0      77%
+top-signoff-6     ce8bab2   sign-off    +21.7 ps   0          +0.8 ps    \-        160    6,203 um2, 77%
+top-signoff-7     0734c1f   sign-off    +10.2 ps   0          +3.4 ps    \-        0      6,278 um2, 77%
 ================  ========  ==========  =========  =========  =========  ========  =====  ====================
 
 top-floorplan-1 found the RTL paths that the top's second RTL pass
@@ -97,6 +101,10 @@ that the third ``make signoff`` rebuilds. Its overflow is that of the
 router's first global route, which detailed routing clears. top-rows-1
 takes the rows out of the channels, and the tile's pin change of
 tile-pins-1 leaves the top's router with no violation at a tile pin.
+top-signoff-6, inside the third ``make signoff``, failed only on 160
+end-of-line markers at the tiles' M3 pin ends. top-signoff-7, inside the
+fourth, says SIGNOFF PASS beside tile-signoff-8, with every own script
+passing in the same run (final timing in final-timing-1).
 
 3 Across the levels
 ===================
