@@ -317,15 +317,12 @@ the rest (sections 4 and 10).
 8 Open items
 ============
 
-The tile is signed off and the top is not. The items below are open in
-the README's status.
+Both levels are signed off in one ``make signoff`` (runs tile-signoff-8
+and top-signoff-7, commit 0734c1f). The items below stay open.
 
-- The top's whole run of the third ``make signoff`` (run top-signoff-6)
-  failed only on 160 end-of-line markers on M3 where top wires end on the
-  inner end of tile pins. The tile's abstract is now cut back from its pins
-  by M3's end-of-line distances, and the top rebuilt on it passed the
-  routing, slack and electrical checks. A whole run of the top on that
-  abstract decides the top's sign-off.
+- The top's hold margin (+3.4 ps) and flat setup margin (+0.67 ps) are
+  thin, and the balance at the cache ports moves with each rebuild of the
+  top's tree.
 - Hot spots by the specification's rule over each tile's input stage are
   not cleared (record ir-hotspots-1).
 - The hand-off's SPEF is the finish stage's extraction. The kit's
