@@ -833,7 +833,8 @@ Layer  Use                             Pitch       Where
 M1     rails                           0.54 um     every row, both levels
 M2     rails                           0.54 um     every row, both levels
 M5     straps                          2.7 um      bands and channels, and tiles
-M6     straps                          5.4 um      bands and channels, and tiles
+M6     straps                          5.4 um      bands and channels
+M6     straps, 21 pairs                5.275 um    tiles
 M7     straps, the tile's supply pins  2.7 um      bands and channels
 M7     straps, the tile's supply pins  5.4 um      tiles
 M8     straps, 1.6 um wide             5.2 um      whole die
@@ -853,6 +854,24 @@ band's M5 and M7 pitch was halved likewise, which took the band's cells from
 the denser M7 costs no track. Hot spots are cleared with added straps and
 vias and by spreading clock buffers, and the top's grid pitch is never
 thinned.
+
+Two changes to the tile answer the hot spots that the rule below found in
+the layouts of record ir-hotspots-1 (record ir-hotspots-2):
+
+- The tile's M6 pitch is chosen so that 21 pairs span the core, with about
+  0.37 um between the outer straps and the core's south and north edges.
+  At 5.4 um the last pair stood 3.4 um below the north edge, and the rows of
+  the input stage above it hung from the M5 straps alone. The extra pair
+  gives up 13 of the tile's 1,704 M6 tracks (278 against 265).
+- Every clock buffer and clock gate of the tile stands centred under a pair
+  of M5 straps (section 11), so that its current, the largest of any cell,
+  reaches the straps through the via stacks beside it and not along the
+  rails.
+
+A third change, M5 straps of 0.216 um in place of 0.12 um in the tile,
+cleared every spot in a trial but gave up 192 more M5 tracks, cost the tile
+13 ps of setup and left flat timing 12.8 ps short at the cache inputs, so
+it was not kept (record ir-hotspots-2).
 
 Each tile instance sits at a different offset to the bumps, so its figure
 differs. The script of ``make ir-instances`` adds the top's drop at each
@@ -922,7 +941,11 @@ The render clock enters at the north centre. The top's tree is balanced to
 the eight tile clock pins, counting each tile's insertion delay from its
 timing view, and to the band's flops, so the FIFO output registers and the
 tiles' input registers are clocked together. Each tile builds its own tree
-under a skew bound of 25 ps, with clock wires on M5 and M6. In the build of
+under a skew bound of 25 ps, with clock wires on M5 and M6. Once the tree
+is built, each of the tile's clock buffers and clock gates is moved within
+its row to the site nearest the centre of the closest pair of M5 supply
+straps where no other fixed cell stands, and fixed there, and the other
+cells are legalised around it (section 10). In the build of
 run record tile-signoff-2 the tile's tree reaches its 15,364 sinks through
 986 buffers with 15.1 ps of skew and 279 to 295 ps of insertion delay. The
 fabric clock has a small local tree at the AHB slave. ``scan_en`` reaches its

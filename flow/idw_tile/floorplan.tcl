@@ -154,12 +154,22 @@ define_pdn_grid -name core -pins M7
 add_pdn_stripe -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
+# M6 pairs (VDD centred 0.513 um above the core's south edge, VSS 0.384 um
+# above it) span the core with about 0.37 um to its south and north edges:
+# at a pitch of 5.4 the last pair stood 3.4 um below the north edge, and the
+# input stage under it dropped the most of the tile (specification, section
+# 10). 21 pairs close that gap, at a pitch of about 5.28 um.
+set grid_m6_pairs  21
+set core_height    [expr {double([[$block_db getCoreArea] dy]) / $dbu}]
+set grid_m6_pitch  [expr {floor(($core_height - 2 * 0.513 - 0.384) / ($grid_m6_pairs - 1) * 1000) / 1000.0}]
+puts [format "floorplan: %d M6 strap pairs at a pitch of %.3f um" $grid_m6_pairs $grid_m6_pitch]
+
 # Mesh over the rows, and M7 straps as the pins that the top joins from M8.
 # At pitches of 5.4 on M5 and 10.8 on M7 the virus drop reached 0.85%, mostly
 # in the V5 and V6 cuts, so M5 and M7 run at half those pitches. M7 carries
 # no signal in the tile.
 add_pdn_stripe -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 0.300
-add_pdn_stripe -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -layer M6 -width 0.288 -spacing 0.096 -pitch $grid_m6_pitch -offset 0.513
 add_pdn_stripe -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4  -offset 2.7
 
 add_pdn_connect -layers {M1 M2}

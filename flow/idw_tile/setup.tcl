@@ -83,6 +83,9 @@ set cts_root_buffer         BUFx12_ASAP7_75t_L
 set cts_buffers             {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_max_skew            25
 set cts_hold_margin         10
+# Clock cells stand under the supply straps of this layer
+set clock_strap_layer       M5
+set clock_gate_pattern      ICGx*
 
 # ==================================================================
 # Routing
