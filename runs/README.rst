@@ -37,6 +37,7 @@ tile-signoff-6    98eedd0   sign-off    +13.4 ps   0          +9.1 ps    0      
 tile-pins-1       ce8bab2   finish      met        0          +9.1 ps    0         0      9,956 um2, 72%
 tile-signoff-7    ce8bab2   sign-off    +31.4 ps   0          +9.1 ps    0         0      9,904 um2, 72%
 tile-signoff-8    0734c1f   sign-off    +31.4 ps   0          +9.1 ps    0         0      9,904 um2, 72%
+tile-signoff-9    8a1ddd7   sign-off    +29.1 ps   0          +8.6 ps    0         0      9,907 um2, 72%
 ================  ========  ==========  =========  =========  =========  ========  =====  ====================
 
 tile-signoff-1 failed on port buffers, IR drop (0.85% against 0.5%) and a
@@ -52,6 +53,8 @@ layout, slack included, and failed on four checks whose constraint audit
 ran out of its 60 minutes while the machine also ran the top's layout.
 tile-signoff-6, the second inside one ``make signoff``, with three times
 the time-outs, said SIGNOFF PASS: the audit ended after about 53 minutes.
+tile-signoff-9 is the tile of the fifth ``make signoff``, with 21 M6 pairs
+and its clock cells under the M5 strap pairs (record ir-hotspots-2).
 
 2 Top
 =====
@@ -76,6 +79,7 @@ top-band-1 C      ce8bab2   finish      0.0 ps     0          +5.6 ps    1,140  
 top-band-1 D      ce8bab2   finish      0.0 ps     0          +7.2 ps    \-        0      77%
 top-signoff-6     ce8bab2   sign-off    +21.7 ps   0          +0.8 ps    \-        160    6,203 um2, 77%
 top-signoff-7     0734c1f   sign-off    +10.2 ps   0          +3.4 ps    \-        0      6,278 um2, 77%
+top-signoff-8     8a1ddd7   sign-off    +32.5 ps   0          +6.0 ps    \-        0      6,286 um2, 77%
 ================  ========  ==========  =========  =========  =========  ========  =====  ====================
 
 top-floorplan-1 found the RTL paths that the top's second RTL pass
@@ -104,7 +108,12 @@ tile-pins-1 leaves the top's router with no violation at a tile pin.
 top-signoff-6, inside the third ``make signoff``, failed only on 160
 end-of-line markers at the tiles' M3 pin ends. top-signoff-7, inside the
 fourth, says SIGNOFF PASS beside tile-signoff-8, with every own script
-passing in the same run (final timing in final-timing-1).
+passing in the same run (final timing in final-timing-1). top-signoff-8,
+inside the fifth, says SIGNOFF PASS on the tile of tile-signoff-9, whose
+grid and clock cells answer the hot spots of ir-hotspots-1 (record
+ir-hotspots-2), with every own script passing and the final timing in
+final-timing-2. The release runs on the same layouts are in record
+release-1.
 
 3 Across the levels
 ===================
@@ -119,4 +128,7 @@ the virus power, against 3%. In the second ``make signoff`` (commit
 98eedd0, record top-signoff-5) flat timing met setup by 6.88 ps at SS and
 hold by 5.72 ps at FF, and the drop of every instance was at most 1.23%
 (u_tile7, VDD) once the script read the tiles' power from the top's drop
-analysis itself.
+analysis itself. In the fifth (commit 8a1ddd7, record top-signoff-8) flat
+timing met setup by 19.75 ps at SS and hold by 8.96 ps at FF, and the
+worst instance read 0.80% (u_tile0, VSS) at 1.25 times the power; the maps
+and hot spots are in record ir-hotspots-2.
