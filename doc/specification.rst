@@ -805,18 +805,18 @@ the next table shows, with the results so far.
 =====  ====================  ============================  =============================================
 Level  Share at virus power  At 0.70 V (typical corner)    Result at virus power
 =====  ====================  ============================  =============================================
-Top    1.9%                  13.3 mV                       1.55% worst rail, estimate (top-grid-1)
-Tile   0.5%                  3.5 mV                        0.35% worst rail, sign-off (tile-signoff-2)
+Top    1.9%                  13.3 mV                       0.41% worst rail, sign-off (top-signoff-8)
+Tile   0.5%                  3.5 mV                        0.26% worst rail, sign-off (tile-signoff-9)
 Sum    2.4%                  16.8 mV
 =====  ====================  ============================  =============================================
 
-The tile draws 35.5 mW at the typical corner in the workload, about 2.5
-W/mm2 over its outline, so the eight tiles draw about 0.28 W. The top's
-figure is the router's own analysis on the placed top with a uniform tile
-power and an activity of 0.5 in the band, not the sign-off analysis, which
-has not been run at the top. Its worst point is a clock gate that drives
-about 650 clock pins before the tree is built, and the band's cells read
-1.02% at worst.
+The tile draws 36.6 mW at the typical corner in the workload
+(tile-signoff-9), about 2.6 W/mm2 over its outline, so the eight tiles draw
+about 0.29 W. The first estimate of the top, the router's own analysis on
+the placed top with a uniform tile power and an activity of 0.5 in the
+band, read 1.55% (record top-grid-1); sign-off's analysis of the routed top
+reads 0.41%. The sum for each tile instance is given by ``make
+ir-instances`` below.
 
 Each rail has bumps on its own 50 um grid over the whole outline. The VDD
 grid starts 25 um in from the die's lower-left corner, and the VSS grid is

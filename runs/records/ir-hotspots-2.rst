@@ -144,6 +144,33 @@ u_tile7   VSS   4.35       3.99      0.78            0.71           4           
 biak_idw  VSS   2.85       2.88      0.51            0.52           0             0
 ========  ====  =========  ========  ==============  =============  ============  ===========
 
+The table of ``make ir-maps`` for the layouts after the change follows, with
+the worst point of each instance and rail in the top's coordinates and its
+distance to the centre of the nearest bump of the rail.
+
+========  ====  =====  ====  ========  =======  ======  =====  =======
+Instance  Rail  mV 1x  % 1x  mV 1.25x  % 1.25x  x um    y um   Bump um
+========  ====  =====  ====  ========  =======  ======  =====  =======
+u_tile0   VDD   4.10   0.59  5.12      0.73     35.2    7.8    19.3
+u_tile1   VDD   4.09   0.58  5.11      0.73     176.8   7.8    15.3
+u_tile2   VDD   4.13   0.59  5.16      0.74     318.5   7.8    16.3
+u_tile3   VDD   4.09   0.58  5.11      0.73     460.2   7.8    21.4
+u_tile4   VDD   4.10   0.59  5.12      0.73     601.9   7.8    28.6
+u_tile5   VDD   4.00   0.57  5.00      0.71     743.6   7.8    23.9
+u_tile6   VDD   3.99   0.57  4.99      0.71     885.3   7.8    17.8
+u_tile7   VDD   4.21   0.60  5.26      0.75     1027.0  7.8    15.1
+biak_idw  VDD   1.79   0.26  2.24      0.32     548.4   133.1  24.3
+u_tile0   VSS   4.49   0.64  5.61      0.80     35.6    7.6    46.8
+u_tile1   VSS   3.87   0.55  4.84      0.69     177.3   7.6    49.4
+u_tile2   VSS   3.87   0.55  4.84      0.69     319.0   7.6    47.3
+u_tile3   VSS   3.93   0.56  4.91      0.70     460.7   7.6    44.7
+u_tile4   VSS   3.99   0.57  4.99      0.71     602.4   7.6    44.0
+u_tile5   VSS   4.04   0.58  5.06      0.72     744.1   7.6    44.1
+u_tile6   VSS   3.98   0.57  4.97      0.71     885.8   7.6    46.0
+u_tile7   VSS   3.99   0.57  4.99      0.71     1027.5  7.6    49.4
+biak_idw  VSS   2.88   0.41  3.60      0.51     548.4   132.8  34.7
+========  ====  =====  ====  ========  =======  ======  =====  =======
+
 The drop of every instance fell on both rails, by 0.15 to 0.16 mV on VDD
 and 0.36 to 0.37 mV on VSS, all from the tile's own part (1.97 to 1.81 mV
 on VDD, 2.01 to 1.64 mV on VSS); the top's drop at each node moved by 0.01
