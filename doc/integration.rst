@@ -61,7 +61,9 @@ replace those lines by the clock's mean arrival at the block's registers.
 
 The drop of every tile instance at the power-virus workload (section 5)
 and the final timing reports are written by ``make signoff`` under
-``build/hier/`` and ``build/signoff/``, beside the hand-off.
+``build/hier/`` and ``build/signoff/``, beside the hand-off. The hand-off
+of release 1.0 was made and checked on the layouts of record top-signoff-8
+(record release-1).
 
 
 2 Floorplan and pins
@@ -135,7 +137,7 @@ strip of 0.3 um along those edges is kept free of the tile's own routing,
 so a parent's wire lands on a pin's outer end. The tile's abstract has its
 obstructions cut back from every pin by the pin layer's spacings,
 end-of-line rules included. The channels between the tiles hold no rows.
-The die is 1,126.224 x 141.480 um (run top-signoff-6).
+The die is 1,126.224 x 141.480 um (run top-signoff-8).
 
 
 3 Clocks and port budgets
@@ -191,7 +193,9 @@ Tile ports (render_clk, ``func``)                       Input      Output
 ``cfg_pitch``                                           300 ps     \-
 ``rst_sync_n``                                          200 ps     \-
 ``ev_`` events                                          \-         400 ps
-``sc_`` cache port                                      350 ps     350 ps
+``sc_`` cache inputs                                    380 ps     \-
+``sc_rd_valid``, ``sc_wr_valid``                        \-         350 ps
+``sc_`` cache addresses, masks and data                 \-         410 ps
 ``scan_en``, ``scan_mode``, ``scan_in`` / ``scan_out``  300 ps     340 ps
 every port in ``shift``                                 3.0 ns     3.0 ns
 ======================================================  =========  ==========
@@ -245,7 +249,7 @@ pitch over the whole die (``flow/biak_idw/grid.tcl``), and the chip's bumps
 must follow this grid. ``make bumps-top`` writes the points from the
 floorplan into ``signoff/biak_idw_bumps.toml``, and
 ``make check-bumps-top`` fails when the floorplan would change them. For
-the floorplan of run top-signoff-6 sign-off read 1,725 VDD and 1,130 VSS
+the floorplan of run top-signoff-8 sign-off read 1,725 VDD and 1,130 VSS
 feed points from it.
 
 The static drop limit is 3% per rail at 1.25 times the power-virus power,
@@ -261,15 +265,55 @@ times it), and a map of each instance and rail in 5 um bins under
 ==============================  ===================  ==============
 Figure                          Value                Run
 ==============================  ===================  ==============
-Tile's own drop, virus power    0.29%                tile-signoff-7
-Top's own drop, virus power     0.41%                top-signoff-6
-Worst instance, 1.25x virus     0.87% (u_tile0 VSS)  top-signoff-6
+Tile's own drop, virus power    0.26% (1.81 mV)      tile-signoff-9
+Top's own drop, virus power     0.41% (2.88 mV)      top-signoff-8
+Worst instance, 1.25x virus     0.80% (u_tile0 VSS)  top-signoff-8
 ==============================  ===================  ==============
 
-``make ir-maps`` draws each instance's map and lists the hot spots by the
-rule of the specification (record ir-hotspots-1). The spots lie over each
-tile's input stage on its north edge and at single clock leaves, all far
-inside the limits, and none has been cleared yet.
+``make ir-maps`` draws each instance's map and writes the table below,
+with the worst point of every instance and rail, at the workload's power
+and at 1.25 times it, in the top's coordinates, and the distance from that
+point to the centre of the nearest bump of the rail. The figures are those
+of the signed-off layouts (record top-signoff-8), and the maps are in
+``doc/images/ir``.
+
+========  ====  =====  ====  ========  =======  ======  =====  =======
+Instance  Rail  mV 1x  % 1x  mV 1.25x  % 1.25x  x um    y um   Bump um
+========  ====  =====  ====  ========  =======  ======  =====  =======
+u_tile0   VDD   4.10   0.59  5.12      0.73     35.2    7.8    19.3
+u_tile1   VDD   4.09   0.58  5.11      0.73     176.8   7.8    15.3
+u_tile2   VDD   4.13   0.59  5.16      0.74     318.5   7.8    16.3
+u_tile3   VDD   4.09   0.58  5.11      0.73     460.2   7.8    21.4
+u_tile4   VDD   4.10   0.59  5.12      0.73     601.9   7.8    28.6
+u_tile5   VDD   4.00   0.57  5.00      0.71     743.6   7.8    23.9
+u_tile6   VDD   3.99   0.57  4.99      0.71     885.3   7.8    17.8
+u_tile7   VDD   4.21   0.60  5.26      0.75     1027.0  7.8    15.1
+biak_idw  VDD   1.79   0.26  2.24      0.32     548.4   133.1  24.3
+u_tile0   VSS   4.49   0.64  5.61      0.80     35.6    7.6    46.8
+u_tile1   VSS   3.87   0.55  4.84      0.69     177.3   7.6    49.4
+u_tile2   VSS   3.87   0.55  4.84      0.69     319.0   7.6    47.3
+u_tile3   VSS   3.93   0.56  4.91      0.70     460.7   7.6    44.7
+u_tile4   VSS   3.99   0.57  4.99      0.71     602.4   7.6    44.0
+u_tile5   VSS   4.04   0.58  5.06      0.72     744.1   7.6    44.1
+u_tile6   VSS   3.98   0.57  4.97      0.71     885.8   7.6    46.0
+u_tile7   VSS   3.99   0.57  4.99      0.71     1027.5  7.6    49.4
+biak_idw  VSS   2.88   0.41  3.60      0.51     548.4   132.8  34.7
+========  ====  =====  ====  ========  =======  ======  =====  =======
+
+Every instance carries the same tile map (1.81 mV on VDD, 1.64 mV on VSS)
+and draws the same 36.58 mW, so the top's drop at the instance's node sets
+them apart. u_tile0 is the worst on VSS: its node sees 2.85 mV against 2.23
+to 2.40 mV at the others, with 6 VSS bumps within one tile width of it
+against 8 to 11, as it stands at the die's west end. u_tile7 is the worst
+on VDD, where its node sees 2.41 mV against 2.19 to 2.32 mV. Every worst
+point lies at the same place in the tile, on a rail at its south edge.
+
+The same target lists the hot spots by the rule of the specification
+(section 10). After the tile's grid and clock cells changed (record
+ir-hotspots-2), one spot stays in each instance's VDD map: eight cells on
+one rail at the tile's south edge, around a gated clock leaf of lane 1,
+at 1.80 mV of the tile's own drop against the rule's line of 1.75 mV. No
+spot stands on VSS or in the top's own cells.
 
 
 6 Scan
@@ -317,14 +361,16 @@ the rest (sections 4 and 10).
 8 Open items
 ============
 
-Both levels are signed off in one ``make signoff`` (runs tile-signoff-8
-and top-signoff-7, commit 0734c1f). The items below stay open.
+Both levels are signed off in one ``make signoff`` (runs tile-signoff-9
+and top-signoff-8, commit 8a1ddd7), and the release runs of both levels
+pass on the same layouts (record release-1). The items below stay open.
 
-- The top's hold margin (+3.4 ps) and flat setup margin (+0.67 ps) are
-  thin, and the balance at the cache ports moves with each rebuild of the
-  top's tree.
-- Hot spots by the specification's rule over each tile's input stage are
-  not cleared (record ir-hotspots-1).
+- The balance at the cache ports moves with each rebuild of the top's
+  tree, and both levels add hold delay on the same cache-input paths. The
+  signed-off layouts meet flat setup by 19.75 ps, but a tile with wider M5
+  straps left it 12.81 ps short (record ir-hotspots-2).
+- One hot spot by the specification's rule stays in each instance's VDD
+  map, at the tile's south edge (record ir-hotspots-2).
 - The hand-off's SPEF is the finish stage's extraction. The kit's
   technology LEF gives the cut layers no resistance, so it counts none,
   while sign-off extracts the same layout again with the kit's via
