@@ -937,30 +937,76 @@ is hot by the rule.
 11 Clock tree
 =============
 
-The render clock enters at the north centre. The top's tree is balanced to
-the eight tile clock pins, counting each tile's insertion delay from its
-timing view, and to the band's flops, so the FIFO output registers and the
-tiles' input registers are clocked together. Each tile builds its own tree
+The render clock enters at the north centre. Each tile builds its own tree
 under a skew bound of 25 ps, with clock wires on M5 and M6. Once the tree
 is built, each of the tile's clock buffers and clock gates is moved within
 its row to the site nearest the centre of the closest pair of M5 supply
 straps where no other fixed cell stands, and fixed there, and the other
-cells are legalised around it (section 10). In the build of
-run record tile-signoff-2 the tile's tree reaches its 15,364 sinks through
-986 buffers with 15.1 ps of skew and 279 to 295 ps of insertion delay. The
-fabric clock has a small local tree at the AHB slave. ``scan_en`` reaches its
-loads through a buffer tree at both levels. Flat timing across both levels,
-with every tile's parasitics, is the final word on skew between the levels.
+cells are legalised around it (section 10). The top's tree is balanced to
+the band's registers and to the eight tile clock pins, each counted with
+the insertion delay of the tile's timing view. The fabric clock has a
+small local tree at the AHB slave. ``scan_en`` reaches its loads through a
+buffer tree at both levels.
 
-Balanced that way, the tiles' registers came out ahead of the band's, whose
-mean arrival the port budgets count from. At the cache ports that cost
-setup into the tiles and hold out of them, where 550 hold buffers were
-placed on the tiles' cache outputs (record top-band-1). After the tree is
-built, one ``BUFx4_ASAP7_75t_SL`` is placed in front of each tile's clock pin,
-which moves the tile's registers about 20 ps later at SS. The cache inputs
-gain that in setup and the cache outputs in hold. The tile's cache budgets
-(section 13) give up the same amount on the other side.
+11.1 Clock plan at the tile boundary
+------------------------------------
 
+Port budgets at both levels count from the mean arrival of the clock at a
+level's registers, midway between early and late. The band's registers are
+every render-clock register of the top's own logic, and their mean is the
+reference of the top's port budgets. A tile's offset is the mean arrival at
+its registers less the band's mean, at one corner. The plan sets the offset
+and the spread of the offsets across the eight tiles as follows.
+
+=======  ===============  =========  ================================
+Corner   Offset target    Tolerance  Spread across the eight tiles
+=======  ===============  =========  ================================
+FF       +14 ps           +/- 4 ps   at most 8 ps
+SS       +20 ps           +/- 14 ps  at most 16 ps
+=======  ===============  =========  ================================
+
+The tiles are clocked a little after the band, as release 1.0 had them.
+The tile's cache budgets of section 13 were set at that offset, since the
+tiles' cache inputs have less room for setup than their outputs. The SS
+target follows from the FF one through the tree's delays, which grow by
+about 1.65 times from FF to SS.
+
+The top meets the plan in two steps after its tree is built. The tree
+takes each tile's insertion delay from the tile's timing view, which puts
+the tile pins near the right arrival. Each tile clock pin then gets one
+buffer. Its cell, and the net of the tree that feeds it (any net up the
+pin's own clock path whose driver stands within 120 um), are chosen so
+that the tile's estimated offset at FF comes nearest the target. The
+estimate is the pin's arrival plus the midway insertion delay of the
+tile's fast view, less the band's mean, with the tree's wires estimated
+from the placement. The delay at the pin is therefore sized from the
+target, not set by the cell chosen.
+
+The check ``make clock-arrival`` measures the offsets from both levels'
+sign-off extractions, one corner at a time, and fails outside the table.
+It runs inside ``make signoff``.
+
+11.2 Registers of the pixel-export inputs
+-----------------------------------------
+
+The pixel-export inputs go from their port buffers straight to the input
+skid registers, and through one gate to the distributor's beat registers.
+The timer derates the whole clock path of the capturing register against
+the budget's reference register and removes no common part at a port, so
+an input path must cover about 10% of the tree's latency at FF (some 35
+ps) beyond the budget, the clock uncertainty and the register's hold time.
+Both groups of registers sit behind clock gates, whose own delay and
+branch put them 12 to 16 ps after the mean at FF as the tree leaves them.
+
+After the tree is built, each of the two gates is hung from the net up its
+own clock path that takes its registers nearest to a target offset from
+the registers' mean at FF: 25 ps ahead for the skid registers and 10 ps
+ahead for the beat registers. The step between nets of the tree is about
+15 ps, so the offsets reached are coarser than the targets. The paths from
+the skid registers into the distributor gain the same amount in setup and
+lose it in hold, and the paths from the gates' enables lose it in setup.
+The reports ``cts_balance.txt`` of the top's build give the offsets before
+and after.
 
 12 Test
 =======
@@ -985,11 +1031,15 @@ The top's scan ports carry every tile's chains and then its own, 310 inputs
 and 310 outputs. ``scan_out`` is tied to 0 in the RTL, and the chains are
 stitched in layout.
 
-The tile's chains are stitched again after its clock tree is built. Each
-domain's flops are cut into columns of whole clock leaves, so that most
-links between flops share their whole clock path and only the links between
-leaves need a delay cell for hold. Chains stitched by placement alone needed
-over 9,000 hold buffers in the tile (run record tile-cts-1).
+The chains of both levels are stitched again after the clock tree is
+built. Each domain's flops are cut into columns of whole clock leaves, so
+that most links between flops share their whole clock path. Within a
+column the leaves follow each other from the latest clock arrival at FF to
+the earliest, so that each link between leaves launches no earlier than it
+captures and meets hold on the flop's own clock to output. Chains stitched
+by placement alone needed over 9,000 hold buffers in the tile (run record
+tile-cts-1), and chains by leaf in the order of their places about 440
+(record hold-budget-1).
 
 Clock gates are the kit's ``ICGx1_ASAP7_75t_L`` behind the wrapper
 ``idw_clock_gate``, with the test enable on ``scan_en``. A clock-gated
@@ -1036,12 +1086,22 @@ ps more than before, and the top clocks the tiles about 20 ps late (section
 timing-only sign-off, with 265 repair cells left on the cache outputs.
 
 Hold is budgeted at every port but the handshake outputs and
-``rst_sync_n``: inputs are taken 30 ps early and outputs must hold 30 ps
-late, counted from the tile's mean clock arrival. The top reaches the tile
-clock pins over a spread of about 25 ps, and flat timing reads hold a few
-ps worse than the tile alone. The buffer at the tile clock pin moves the
-tile's registers about 8 ps later at FF, which the cache inputs, ``qd_``
-and ``cfg_pitch`` give up from these 30 ps.
+``rst_sync_n``, with one margin of 28 ps: inputs are taken 28 ps early and
+outputs must hold 28 ps late, counted from the tile's mean clock arrival.
+The margin is set so that the tile pads every path across its edge and the
+top pads none. In the top's timing such a path differs from the tile's own
+by three terms at FF. The timer derates the top's tree up to the tile pin
+(about 250 ps) by 5% each way and removes no common part against a port's
+reference register. The tile's offset from the band (section 11.1) moves
+an input's capture and an output's launch. The band's buffer and wire give
+back at least 10 ps. Release 1.0 shows the sum of the three: with a margin
+of 30 ps its top added hold cells on a tile's cache inputs only where the
+tile's offset at FF exceeded about 20 ps, and on its outputs only where it
+was under about 7 ps. An input therefore asks 10 ps more than the largest
+offset and an output 37 ps less than the smallest. With the offsets of
+section 11.1, 14 +/- 4 ps at FF, both come to 28 ps. The inputs from the
+band's registers (``qd_``, ``cfg_pitch``) and the event outputs share the
+top's tree down to the band and need less, but keep the same margin.
 
 The tightest tile inputs are ``sc_rd_ready`` and ``sc_wr_ready``. They leave
 714 - 380 - 21 = 313 ps to reach the request registers, the write-back queue
