@@ -961,26 +961,32 @@ and the spread of the offsets across the eight tiles as follows.
 =======  ===============  =========  ================================
 Corner   Offset target    Tolerance  Spread across the eight tiles
 =======  ===============  =========  ================================
-FF       +14 ps           +/- 4 ps   at most 8 ps
-SS       +20 ps           +/- 14 ps  at most 16 ps
+FF       +6 ps            +/- 4 ps   at most 8 ps
+SS       +10 ps           +/- 12 ps  at most 16 ps
 =======  ===============  =========  ================================
 
-The tiles are clocked a little after the band, as release 1.0 had them.
-The tile's cache budgets of section 13 were set at that offset, since the
-tiles' cache inputs have less room for setup than their outputs. The SS
-target follows from the FF one through the tree's delays, which grow by
-about 1.65 times from FF to SS.
+Offsets are those of flat timing on both levels' sign-off extractions,
+each corner alone, midway between early and late. The tiles are clocked a
+little after the band, as release 1.0 had them on average (-1 to +11 ps at
+FF). The tile's cache budgets of section 13 were set at that offset, since
+the tiles' cache inputs have less room for setup than their outputs. The
+SS offsets follow from the FF ones through the tree.
 
-The top meets the plan in two steps after its tree is built. The tree
-takes each tile's insertion delay from the tile's timing view, which puts
-the tile pins near the right arrival. Each tile clock pin then gets one
-buffer. Its cell, and the net of the tree that feeds it (any net up the
-pin's own clock path whose driver stands within 120 um), are chosen so
-that the tile's estimated offset at FF comes nearest the target. The
-estimate is the pin's arrival plus the midway insertion delay of the
-tile's fast view, less the band's mean, with the tree's wires estimated
-from the placement. The delay at the pin is therefore sized from the
-target, not set by the cell chosen.
+The top meets the plan in three steps. The tree takes each tile's
+insertion delay from the tile's timing view, which puts the tile pins near
+the right arrival. Each tile clock pin then gets one buffer, or two in
+series where one cannot come within 3 ps. Their cell, and the net of the
+tree that feeds them (any net up the pin's own clock path whose driver
+stands within 60 um), are chosen so that the tile's estimated offset at FF
+comes nearest the target. The estimate is the pin's arrival plus the
+midway insertion delay of the tile's fast view, less the band's mean. The
+tree's wires estimated from the placement put the tiles 4 to 20 ps later
+than the routed wires do, differently for each tile, so this step aims
+12 ps late. After routing, the repair on the extracted wires chooses the
+buffers' cell once more, aiming at 14 ps. The view's midway insertion
+reads about 8 ps above the mean of the tile's registers in flat timing,
+which brings that to the plan's +6 ps. The delay at the pin is therefore
+sized from the target, not set by the cell chosen.
 
 The check ``make clock-arrival`` measures the offsets from both levels'
 sign-off extractions, one corner at a time, and fails outside the table.
@@ -1096,10 +1102,10 @@ reference register. The tile's offset from the band (section 11.1) moves
 an input's capture and an output's launch. The band's buffer and wire give
 back at least 10 ps. Release 1.0 shows the sum of the three: with a margin
 of 30 ps its top added hold cells on a tile's cache inputs only where the
-tile's offset at FF exceeded about 20 ps, and on its outputs only where it
-was under about 7 ps. An input therefore asks 10 ps more than the largest
-offset and an output 37 ps less than the smallest. With the offsets of
-section 11.1, 14 +/- 4 ps at FF, both come to 28 ps. The inputs from the
+tile's offset at FF exceeded about 12 ps, and on its outputs only where it
+was under about -1 ps. An input therefore asks 18 ps more than the largest
+offset and an output 29 ps less than the smallest. With the offsets of
+section 11.1, 6 +/- 4 ps at FF, both come to 28 ps. The inputs from the
 band's registers (``qd_``, ``cfg_pitch``) and the event outputs share the
 top's tree down to the band and need less, but keep the same margin.
 
