@@ -38,11 +38,11 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set render_io [at_mean_arrival render_clk]
 
-# Port hold is closed 30 ps beyond the tile's own budgets: inputs are taken 30 ps early and
-# outputs must hold 30 ps late. The top reaches the eight tile clock pins over a spread of
-# about 25 ps and counts its budgets from the mean of all registers, and flat timing reads
-# hold 4 to 6 ps worse than the tile alone.
-set hold_margin 30
+# Port hold margin, so that the tile pads every path across its edge and the top none. In the
+# top's timing an input asks 18 ps more than the tile's largest offset from the band at FF, and an
+# output 29 ps less than the smallest, and the top keeps the offsets at 6 +/- 4 ps (specification,
+# section 13).
+set hold_margin 28
 
 # ==================================================================
 # render_clk: quad input

@@ -3,8 +3,12 @@
 # Setup and hold repair on the routed tile
 # ------------------------------------------------------------------
 
-# The router's own wires are extracted, so the repair sees their detours
+# The router's own wires are extracted, so the repair sees their detours.
+# Extraction reaches timing only through a parasitics file; without it the
+# repair ran on wires estimated from the placement.
 extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
+write_spef [file join $results eco.spef]
+read_spef [file join $results eco.spef]
 repair_timing -setup
 repair_timing -hold -hold_margin $eco_hold_margin
 

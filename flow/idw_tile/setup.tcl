@@ -77,7 +77,11 @@ set place_port_buffer       BUFx2_ASAP7_75t_L
 # Clock tree
 # ==================================================================
 
-# Hold is repaired at the fast corner from here on
+# Hold is repaired at the fast corner from here on. Port paths ask up to 50 ps of hold at FF,
+# which the kit's delay cells give in two cells where buffers took five; the layout's list of
+# barred cells takes them out with all small cells.
+set layout_use_cells        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 set cts_corners             {slow fast}
 set cts_root_buffer         BUFx12_ASAP7_75t_L
 set cts_buffers             {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

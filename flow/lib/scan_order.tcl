@@ -8,6 +8,23 @@
 # into columns of whole leaves, so only the links between leaves need repair.
 
 set block_db [ord::get_db_block]
+
+# Leaves are linked from the latest clock arrival at the fast corner to the
+# earliest, so that each link between leaves launches no earlier than it is
+# captured and meets hold on the flop's own clock to output
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc leaf_arrival {flop} {
+  set pin [sta::find_pin "[$flop getName]/CLK"]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "scan: no clock pin on [$flop getName]"
+  }
+  set arrival [get_property $pin arrival_min_rise]
+  if {![string is double -strict $arrival]} {
+    error "scan: no clock arrival at [$flop getName]"
+  }
+  return $arrival
+}
 set chains   [open [file join $results scan_chains.txt]]
 set stitched {}
 while {[gets $chains line] >= 0} {
@@ -41,12 +58,13 @@ foreach domain $scan_domains {
     set ys [lmap flop $flops {lindex [$flop getLocation] 1}]
     set x  [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y  [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    lappend ranked [list $x $y $flops]
+    set arrival [leaf_arrival [lindex $flops 0]]
+    lappend ranked [list $x $y $flops $arrival]
   }
   set flat {}
   foreach leaf [lsort -integer -index 0 $ranked] {
     foreach flop [lindex $leaf 2] {
-      lappend flat [list [lindex $leaf 0] [lindex $leaf 1] $flop]
+      lappend flat [list [lindex $leaf 0] [lindex $leaf 1] $flop [lindex $leaf 3]]
     }
   }
 
@@ -74,7 +92,7 @@ foreach domain $scan_domains {
     }
     set west  [lsort -integer -decreasing -index 1 $west]
     set east  [lsort -integer -increasing -index 1 $east]
-    set order [lmap entry [concat $west $east] {lindex $entry 2}]
+    set order [lmap entry [lsort -real -decreasing -index 3 [concat $west $east]] {lindex $entry 2}]
 
     # A chain may not end on a synchroniser's first stage
     set last [lindex $order end]
