@@ -17,24 +17,114 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 repair_clock_nets
 
 # ==================================================================
+# Pixel-export input registers
+# ==================================================================
+
+# Port budgets count from the mean arrival, and the timer derates the
+# whole tree against a port, about 10% of it at FF. The input skid
+# registers and the distributor's beat registers take the pixel inputs
+# straight from the port buffers, so their gates are hung higher up the
+# tree to clock them that much ahead of the mean (specification,
+# section 11). Their own paths to the distributor gain the same in setup.
+source [file join $block_dir branch_balance.tcl]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set balance_report [open [file join $reports cts_balance.txt] w]
+set mean [register_mean]
+puts $balance_report [format "registers' mean arrival at FF %.1f ps" $mean]
+foreach {gate_name target} $cts_branch_targets {
+  set gate [[ord::get_db_block] findInst $gate_name]
+  if {$gate eq "NULL" || $gate eq ""} {
+    error "clock: no clock gate $gate_name"
+  }
+  move_branch $gate $target $mean $cts_tile_clock_buffers $balance_report
+}
+
+# ==================================================================
 # Tile clock pins
 # ==================================================================
 
-# The tree counts each tile's insertion delay from its timing view and
-# leaves the tiles' registers ahead of the band's, whose mean arrival the
-# port budgets count from. At the cache ports that cost setup into the
-# tiles and hold out of them (record top-band-1). A buffer in front of each
-# tile's clock pin moves the tile's registers back towards the mean.
+# The tree counts each tile's insertion delay from its timing view. Each
+# tile clock pin then gets a buffer whose cell is chosen so that the tile's
+# registers come nearest to the target offset from the registers' mean at
+# FF (specification, section 11), the tile's registers taken at the
+# midway insertion delay of its fast view.
+set mean [register_mean]
+set insertion [view_insertion $cts_tile_fast_view render_clk]
+puts $balance_report [format "registers' mean arrival at FF %.1f ps, tile insertion at FF %.1f ps, target %.1f ps" \
+  $mean $insertion $cts_tile_offset]
+proc tile_offset {pin insertion mean} {
+  return [expr {[get_property $pin arrival_min_rise] + $insertion - $mean}]
+}
+
+# Tries every feed net and cell for a chain of buffers at a tile pin, and
+# leaves the chain on the best; returns that offset
+proc size_tile_chain {pin chain feeds cells insertion mean target report} {
+  set input [[lindex $chain 0] findITerm A]
+  set best ""
+  foreach net $feeds {
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    foreach cell $cells {
+      foreach buffer $chain {
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+      }
+      set offset [tile_offset $pin $insertion $mean]
+      if {$best eq "" || abs($offset - $target) < abs($best_offset - $target)} {
+        set best [list $net $cell]
+        set best_offset $offset
+      }
+    }
+  }
+  lassign $best net cell
+  $input disconnect
+  $input connect $net
+  foreach buffer $chain {
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+  }
+  estimate_parasitics -placement
+  puts $report [format "%-20s %d x %s on %s, offset %.1f ps" [get_full_name $pin] [llength $chain] $cell \
+    [$net getName] $best_offset]
+  return $best_offset
+}
+
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set tile_clock_index 0
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $tile_master"] -filter "name == render_clk"] {
   set iterm [sta::sta_to_db_pin $pin]
   lassign [$iterm getAvgXY] found x y
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  insert_buffer -buffer_cell $cts_tile_clock_buffer -load_pins $pin \
-    -buffer_name "tile_clock_delay_$tile_clock_index" -net_name "tile_clock_delay_net_$tile_clock_index" \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]]
-  incr tile_clock_index
+  set feed [$iterm getNet]
+
+  # Nets up the pin's own clock path whose drivers stand near it
+  set feeds {}
+  for {set net $feed} {$net ne ""} {set net [clock_parent $net]} {
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > $cts_tile_feed_distance * $dbu} {
+      break
+    }
+    lappend feeds $net
+  }
+
+  # One buffer, and a second one ahead of it where one cannot come near the target
+  set chain {}
+  set load_pin $pin
+  foreach step {0 1} {
+    set load_iterm [sta::sta_to_db_pin $load_pin]
+    insert_buffer -buffer_cell [lindex $cts_tile_clock_buffers 0] -load_pins $load_pin \
+      -buffer_name "tile_clock_delay_$tile_clock_index" -net_name "tile_clock_delay_net_$tile_clock_index" \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0 + $step}]]
+    set buffer [[[$load_iterm getNet] getFirstOutput] getInst]
+    set chain [linsert $chain 0 $buffer]
+    incr tile_clock_index
+    set offset [size_tile_chain $pin $chain $feeds $cts_tile_clock_buffers $insertion $mean $cts_tile_offset $balance_report]
+    if {abs($offset - $cts_tile_offset) <= $cts_tile_tolerance} {
+      break
+    }
+    set load_pin [sta::find_pin "[$buffer getName]/A"]
+  }
 }
+close $balance_report
 
 # ==================================================================
 # Limits

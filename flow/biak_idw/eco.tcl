@@ -7,8 +7,59 @@
 # Repair
 # ==================================================================
 
-# Timing is read on the router's own wires, so the repair sees their detours
+# The router's own wires are extracted, so the repair sees their detours.
+# Extraction reaches timing only through a parasitics file; without it the
+# repair ran on wires estimated from the placement.
 extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
+write_spef [file join $results eco.spef]
+read_spef [file join $results eco.spef]
+
+# ==================================================================
+# Tile clock pins
+# ==================================================================
+
+# The tree's wires estimated at the tree's stage put the tiles up to 20 ps
+# off their offsets on the routed wires, differently for each tile, so each
+# tile's clock buffer takes its cell again on the extracted wires
+source [file join $block_dir branch_balance.tcl]
+set balance_report [open [file join $reports eco_balance.txt] w]
+set mean [register_mean]
+set insertion [view_insertion $cts_tile_fast_view render_clk]
+puts $balance_report [format "registers' mean arrival at FF %.1f ps, tile insertion at FF %.1f ps, target %.1f ps" \
+  $mean $insertion $eco_tile_offset]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $tile_master"] -filter "name == render_clk"] {
+  set chain {}
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {[string match tile_clock_delay_* [[[$net getFirstOutput] getInst] getName]]} {
+    set buffer [[$net getFirstOutput] getInst]
+    lappend chain $buffer
+    set net [[$buffer findITerm A] getNet]
+  }
+  if {[llength $chain] == 0} {
+    error "eco: [get_full_name $pin] is not fed by its tile clock buffer"
+  }
+  set best ""
+  foreach cell $cts_tile_clock_buffers {
+    foreach buffer $chain {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+    }
+    set offset [expr {[get_property $pin arrival_min_rise] + $insertion - $mean}]
+    puts $balance_report [format "%-20s %d x %-22s offset %6.1f ps" [get_full_name $pin] [llength $chain] $cell $offset]
+    if {$best eq "" || abs($offset - $eco_tile_offset) < abs($best_offset - $eco_tile_offset)} {
+      set best $cell
+      set best_offset $offset
+    }
+  }
+  foreach buffer $chain {
+    $buffer swapMaster [[ord::get_db] findMaster $best]
+  }
+  puts $balance_report [format "%-20s takes %s, offset %.1f ps" [get_full_name $pin] $best $best_offset]
+}
+close $balance_report
+
+# The new cells' pins stand apart from the routed wires until the route
+# below, so the repair keeps the extraction taken before the swap
+
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $eco_hold_margin

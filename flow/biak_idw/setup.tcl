@@ -151,7 +151,16 @@ set cts_corners             {slow fast}
 set cts_root_buffer         BUFx12_ASAP7_75t_L
 set cts_buffers             {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_max_skew            25
-set cts_tile_clock_buffer   BUFx4_ASAP7_75t_SL
+# Targets of the clock plan at FF (specification, section 11.1): the tiles' offset from the band's
+# mean, aimed 12 ps late on the tree's estimated wires, and the registers that take the pixel
+# inputs ahead of the mean
+set cts_tile_offset         26.0
+set cts_tile_clock_buffers  {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+                             BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set cts_tile_fast_view      $tile_fast_lib
+set cts_tile_feed_distance 60
+set cts_tile_tolerance      3.0
+set cts_branch_targets      {u_input_buffer.u_skid_gate.u_icg -25.0 u_distributor.u_beat_gate.u_icg -10.0}
 set cts_hold_margin         10
 
 # ==================================================================
@@ -170,6 +179,7 @@ set finish_corners          {slow fast}
 
 # Flat timing reads hold at the tiles' pins a few ps worse than their views
 set eco_hold_margin         5
+set eco_tile_offset         14.0
 
 # Fillers of both flavours, since a row's implant must match its neighbours
 set finish_fillers          {}
