@@ -880,6 +880,12 @@ Each sum must stay within 2.4% at the virus power and 3% at 1.25 times it.
 The script reads the top's drop from its whole sign-off run, and the
 figures of each run are in its record.
 
+Both this script and the one of ``make ir-maps`` fail when a drop analysis
+was made on another layout than the flow's last DEF of its level, and they
+name the first line in which the two DEFs differ, because the figures
+belong to the layout that was analysed. A DEF whose blockages stand in
+another order, as sign-off's export writes them, is the same layout.
+
 ``make ir-maps`` reads the same inputs and the bump file, and draws the
 drop at the virus power of every tile instance and of the top, one picture
 for each rail. An instance's picture is the tile's own map raised by the

@@ -111,11 +111,11 @@ FLAT_CASE_SPEF    = $(firstword $(wildcard $(BUILD)/signoff/idw_tile/parasitics/
 
 .PHONY: hier-case-flat-missing hier-case-flat-no-nets hier-case-flat-fast-clock
 .PHONY: hier-case-ir-missing hier-case-ir-hot-cell hier-case-ir-unpowered hier-case-maps-bad-bump
-.PHONY: hier-case-maps-hot-box hier-case-maps-unknown-cell
+.PHONY: hier-case-maps-hot-box hier-case-maps-unknown-cell hier-case-ir-moved-cell hier-case-ir-blockage-order
 
 hier-cases: hier-case-flat-missing hier-case-flat-no-nets hier-case-flat-fast-clock \
             hier-case-ir-missing hier-case-ir-hot-cell hier-case-ir-unpowered hier-case-maps-bad-bump \
-            hier-case-maps-hot-box hier-case-maps-unknown-cell
+            hier-case-maps-hot-box hier-case-maps-unknown-cell hier-case-ir-moved-cell hier-case-ir-blockage-order
 
 hier-case-flat-missing:
 	@mkdir -p $(HIER_CASES)
@@ -173,3 +173,20 @@ hier-case-maps-unknown-cell:
 	@sed -f tests/cases/hier_maps_unknown_cell.sed $(HIER_TILE_IR)/VSS.voltage.csv > $(HIER_CASES)/maps_unknown_cell/VSS.voltage.csv
 	@if cmp -s $(HIER_TILE_IR)/VSS.voltage.csv $(HIER_CASES)/maps_unknown_cell/VSS.voltage.csv; then echo "FAIL  case maps unknown cell: the sed script changed nothing"; exit 1; fi
 	$(call hier_expect_failure,maps unknown cell,$(call ir_maps,$(HIER_CASES)/maps_unknown_cell/out,$(HIER_CASES)/maps_unknown_cell,$(HIER_TOP_IR),$(BUMPS)),^FAIL  ir maps: VSS: 1 cells of the voltage map are not in .*final.def, the first no_such_cell)
+
+# The tile's drop folder beside a layout of its own, as a sign-off run leaves it:
+# $(1) case folder, $(2) awk script that edits the flow's DEF into that layout
+define hier_analysed_layout
+	@rm -rf $(1) && mkdir -p $(1)/ir $(1)/layout
+	@for file in $(abspath $(HIER_TILE_IR))/*; do ln -s $$file $(1)/ir/; done
+	@awk -f $(2) $(BUILD)/idw_tile/final.def > $(1)/layout/final.def
+	@if cmp -s $(BUILD)/idw_tile/final.def $(1)/layout/final.def; then echo "FAIL  case $(notdir $(1)): $(2) changed nothing"; exit 1; fi
+endef
+
+hier-case-ir-moved-cell:
+	$(call hier_analysed_layout,$(HIER_CASES)/ir_moved,tests/cases/hier_ir_moved_cell.awk)
+	$(call hier_expect_failure,ir moved cell,$(call ir_instances,$(HIER_CASES)/ir_moved/out,$(HIER_CASES)/ir_moved/ir,$(HIER_TOP_IR)),^FAIL  ir instances: .*ir_moved/ir was analysed on another layout than .*final.def: line [0-9]+ of .* holds .*PLACED)
+
+hier-case-ir-blockage-order:
+	$(call hier_analysed_layout,$(HIER_CASES)/ir_reordered,tests/cases/hier_ir_blockage_order.awk)
+	$(call hier_expect_finding,ir blockage order,$(call ir_instances,$(HIER_CASES)/ir_reordered/out,$(HIER_CASES)/ir_reordered/ir,$(HIER_TOP_IR)),^NOTE  ir instances: .*ir_reordered/ir was analysed on .*final.def, the same layout, with its BLOCKAGES section in another order)

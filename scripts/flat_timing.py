@@ -5,7 +5,6 @@
 # ------------------------------------------------------------------
 
 import argparse
-import filecmp
 import os
 import re
 import shlex
@@ -13,6 +12,8 @@ import subprocess
 import sys
 import time
 from pathlib import Path
+
+from layout_compare import compare_layouts
 
 FIGURES = ["mode", "corner", "instances", "drivers", "unannotated", "partial",
            "setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps", "boundary_pins",
@@ -49,38 +50,17 @@ def level_views(build, name, corner):
     netlist = signoff / "layout" / "final.v"
     if spef.is_file() and netlist.is_file():
         layout = signoff / "layout" / "final.def"
-        if layout.is_file() and (flow / "final.def").is_file() \
-                and not same_layout(layout, flow / "final.def"):
-            note = f"sign-off's extraction of {name} is of an older layout, so the flow's is used"
+        same, how = True, ""
+        if layout.is_file() and (flow / "final.def").is_file():
+            same, how = compare_layouts(layout, flow / "final.def")
+        if not same:
+            note = f"sign-off's extraction of {name} is of another layout ({how}), so the flow's is used"
         else:
             return str(netlist), str(spef), f"sign-off's extraction ({spef})"
     else:
         note = f"no sign-off extraction of {name} at {corner}"
     return (need(flow / "final.v", f"{name} netlist"), need(flow / "final.spef", f"{name} parasitics"),
             f"the flow's final.spef ({note})")
-
-
-def same_layout(first, second):
-    """Equal DEFs, but for the order of the BLOCKAGES section, which an
-    export from the database writes in an order of its own."""
-    if filecmp.cmp(first, second, shallow=False):
-        return True
-
-    def split(path):
-        body, blockages, inside = [], [], False
-        with open(path) as text:
-            for line in text:
-                if line.startswith("BLOCKAGES"):
-                    inside = True
-                if inside:
-                    blockages.append(line)
-                else:
-                    body.append(line)
-                if line.startswith("END BLOCKAGES"):
-                    inside = False
-        return body, sorted(blockages)
-
-    return split(first) == split(second)
 
 
 def block_instances(netlist, top, block):

@@ -5,10 +5,11 @@
 # ------------------------------------------------------------------
 
 import argparse
-import filecmp
 import re
 import sys
 from pathlib import Path
+
+from layout_compare import compare_layouts
 
 HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 
@@ -108,14 +109,18 @@ def block_instances(netlist, top, block):
     return names
 
 
-def layout_note(folder, layout):
-    """A note when the analysis was made on another layout than the flow's last."""
+def analysed_layout(folder, layout, script):
+    """Line naming the layout that the analysis read. A drop belongs to the
+    layout that was analysed, so another than the flow's last one fails."""
     analysed = Path(folder).parent / "layout" / "final.def"
+    if not Path(layout).is_file():
+        raise Refused(f"layout missing: {layout}")
     if not analysed.is_file():
-        return f"NOTE  ir instances: no layout beside {folder}, so its age against {layout} is unknown"
-    if not Path(layout).is_file() or not filecmp.cmp(analysed, layout, shallow=False):
-        return f"NOTE  ir instances: {folder} was analysed on another layout than {layout}"
-    return None
+        return f"NOTE  {script}: no layout beside {folder}, so its age against {layout} is unknown"
+    same, how = compare_layouts(analysed, layout)
+    if not same:
+        raise Refused(f"{folder} was analysed on another layout than {layout}: {how}")
+    return f"NOTE  {script}: {folder} was analysed on {layout}, {how}"
 
 
 # ==================================================================
@@ -185,6 +190,8 @@ def main():
     (out / "maps").mkdir(parents=True, exist_ok=True)
     rails = [(arguments.power_rail, False), (arguments.ground_rail, True)]
     try:
+        layouts = [analysed_layout(folder, layout, "ir instances")
+                   for folder, layout in ((arguments.top_ir, arguments.top_def), (arguments.block_ir, arguments.block_def))]
         block_supply = supply_volts(arguments.block_ir, arguments.power_rail)
         instances = block_instances(arguments.top_netlist, arguments.top, arguments.block)
         watts = instance_watts(arguments.top_ir, instances, arguments.power_rail)
@@ -229,10 +236,8 @@ def main():
 
     print(f"power of each instance in the top's analysis: " + ", ".join(
         f"{instance} {1000 * watts[instance]:.2f} mW" for instance in instances))
-    for folder, layout in ((arguments.top_ir, arguments.top_def), (arguments.block_ir, arguments.block_def)):
-        note = layout_note(folder, layout)
-        if note:
-            print(note)
+    for line in layouts:
+        print(line)
 
     failures = 0
     print(f"{'instance':10} {'rail':4} {'top mV':>7} {'tile mV':>7} {'sum %':>6} "

@@ -16,7 +16,7 @@ from pathlib import Path
 
 import numpy as np
 
-from ir_instances import Refused, block_instances, drop_of, instance_watts, layout_note, read_map, supply_volts
+from ir_instances import Refused, analysed_layout, block_instances, drop_of, instance_watts, read_map, supply_volts
 
 # Feed points closer than this belong to one bump
 BUMP_LINK_UM = 10.0
@@ -659,6 +659,8 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     rails = [(arguments.power_rail, False), (arguments.ground_rail, True)]
     try:
+        layouts = [analysed_layout(folder, layout, "ir maps")
+                   for folder, layout in ((arguments.top_ir, arguments.top_def), (arguments.block_ir, arguments.block_def))]
         supply = supply_volts(arguments.top_ir, arguments.power_rail)
         if abs(supply - supply_volts(arguments.block_ir, arguments.power_rail)) > 1e-6 or supply <= 0:
             raise Refused(f"the supplies of {arguments.top_ir} and {arguments.block_ir} differ or are not positive")
@@ -802,10 +804,8 @@ def main():
     write_tables(out, rows, reasons, arguments.scale)
     found = write_hot_tables(out, hot_maps, supply, arguments.top_share_pct / 2, arguments.block_share_pct / 2,
                              arguments.spot_bin_um)
-    for folder, layout in ((arguments.top_ir, arguments.top_def), (arguments.block_ir, arguments.block_def)):
-        note = layout_note(folder, layout)
-        if note:
-            print(note.replace("ir instances", "ir maps"))
+    for line in layouts:
+        print(line)
     print(f"{'instance':10} {'rail':4} {'mV':>6} {'%':>5} {f'{arguments.scale:g}x %':>7} "
           f"{'x um':>7} {'y um':>6} {'bump um':>7}")
     for row in rows:
