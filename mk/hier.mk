@@ -105,6 +105,20 @@ define hier_expect_finding
 	fi
 endef
 
+# $(1) case, $(2) command, $(3) expected line, $(4) line that must not come.
+# The exit status is not judged, so the case holds whatever the other inputs give.
+define hier_expect_line
+	@output=$$($(2) 2>&1); \
+	status=$$?; \
+	echo "$$output" | grep -E '^(PASS|FAIL|NOTE)'; \
+	if echo "$$output" | grep -Eq '$(3)' && ! echo "$$output" | grep -Eq '$(4)'; then \
+	  echo "PASS  case $(1): found as expected (exit $$status)"; \
+	else \
+	  echo "FAIL  case $(1): not found as expected (exit $$status)"; \
+	  exit 1; \
+	fi
+endef
+
 FLAT_CASE_CORNER := --corner SS $(SLOW_LIBS)
 FLAT_CASE_MODE   := --mode func constraints/biak_idw_func.sdc
 FLAT_CASE_SPEF    = $(firstword $(wildcard $(BUILD)/signoff/idw_tile/parasitics/SS.spef) $(BUILD)/idw_tile/final.spef)
@@ -187,6 +201,8 @@ hier-case-ir-moved-cell:
 	$(call hier_analysed_layout,$(HIER_CASES)/ir_moved,tests/cases/hier_ir_moved_cell.awk)
 	$(call hier_expect_failure,ir moved cell,$(call ir_instances,$(HIER_CASES)/ir_moved/out,$(HIER_CASES)/ir_moved/ir,$(HIER_TOP_IR)),^FAIL  ir instances: .*ir_moved/ir was analysed on another layout than .*final.def: line [0-9]+ of .* holds .*PLACED)
 
+# The scripts judge the layouts before any other input, so this case needs
+# the tile's drop folder alone
 hier-case-ir-blockage-order:
 	$(call hier_analysed_layout,$(HIER_CASES)/ir_reordered,tests/cases/hier_ir_blockage_order.awk)
-	$(call hier_expect_finding,ir blockage order,$(call ir_instances,$(HIER_CASES)/ir_reordered/out,$(HIER_CASES)/ir_reordered/ir,$(HIER_TOP_IR)),^NOTE  ir instances: .*ir_reordered/ir was analysed on .*final.def, the same layout, with its BLOCKAGES section in another order)
+	$(call hier_expect_line,ir blockage order,$(call ir_instances,$(HIER_CASES)/ir_reordered/out,$(HIER_CASES)/ir_reordered/ir,$(HIER_TOP_IR)),^NOTE  ir instances: .*ir_reordered/ir was analysed on .*final.def. the same layout. with its BLOCKAGES section in another order,analysed on another layout)

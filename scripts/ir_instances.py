@@ -190,8 +190,8 @@ def main():
     (out / "maps").mkdir(parents=True, exist_ok=True)
     rails = [(arguments.power_rail, False), (arguments.ground_rail, True)]
     try:
-        layouts = [analysed_layout(folder, layout, "ir instances")
-                   for folder, layout in ((arguments.top_ir, arguments.top_def), (arguments.block_ir, arguments.block_def))]
+        for folder, layout in ((arguments.top_ir, arguments.top_def), (arguments.block_ir, arguments.block_def)):
+            print(analysed_layout(folder, layout, "ir instances"))
         block_supply = supply_volts(arguments.block_ir, arguments.power_rail)
         instances = block_instances(arguments.top_netlist, arguments.top, arguments.block)
         watts = instance_watts(arguments.top_ir, instances, arguments.power_rail)
@@ -236,8 +236,6 @@ def main():
 
     print(f"power of each instance in the top's analysis: " + ", ".join(
         f"{instance} {1000 * watts[instance]:.2f} mW" for instance in instances))
-    for line in layouts:
-        print(line)
 
     failures = 0
     print(f"{'instance':10} {'rail':4} {'top mV':>7} {'tile mV':>7} {'sum %':>6} "

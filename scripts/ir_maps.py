@@ -659,8 +659,8 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     rails = [(arguments.power_rail, False), (arguments.ground_rail, True)]
     try:
-        layouts = [analysed_layout(folder, layout, "ir maps")
-                   for folder, layout in ((arguments.top_ir, arguments.top_def), (arguments.block_ir, arguments.block_def))]
+        for folder, layout in ((arguments.top_ir, arguments.top_def), (arguments.block_ir, arguments.block_def)):
+            print(analysed_layout(folder, layout, "ir maps"))
         supply = supply_volts(arguments.top_ir, arguments.power_rail)
         if abs(supply - supply_volts(arguments.block_ir, arguments.power_rail)) > 1e-6 or supply <= 0:
             raise Refused(f"the supplies of {arguments.top_ir} and {arguments.block_ir} differ or are not positive")
@@ -804,8 +804,6 @@ def main():
     write_tables(out, rows, reasons, arguments.scale)
     found = write_hot_tables(out, hot_maps, supply, arguments.top_share_pct / 2, arguments.block_share_pct / 2,
                              arguments.spot_bin_um)
-    for line in layouts:
-        print(line)
     print(f"{'instance':10} {'rail':4} {'mV':>6} {'%':>5} {f'{arguments.scale:g}x %':>7} "
           f"{'x um':>7} {'y um':>6} {'bump um':>7}")
     for row in rows:
