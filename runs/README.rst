@@ -132,3 +132,12 @@ analysis itself. In the fifth (commit 8a1ddd7, record top-signoff-8) flat
 timing met setup by 19.75 ps at SS and hold by 8.96 ps at FF, and the
 worst instance read 0.80% (u_tile0, VSS) at 1.25 times the power; the maps
 and hot spots are in record ir-hotspots-2.
+
+4 Mutants
+=========
+
+The top's mutant check leaves survivors 13 and 26 (records top-signoff-5
+and top-signoff-8). Record mutants-equiv-1 asks the equivalence checker
+whether either changes an output from reset. Both proofs ended undecided
+at their budget of 2,400 s, so both stay survivors, and a third mutant with
+a real fault was refuted in 255 s.
