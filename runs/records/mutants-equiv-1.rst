@@ -80,8 +80,11 @@ lowered to one-bit cells, to see the set-up answer. It was proved equal in
 ``make mutants-cases`` runs the bad input of section 4. ``make
 equiv-mutant-13-free-clocks EQUIV_MUTANT_BUDGET=900`` asks about mutant 13
 with both clocks free. Each run had 2 threads and a budget of 2,400 s
-unless stated. The results are listed below, with the checker's own wall
-time.
+unless stated. The runs of mutant 26 and of mutant 13 with free clocks were
+started through the same script by hand, with the arguments of these
+targets, except that mutant 26's reset was held for 3 ticks in place of 8
+(the tile's reset takes effect in 2). The results are listed below, with
+the checker's own wall time.
 
 ================  ==============================  ===========  =======  ==============
 Mutant            Level, clocks                   Verdict      Time     Peak memory
