@@ -105,17 +105,31 @@ define hier_expect_finding
 	fi
 endef
 
+# $(1) case, $(2) command, $(3) expected line, $(4) line that must not come.
+# The exit status is not judged, so the case holds whatever the other inputs give.
+define hier_expect_line
+	@output=$$($(2) 2>&1); \
+	status=$$?; \
+	echo "$$output" | grep -E '^(PASS|FAIL|NOTE)'; \
+	if echo "$$output" | grep -Eq '$(3)' && ! echo "$$output" | grep -Eq '$(4)'; then \
+	  echo "PASS  case $(1): found as expected (exit $$status)"; \
+	else \
+	  echo "FAIL  case $(1): not found as expected (exit $$status)"; \
+	  exit 1; \
+	fi
+endef
+
 FLAT_CASE_CORNER := --corner SS $(SLOW_LIBS)
 FLAT_CASE_MODE   := --mode func constraints/biak_idw_func.sdc
 FLAT_CASE_SPEF    = $(firstword $(wildcard $(BUILD)/signoff/idw_tile/parasitics/SS.spef) $(BUILD)/idw_tile/final.spef)
 
 .PHONY: hier-case-flat-missing hier-case-flat-no-nets hier-case-flat-fast-clock
 .PHONY: hier-case-ir-missing hier-case-ir-hot-cell hier-case-ir-unpowered hier-case-maps-bad-bump
-.PHONY: hier-case-maps-hot-box hier-case-maps-unknown-cell
+.PHONY: hier-case-maps-hot-box hier-case-maps-unknown-cell hier-case-ir-moved-cell hier-case-ir-blockage-order
 
 hier-cases: hier-case-flat-missing hier-case-flat-no-nets hier-case-flat-fast-clock \
             hier-case-ir-missing hier-case-ir-hot-cell hier-case-ir-unpowered hier-case-maps-bad-bump \
-            hier-case-maps-hot-box hier-case-maps-unknown-cell
+            hier-case-maps-hot-box hier-case-maps-unknown-cell hier-case-ir-moved-cell hier-case-ir-blockage-order
 
 hier-case-flat-missing:
 	@mkdir -p $(HIER_CASES)
@@ -173,3 +187,22 @@ hier-case-maps-unknown-cell:
 	@sed -f tests/cases/hier_maps_unknown_cell.sed $(HIER_TILE_IR)/VSS.voltage.csv > $(HIER_CASES)/maps_unknown_cell/VSS.voltage.csv
 	@if cmp -s $(HIER_TILE_IR)/VSS.voltage.csv $(HIER_CASES)/maps_unknown_cell/VSS.voltage.csv; then echo "FAIL  case maps unknown cell: the sed script changed nothing"; exit 1; fi
 	$(call hier_expect_failure,maps unknown cell,$(call ir_maps,$(HIER_CASES)/maps_unknown_cell/out,$(HIER_CASES)/maps_unknown_cell,$(HIER_TOP_IR),$(BUMPS)),^FAIL  ir maps: VSS: 1 cells of the voltage map are not in .*final.def, the first no_such_cell)
+
+# The tile's drop folder beside a layout of its own, as a sign-off run leaves it:
+# $(1) case folder, $(2) awk script that edits the flow's DEF into that layout
+define hier_analysed_layout
+	@rm -rf $(1) && mkdir -p $(1)/ir $(1)/layout
+	@for file in $(abspath $(HIER_TILE_IR))/*; do ln -s $$file $(1)/ir/; done
+	@awk -f $(2) $(BUILD)/idw_tile/final.def > $(1)/layout/final.def
+	@if cmp -s $(BUILD)/idw_tile/final.def $(1)/layout/final.def; then echo "FAIL  case $(notdir $(1)): $(2) changed nothing"; exit 1; fi
+endef
+
+hier-case-ir-moved-cell:
+	$(call hier_analysed_layout,$(HIER_CASES)/ir_moved,tests/cases/hier_ir_moved_cell.awk)
+	$(call hier_expect_failure,ir moved cell,$(call ir_instances,$(HIER_CASES)/ir_moved/out,$(HIER_CASES)/ir_moved/ir,$(HIER_TOP_IR)),^FAIL  ir instances: .*ir_moved/ir was analysed on another layout than .*final.def: line [0-9]+ of .* holds .*PLACED)
+
+# The scripts judge the layouts before any other input, so this case needs
+# the tile's drop folder alone
+hier-case-ir-blockage-order:
+	$(call hier_analysed_layout,$(HIER_CASES)/ir_reordered,tests/cases/hier_ir_blockage_order.awk)
+	$(call hier_expect_line,ir blockage order,$(call ir_instances,$(HIER_CASES)/ir_reordered/out,$(HIER_CASES)/ir_reordered/ir,$(HIER_TOP_IR)),^NOTE  ir instances: .*ir_reordered/ir was analysed on .*final.def. the same layout. with its BLOCKAGES section in another order,analysed on another layout)
