@@ -119,7 +119,18 @@ def pending_rows(path, key):
 # Session
 # ==================================================================
 
-def run_session(arguments, mode, corner, libs, views, instances):
+def corner_views(arguments, corner):
+    """Netlists and parasitics of both levels at one corner, and the block's instances."""
+    views = {level: level_views(arguments.build, level, corner) for level in (arguments.top, arguments.block)}
+    if arguments.block_spef:
+        views[arguments.block] = views[arguments.block][:1] + (need(arguments.block_spef, "block parasitics"),
+                                                               f"given ({arguments.block_spef})")
+    for level, (netlist, spef, source) in views.items():
+        print(f"{corner}  {level}: {netlist}, parasitics from {source}")
+    return views, block_instances(views[arguments.top][0], arguments.top, arguments.block)
+
+
+def run_session(arguments, mode, corner, libs, views, instances, required=FIGURES, settings=None):
     out = Path(arguments.out) / f"{mode}_{corner}"
     out.mkdir(parents=True, exist_ok=True)
     summary = out / "summary.tsv"
@@ -128,12 +139,12 @@ def run_session(arguments, mode, corner, libs, views, instances):
     top_netlist, top_spef, _ = views[arguments.top]
     block_netlist, block_spef, _ = views[arguments.block]
     environment = dict(os.environ,
-                       HIER_THREADS=str(arguments.threads), HIER_OUT=str(out), HIER_PATHS=str(arguments.paths),
+                       HIER_THREADS=str(arguments.threads), HIER_OUT=str(out),
                        HIER_MODE=mode, HIER_CORNER=corner, HIER_TOP=arguments.top,
                        HIER_LEFS=" ".join(arguments.lef), HIER_LIBS=" ".join(libs),
                        HIER_TOP_NETLIST=top_netlist, HIER_TOP_SPEF=top_spef,
                        HIER_BLOCK_NETLIST=block_netlist, HIER_BLOCK_SPEF=block_spef,
-                       HIER_INSTANCES=" ".join(instances), HIER_SDC=arguments.sdc[mode])
+                       HIER_INSTANCES=" ".join(instances), HIER_SDC=arguments.sdc[mode], **(settings or {}))
     command = shlex.split(arguments.run) + [arguments.script]
     start = time.time()
     with open(out / "session.log", "w") as log:
@@ -152,7 +163,7 @@ def run_session(arguments, mode, corner, libs, views, instances):
                 if len(fields) != 2:
                     raise Refused(f"{mode} {corner}: unreadable summary line: {line.strip()}")
                 figures[fields[0]] = fields[1]
-    missing = [key for key in FIGURES if key not in figures]
+    missing = [key for key in required if key not in figures]
     if status != 0 or missing:
         errors = [line.strip() for line in open(out / "session.log", errors="replace") if "Error" in line]
         raise Refused(f"{mode} {corner}: session exit {status}, figures missing: {' '.join(missing) or 'none'}"
@@ -234,15 +245,10 @@ def main():
         results = []
         for corner in arguments.corner:
             name, libs = corner[0], corner[1:]
-            views = {level: level_views(arguments.build, level, name) for level in (arguments.top, arguments.block)}
-            if arguments.block_spef:
-                views[arguments.block] = views[arguments.block][:1] + (need(arguments.block_spef, "block parasitics"),
-                                                                       f"given ({arguments.block_spef})")
-            for level, (netlist, spef, source) in views.items():
-                print(f"{name}  {level}: {netlist}, parasitics from {source}")
-            instances = block_instances(views[arguments.top][0], arguments.top, arguments.block)
+            views, instances = corner_views(arguments, name)
             for mode in arguments.sdc:
-                figures = run_session(arguments, mode, name, libs, views, instances)
+                figures = run_session(arguments, mode, name, libs, views, instances,
+                                      settings={"HIER_PATHS": str(arguments.paths)})
                 results.append(figures)
                 print(f"{mode:6} {name}  setup WNS {figures['setup_wns_ps']:>8} ps  TNS {figures['setup_tns_ps']:>10} ps  "
                       f"hold WNS {figures['hold_wns_ps']:>8} ps  TNS {figures['hold_tns_ps']:>10} ps  "

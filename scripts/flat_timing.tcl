@@ -3,54 +3,12 @@
 # One mode and corner of the flat hierarchy
 # ------------------------------------------------------------------
 
-set_thread_count $::env(HIER_THREADS)
-set out     $::env(HIER_OUT)
-set paths   $::env(HIER_PATHS)
-set summary [open [file join $out summary.tsv] w]
-
-proc figure {key value} {
-  puts $::summary "$key\t$value"
-  flush $::summary
-}
-
-figure mode   $::env(HIER_MODE)
-figure corner $::env(HIER_CORNER)
+source [file join [file dirname [info script]] flat_session.tcl]
+set paths $::env(HIER_PATHS)
 
 # ==================================================================
-# Libraries and netlists
+# Annotation
 # ==================================================================
-
-# Linking needs the cell masters of the LEFs beside the Liberty views
-foreach lef $::env(HIER_LEFS) {
-  read_lef $lef
-}
-foreach lib $::env(HIER_LIBS) {
-  read_liberty $lib
-}
-
-read_verilog $::env(HIER_BLOCK_NETLIST)
-read_verilog $::env(HIER_TOP_NETLIST)
-
-# The block's SPEF names nets from its own ports, which read_spef -path
-# finds only in a hierarchical link
-link_design -hier $::env(HIER_TOP)
-
-set instances $::env(HIER_INSTANCES)
-foreach instance $instances {
-  if {[llength [get_cells -quiet $instance]] != 1} {
-    error "instance $instance not found in $::env(HIER_TOP)"
-  }
-}
-figure instances [llength $instances]
-
-# ==================================================================
-# Parasitics
-# ==================================================================
-
-read_spef $::env(HIER_TOP_SPEF)
-foreach instance $instances {
-  read_spef -path $instance $::env(HIER_BLOCK_SPEF)
-}
 
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set report [open [file join $out unannotated.txt] w]
@@ -100,8 +58,7 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 2 > [file join $
 report_checks -path_delay min -fields {slew cap fanout} -digits 2 > [file join $out hold_worst.rpt]
 
 # Violating endpoints by the levels their worst path starts and ends in
-proc level_of {pin instances} {
-  set name [get_full_name $pin]
+proc level_of {name instances} {
   foreach instance $instances {
     if {[string first "$instance/" $name] == 0} {
       return $instance
@@ -116,8 +73,8 @@ foreach {side check} {max setup min hold} {
   foreach end $ends {
     set start  [get_property $end startpoint]
     set finish [get_property $end endpoint]
-    set from [level_of $start $instances]
-    set to   [level_of $finish $instances]
+    set from [level_of [get_full_name $start] $instances]
+    set to   [level_of [get_full_name $finish] $instances]
     if {$from eq $to} {
       set kind [expr {$from eq "top" ? "top" : "block"}]
     } elseif {$from eq "top"} {
