@@ -26,6 +26,33 @@ flat-timing:
 	@$(call flat_timing,$(HIER)/flat,$(FLAT_CORNERS),$(FLAT_MODES),)
 
 # ==================================================================
+# Clock arrival at the tiles
+# ==================================================================
+
+# Offset of each tile's mean arrival from the band's, in ps, by corner:
+# target, tolerance either side, and the largest spread over the tiles
+CLOCK_ARRIVAL_TARGET_SS    ?= 0
+CLOCK_ARRIVAL_TOLERANCE_SS ?= 0
+CLOCK_ARRIVAL_SPREAD_SS    ?= 0
+CLOCK_ARRIVAL_TARGET_FF    ?= 0
+CLOCK_ARRIVAL_TOLERANCE_FF ?= 0
+CLOCK_ARRIVAL_SPREAD_FF    ?= 0
+
+CLOCK_ARRIVAL_CORNERS := --corner SS $(SLOW_LIBS) --corner FF $(FAST_LIBS)
+CLOCK_ARRIVAL_LIMITS   = --limit SS $(CLOCK_ARRIVAL_TARGET_SS) $(CLOCK_ARRIVAL_TOLERANCE_SS) $(CLOCK_ARRIVAL_SPREAD_SS) \
+                         --limit FF $(CLOCK_ARRIVAL_TARGET_FF) $(CLOCK_ARRIVAL_TOLERANCE_FF) $(CLOCK_ARRIVAL_SPREAD_FF)
+CLOCK_ARRIVAL_SUBSETS := --subset feed 'g_feed*' --subset fifo_output 'g_feed*.u_fifo.out_*_q*'
+
+# $(1) output folder, $(2) corners, $(3) limits, $(4) further options
+clock_arrival = $(PYTHON) scripts/clock_arrival.py --top biak_idw --block idw_tile --build $(BUILD) \
+                  --mode func constraints/biak_idw_func.sdc --clock render_clk $(2) $(3) $(CLOCK_ARRIVAL_SUBSETS) \
+                  --lef $(KIT_LEFS) --run "$(LAYOUT_RUN)" --threads $(HIER_THREADS) --out $(1) $(4)
+
+.PHONY: clock-arrival
+clock-arrival:
+	@$(call clock_arrival,$(HIER)/arrival,$(CLOCK_ARRIVAL_CORNERS),$(CLOCK_ARRIVAL_LIMITS),)
+
+# ==================================================================
 # Drop per tile instance
 # ==================================================================
 
@@ -110,10 +137,12 @@ FLAT_CASE_MODE   := --mode func constraints/biak_idw_func.sdc
 FLAT_CASE_SPEF    = $(firstword $(wildcard $(BUILD)/signoff/idw_tile/parasitics/SS.spef) $(BUILD)/idw_tile/final.spef)
 
 .PHONY: hier-case-flat-missing hier-case-flat-no-nets hier-case-flat-fast-clock
+.PHONY: hier-case-arrival-missing hier-case-arrival-tolerance
 .PHONY: hier-case-ir-missing hier-case-ir-hot-cell hier-case-ir-unpowered hier-case-maps-bad-bump
 .PHONY: hier-case-maps-hot-box hier-case-maps-unknown-cell
 
 hier-cases: hier-case-flat-missing hier-case-flat-no-nets hier-case-flat-fast-clock \
+            hier-case-arrival-missing hier-case-arrival-tolerance \
             hier-case-ir-missing hier-case-ir-hot-cell hier-case-ir-unpowered hier-case-maps-bad-bump \
             hier-case-maps-hot-box hier-case-maps-unknown-cell
 
@@ -132,6 +161,16 @@ hier-case-flat-fast-clock:
 	@sed -f tests/cases/hier_flat_fast_clock.sed constraints/biak_idw_func.sdc > $(HIER_CASES)/fast_clock.sdc
 	@if cmp -s constraints/biak_idw_func.sdc $(HIER_CASES)/fast_clock.sdc; then echo "FAIL  case flat fast clock: the sed script changed nothing"; exit 1; fi
 	$(call hier_expect_failure,flat fast clock,$(call flat_timing,$(HIER_CASES)/flat_fast_clock,$(FLAT_CASE_CORNER),--mode func $(HIER_CASES)/fast_clock.sdc,),^FAIL  flat timing func SS: setup WNS -)
+
+hier-case-arrival-missing:
+	@mkdir -p $(HIER_CASES)
+	@rm -f $(HIER_CASES)/missing.spef
+	$(call hier_expect_failure,arrival missing spef,$(call clock_arrival,$(HIER_CASES)/arrival_missing,$(FLAT_CASE_CORNER),--limit SS 0 0 0,--block-spef $(HIER_CASES)/missing.spef),^FAIL  clock arrival SS: block parasitics missing)
+
+# No layout places eight tiles within a hundredth of a ps of the band
+hier-case-arrival-tolerance:
+	@mkdir -p $(HIER_CASES)
+	$(call hier_expect_failure,arrival tolerance,$(call clock_arrival,$(HIER_CASES)/arrival_tolerance,$(FLAT_CASE_CORNER),--limit SS 0 0.01 0.01,),^FAIL  clock arrival SS u_tile[0-7]: (early|late) offset)
 
 hier-case-ir-missing:
 	@rm -rf $(HIER_CASES)/ir_missing && mkdir -p $(HIER_CASES)/ir_missing

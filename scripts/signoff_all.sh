@@ -76,6 +76,7 @@ sed -n '/^\(PASS\|FAIL\)  /p' "$STEP_LOGS/lane_top.log"
 # 4  Flat timing reads both levels' sign-off extractions, which exist only
 #    now; drop and maps of every tile instance, from both sign-off runs
 step flat_timing make flat-timing
+step clock_arrival make clock-arrival
 step ir_instances make ir-instances
 step ir_maps make ir-maps
 

@@ -1,0 +1,222 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# clock_arrival.py
+# Clock arrival of every tile instance against the band
+# ------------------------------------------------------------------
+
+import argparse
+import fnmatch
+import statistics
+import sys
+import time
+from pathlib import Path
+
+from flat_timing import Refused, corner_views, need, run_session
+
+FIGURES = ["mode", "corner", "instances", "registers", "unclocked", "all_registers", "done"]
+EDGES = ("early", "late")
+
+
+# ==================================================================
+# Arrivals
+# ==================================================================
+
+def read_arrivals(path):
+    """Early and late arrival in ps by register clock pin."""
+    need(path, "arrival table")
+    arrivals = {}
+    with open(path) as table:
+        header = table.readline().rstrip("\n").split("\t")
+        if header != ["pin", "early_ps", "late_ps"]:
+            raise Refused(f"unexpected header in {path}: {' '.join(header)}")
+        for number, line in enumerate(table, 2):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                arrivals[fields[0]] = (float(fields[1]), float(fields[2]))
+            except (IndexError, ValueError):
+                raise Refused(f"{path} line {number} not parsed: {line.strip()}")
+    return arrivals
+
+
+def describe(arrivals):
+    """Count, mean, min and max of each edge."""
+    figures = {"registers": len(arrivals)}
+    for index, edge in enumerate(EDGES):
+        values = [pair[index] for pair in arrivals]
+        figures[edge] = (statistics.fmean(values), min(values), max(values)) if values else None
+    return figures
+
+
+def group(arrivals, instances, subsets):
+    """Arrivals of the band, of each named subset of it, and of each block instance."""
+    groups = {"band": [], **{name: [] for name, _ in subsets}, **{instance: [] for instance in instances}}
+    for pin, pair in arrivals.items():
+        owner = next((instance for instance in instances if pin.startswith(instance + "/")), None)
+        if owner:
+            groups[owner].append(pair)
+            continue
+        groups["band"].append(pair)
+        for name, pattern in subsets:
+            if fnmatch.fnmatchcase(pin, pattern):
+                groups[name].append(pair)
+    return {name: describe(pairs) for name, pairs in groups.items()}
+
+
+# ==================================================================
+# Judgement
+# ==================================================================
+
+def judge(corner, groups, instances, subsets, limit):
+    failures = []
+    target, tolerance, spread_limit = limit
+    if groups["band"]["registers"] == 0:
+        return [f"{corner}: no register of the band was found"]
+    for name, _ in subsets:
+        if groups[name]["registers"] == 0:
+            failures.append(f"{corner}: no register of the band is in subset {name}")
+    empty = [instance for instance in instances if groups[instance]["registers"] == 0]
+    if empty:
+        return failures + [f"{corner}: no register found in {' '.join(empty)}"]
+    for index, edge in enumerate(EDGES):
+        band = groups["band"][edge][0]
+        offsets = {instance: groups[instance][edge][0] - band for instance in instances}
+        for instance, offset in offsets.items():
+            if abs(offset - target) > tolerance:
+                failures.append(f"{corner} {instance}: {edge} offset {offset:+.1f} ps, "
+                                f"outside {target:+g} +/- {tolerance:g} ps")
+        spread = max(offsets.values()) - min(offsets.values())
+        if spread > spread_limit:
+            failures.append(f"{corner}: {edge} spread {spread:.1f} ps over the tiles, limit {spread_limit:g} ps")
+    return failures
+
+
+# ==================================================================
+# Report
+# ==================================================================
+
+def rows(corner, groups, instances):
+    """Table rows: corner, group, registers, then mean, min, max and offset of each edge."""
+    band = groups["band"]
+    for name, figures in groups.items():
+        row = [corner, name, str(figures["registers"])]
+        for edge in EDGES:
+            if figures[edge] is None:
+                row += ["none"] * 4
+                continue
+            mean, low, high = figures[edge]
+            offset = f"{mean - band[edge][0]:+.2f}" if name in instances else "-"
+            row += [f"{mean:.2f}", f"{low:.2f}", f"{high:.2f}", offset]
+        yield row
+
+
+def text_lines(corner, groups, instances):
+    yield f"{corner:4} {'group':22} {'registers':>9}   {'early mean':>10} {'min':>7} {'max':>7} {'offset':>7}   " \
+          f"{'late mean':>10} {'min':>7} {'max':>7} {'offset':>7}"
+    for row in rows(corner, groups, instances):
+        yield f"{row[0]:4} {row[1]:22} {int(row[2]):>9,}   {row[3]:>10} {row[4]:>7} {row[5]:>7} {row[6]:>7}   " \
+              f"{row[7]:>10} {row[8]:>7} {row[9]:>7} {row[10]:>7}"
+    if all(groups[instance]["registers"] for instance in instances) and groups["band"]["registers"]:
+        spreads = []
+        for edge in EDGES:
+            offsets = [groups[instance][edge][0] - groups["band"][edge][0] for instance in instances]
+            spreads.append(f"{edge} {max(offsets) - min(offsets):.2f} ps")
+        yield f"{corner:4} spread of the tile offsets: {', '.join(spreads)}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Clock arrival of each hardened block instance against the top's registers")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--block", required=True)
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--mode", nargs=2, metavar=("MODE", "SDC"), required=True)
+    parser.add_argument("--clock", required=True, help="clock of the band and the tiles")
+    parser.add_argument("--corner", action="append", nargs="+", metavar="NAME LIB", required=True,
+                        help="corner name and its Liberty files")
+    parser.add_argument("--limit", action="append", nargs=4, metavar=("CORNER", "TARGET", "TOLERANCE", "SPREAD"),
+                        required=True, help="offset target, its tolerance and the spread limit of a corner, in ps")
+    parser.add_argument("--subset", action="append", nargs=2, default=[], metavar=("NAME", "PATTERN"),
+                        help="registers of the band whose clock pin matches PATTERN")
+    parser.add_argument("--lef", nargs="+", required=True, help="kit LEFs, for the cell masters")
+    parser.add_argument("--block-spef", help="block parasitics to read in place of the chosen ones")
+    parser.add_argument("--run", required=True, help="command that runs a Tcl session")
+    parser.add_argument("--script", default=str(Path(__file__).with_suffix(".tcl")))
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+    arguments.sdc = dict([arguments.mode])
+    mode = arguments.mode[0]
+
+    start = time.time()
+    out = Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
+    failures = []
+    table = ["\t".join(["corner", "group", "registers"] + [f"{edge}_{figure}_ps" for edge in EDGES
+                                                           for figure in ("mean", "min", "max", "offset")])]
+    report = []
+    try:
+        need(arguments.script, "session script")
+        for lef in arguments.lef:
+            need(lef, "LEF")
+        need(arguments.mode[1], f"{mode} constraints")
+        limits = {}
+        for corner, *values in arguments.limit:
+            try:
+                limits[corner] = tuple(float(value) for value in values)
+            except ValueError:
+                raise Refused(f"limit of {corner} is not a number: {' '.join(values)}")
+        for corner in arguments.corner:
+            if len(corner) < 2:
+                raise Refused(f"corner {corner[0]} has no Liberty files")
+            if corner[0] not in limits:
+                raise Refused(f"corner {corner[0]} has no limit")
+            for lib in corner[1:]:
+                need(lib, f"{corner[0]} Liberty")
+    except Refused as refusal:
+        print(f"FAIL  clock arrival: {refusal}")
+        return 1
+
+    # One session a corner, since with several loaded the latencies mix
+    for corner in arguments.corner:
+        name, libs = corner[0], corner[1:]
+        try:
+            views, instances = corner_views(arguments, name)
+            figures = run_session(arguments, mode, name, libs, views, instances, required=FIGURES,
+                                  settings={"HIER_CLOCK": arguments.clock})
+            arrivals = read_arrivals(out / f"{mode}_{name}" / "arrivals.tsv")
+            if int(figures["registers"]) != len(arrivals):
+                raise Refused(f"{name}: {figures['registers']} registers timed, {len(arrivals)} in the table")
+            if int(figures["unclocked"]):
+                raise Refused(f"{name}: {figures['unclocked']} registers of {arguments.clock} have no arrival")
+        except Refused as refusal:
+            failures.append(f"{name}: {refusal}")
+            continue
+        groups = group(arrivals, instances, arguments.subset)
+        table += ["\t".join(row) for row in rows(name, groups, instances)]
+        lines = list(text_lines(name, groups, instances))
+        lines.append(f"{name:4} {arguments.clock} registers {figures['registers']} of {figures['all_registers']} "
+                     f"in {mode}, rising edge, propagated, derated as the SDC sets ({figures['seconds']} s)")
+        for line in lines:
+            print(line)
+        report += lines + [""]
+        failures += judge(name, groups, instances, arguments.subset, limits[name])
+
+    elapsed = f"{time.time() - start:.0f} s"
+    verdict = []
+    if failures:
+        verdict = [f"FAIL  clock arrival {failure}" for failure in failures]
+        verdict.append(f"FAIL  clock arrival {arguments.top}: see {out} ({elapsed})")
+    else:
+        verdict.append(f"PASS  clock arrival {arguments.top}: every {arguments.block} instance within its offset "
+                       f"and the spread limit at {', '.join(corner[0] for corner in arguments.corner)} ({elapsed})")
+    for line in verdict:
+        print(line)
+    (out / "arrival.tsv").write_text("\n".join(table) + "\n")
+    limit_lines = [f"limit {corner}: offset {target} +/- {tolerance} ps, spread at most {spread} ps"
+                   for corner, target, tolerance, spread in arguments.limit]
+    (out / "arrival.txt").write_text("\n".join(report + limit_lines + verdict) + "\n")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
