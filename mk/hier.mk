@@ -136,12 +136,12 @@ FLAT_CASE_CORNER := --corner SS $(SLOW_LIBS)
 FLAT_CASE_MODE   := --mode func constraints/biak_idw_func.sdc
 FLAT_CASE_SPEF    = $(firstword $(wildcard $(BUILD)/signoff/idw_tile/parasitics/SS.spef) $(BUILD)/idw_tile/final.spef)
 
-.PHONY: hier-case-flat-missing hier-case-flat-no-nets hier-case-flat-fast-clock
+.PHONY: hier-case-flat-missing hier-case-flat-no-nets hier-case-flat-lost-nets hier-case-flat-fast-clock
 .PHONY: hier-case-arrival-missing hier-case-arrival-tolerance
 .PHONY: hier-case-ir-missing hier-case-ir-hot-cell hier-case-ir-unpowered hier-case-maps-bad-bump
 .PHONY: hier-case-maps-hot-box hier-case-maps-unknown-cell
 
-hier-cases: hier-case-flat-missing hier-case-flat-no-nets hier-case-flat-fast-clock \
+hier-cases: hier-case-flat-missing hier-case-flat-no-nets hier-case-flat-lost-nets hier-case-flat-fast-clock \
             hier-case-arrival-missing hier-case-arrival-tolerance \
             hier-case-ir-missing hier-case-ir-hot-cell hier-case-ir-unpowered hier-case-maps-bad-bump \
             hier-case-maps-hot-box hier-case-maps-unknown-cell
@@ -155,6 +155,12 @@ hier-case-flat-no-nets:
 	@mkdir -p $(HIER_CASES)
 	@awk -f tests/cases/hier_flat_no_nets.awk $(FLAT_CASE_SPEF) > $(HIER_CASES)/no_nets.spef
 	$(call hier_expect_failure,flat no nets,$(call flat_timing,$(HIER_CASES)/flat_no_nets,$(FLAT_CASE_CORNER),$(FLAT_CASE_MODE),--block-spef $(HIER_CASES)/no_nets.spef),^FAIL  flat timing func SS: [0-9]+ unannotated)
+
+hier-case-flat-lost-nets:
+	@mkdir -p $(HIER_CASES)
+	@awk -f tests/cases/hier_flat_lost_nets.awk $(FLAT_CASE_SPEF) > $(HIER_CASES)/lost_nets.spef
+	@if cmp -s $(FLAT_CASE_SPEF) $(HIER_CASES)/lost_nets.spef; then echo "FAIL  case flat lost nets: the awk script changed nothing"; exit 1; fi
+	$(call hier_expect_failure,flat lost nets,$(call flat_timing,$(HIER_CASES)/flat_lost_nets,$(FLAT_CASE_CORNER),$(FLAT_CASE_MODE),--block-spef $(HIER_CASES)/lost_nets.spef),^FAIL  flat timing func SS: unannotated drivers that need parasitics)
 
 hier-case-flat-fast-clock:
 	@mkdir -p $(HIER_CASES)

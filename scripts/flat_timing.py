@@ -14,7 +14,13 @@ import sys
 import time
 from pathlib import Path
 
+# Kinds of unannotated drivers: a constant cell output, a cell output without
+# a load and an unread input need no parasitics, every other kind does
+EXPLAINED = ("tie", "unloaded", "unread_port")
+UNEXPLAINED = ("port", "clock_gate", "boundary", "other", "unclassified")
+
 FIGURES = ["mode", "corner", "instances", "drivers", "unannotated", "partial",
+           *[f"unannotated_{kind}" for kind in EXPLAINED + UNEXPLAINED], "unannotated_timed", "unannotated_internal",
            "setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps", "boundary_pins",
            "setup_violations", "hold_violations",
            "crossing_setup_ps", "crossing_hold_ps", "done"]
@@ -194,6 +200,14 @@ def judge(arguments, results, pending):
         if share > arguments.unannotated_pct or int(figures["partial"]) > 0:
             failures.append(f"{label}: {figures['unannotated']} unannotated and {figures['partial']} partially "
                             f"annotated drivers of {figures['drivers']} ({share:.2f}%, limit {arguments.unannotated_pct}%)")
+        unexplained = [f"{kind} {figures[f'unannotated_{kind}']}" for kind in UNEXPLAINED
+                       if figures[f"unannotated_{kind}"] != "0"]
+        if unexplained:
+            failures.append(f"{label}: unannotated drivers that need parasitics: {', '.join(unexplained)}, "
+                            f"see unannotated_kinds.tsv")
+        if figures["unannotated_timed"] != "0":
+            failures.append(f"{label}: {figures['unannotated_timed']} unannotated drivers with loads on constrained "
+                            f"paths, see unannotated_kinds.tsv")
         for check in ("setup", "hold"):
             worst = number(figures, f"{check}_wns_ps")
             if worst is None:
@@ -265,6 +279,10 @@ def main():
                               f"{figures[f'crossing_{check}_from']} -> {figures[f'crossing_{check}_to']}")
                 print(f"       {figures['unannotated']} of {figures['drivers']} drivers unannotated, "
                       f"{len(instances)} instances, {figures['boundary_pins']} boundary pins")
+                print("       unannotated by kind: " + ", ".join(
+                    f"{kind} {figures[f'unannotated_{kind}']}" for kind in EXPLAINED + UNEXPLAINED)
+                      + f"; {figures['unannotated_timed']} with loads on constrained paths, "
+                      f"{figures['unannotated_internal']} without loads passed inside their own cell")
     except Refused as refusal:
         print(f"FAIL  flat timing: {refusal}")
         return 1

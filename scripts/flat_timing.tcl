@@ -36,6 +36,137 @@ read_sdc $::env(HIER_SDC)
 set_propagated_clock [all_clocks]
 
 # ==================================================================
+# Unannotated drivers
+# ==================================================================
+
+# Each driver without parasitics, by kind. A constant drives no timed path,
+# and a net with no load, an unread input's too, has no wire to extract, so
+# a path can pass its driver only through an arc inside the driver's own
+# cell. Any other kind, or a driver with loads that a constrained path
+# passes, needs parasitics.
+set listed {}
+set section none
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ unannotated drivers} $line]} {
+    set section unannotated
+  } elseif {[regexp {^Found} $line]} {
+    set section other
+  } elseif {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> name]} {
+    lappend listed $name
+  }
+}
+if {[llength $listed] != $unannotated} {
+  error "[llength $listed] unannotated drivers listed against a count of $unannotated"
+}
+
+# A SPEF that lost most of its nets would take hours to sort, and fails on
+# its share alone, so drivers past the first few thousand stay unclassified
+set classified 5000
+figure unannotated_unclassified [expr {max(0, [llength $listed] - $classified)}]
+set listed [lrange $listed 0 [expr {$classified - 1}]]
+
+# Level of a pin or port by its full name
+proc level_of {name instances} {
+  foreach instance $instances {
+    if {[string first "$instance/" $name] == 0} {
+      return $instance
+    }
+  }
+  return top
+}
+
+proc loads_of {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0} {
+    return 0
+  }
+  with_output_to_variable connections { report_net -connections $net }
+  if {![regexp {Number of loads: (\d+)} $connections -> loads]} {
+    error "no load count for net [get_full_name $net]"
+  }
+  return $loads
+}
+
+# Kind of one unannotated driver, and its load count
+proc driver_kind {name instances} {
+  set port [get_ports -quiet $name]
+  if {[llength $port] == 1} {
+    set loads [loads_of $port]
+    return [list [expr {$loads == 0 ? "unread_port" : "port"}] $loads]
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "unannotated driver $name not found"
+  }
+  set loads [loads_of $pin]
+  set library_port [get_property $pin liberty_port]
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $library_port function] in {0 1}} {
+    return [list tie $loads]
+  }
+  if {$loads == 0} {
+    return [list unloaded 0]
+  }
+  if {[get_property [get_lib_cells -of_objects $cell] is_clock_gate]} {
+    return [list clock_gate $loads]
+  }
+  set net [get_nets -of_objects $pin]
+  set driver_level [level_of [get_full_name $pin] $instances]
+  with_output_to_variable connections { report_net -connections $net }
+  foreach {- load} [regexp -all -inline -line {^ (\S+) input} $connections] {
+    if {[level_of $load $instances] ne $driver_level} {
+      return [list boundary $loads]
+    }
+  }
+  return [list other $loads]
+}
+
+proc finite {value} {
+  expr {abs($value) < 1e20}
+}
+
+set kinds [dict create tie 0 unloaded 0 unread_port 0 port 0 clock_gate 0 boundary 0 other 0]
+set timed 0
+set internal 0
+set report [open [file join $out unannotated_kinds.tsv] w]
+puts $report "driver\tnet\tkind\tcell\tloads\tsetup_slack_ps\thold_slack_ps\tverdict"
+foreach name $listed {
+  lassign [driver_kind $name $instances] kind loads
+  dict incr kinds $kind
+  set object [get_pins -quiet $name]
+  set cell port
+  if {[llength $object] == 0} {
+    set object [get_ports $name]
+  } else {
+    set cell [get_property [get_cells -of_objects $object] ref_name]
+  }
+  set net [get_nets -quiet -of_objects $object]
+  set net [expr {[llength $net] == 1 ? [get_full_name $net] : "-"}]
+  set setup [get_property $object slack_max]
+  set hold  [get_property $object slack_min]
+  set verdict explained
+  if {$kind ni {tie unloaded unread_port}} {
+    set verdict unexplained
+  }
+  if {[finite $setup] || [finite $hold]} {
+    if {$loads > 0} {
+      set verdict timed
+      incr timed
+    } else {
+      set verdict "timed through its own cell"
+      incr internal
+    }
+  }
+  puts $report [join [list [get_full_name $object] $net $kind $cell $loads $setup $hold $verdict] \t]
+}
+close $report
+dict for {kind count} $kinds {
+  figure unannotated_$kind $count
+}
+figure unannotated_timed    $timed
+figure unannotated_internal $internal
+
+# ==================================================================
 # Slack
 # ==================================================================
 
@@ -58,15 +189,6 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 2 > [file join $
 report_checks -path_delay min -fields {slew cap fanout} -digits 2 > [file join $out hold_worst.rpt]
 
 # Violating endpoints by the levels their worst path starts and ends in
-proc level_of {name instances} {
-  foreach instance $instances {
-    if {[string first "$instance/" $name] == 0} {
-      return $instance
-    }
-  }
-  return top
-}
-
 foreach {side check} {max setup min hold} {
   set ends [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
   set counts [dict create top 0 block 0 into 0 out 0 across 0]
