@@ -15,7 +15,13 @@ from pathlib import Path
 
 from layout_compare import compare_layouts
 
+# Kinds of unannotated drivers: a constant cell output, a cell output without
+# a load and an unread input need no parasitics, every other kind does
+EXPLAINED = ("tie", "unloaded", "unread_port")
+UNEXPLAINED = ("port", "clock_gate", "boundary", "other", "unclassified")
+
 FIGURES = ["mode", "corner", "instances", "drivers", "unannotated", "partial",
+           *[f"unannotated_{kind}" for kind in EXPLAINED + UNEXPLAINED], "unannotated_timed", "unannotated_internal",
            "setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps", "boundary_pins",
            "setup_violations", "hold_violations",
            "crossing_setup_ps", "crossing_hold_ps", "done"]
@@ -99,7 +105,18 @@ def pending_rows(path, key):
 # Session
 # ==================================================================
 
-def run_session(arguments, mode, corner, libs, views, instances):
+def corner_views(arguments, corner):
+    """Netlists and parasitics of both levels at one corner, and the block's instances."""
+    views = {level: level_views(arguments.build, level, corner) for level in (arguments.top, arguments.block)}
+    if arguments.block_spef:
+        views[arguments.block] = views[arguments.block][:1] + (need(arguments.block_spef, "block parasitics"),
+                                                               f"given ({arguments.block_spef})")
+    for level, (netlist, spef, source) in views.items():
+        print(f"{corner}  {level}: {netlist}, parasitics from {source}")
+    return views, block_instances(views[arguments.top][0], arguments.top, arguments.block)
+
+
+def run_session(arguments, mode, corner, libs, views, instances, required=FIGURES, settings=None):
     out = Path(arguments.out) / f"{mode}_{corner}"
     out.mkdir(parents=True, exist_ok=True)
     summary = out / "summary.tsv"
@@ -108,12 +125,12 @@ def run_session(arguments, mode, corner, libs, views, instances):
     top_netlist, top_spef, _ = views[arguments.top]
     block_netlist, block_spef, _ = views[arguments.block]
     environment = dict(os.environ,
-                       HIER_THREADS=str(arguments.threads), HIER_OUT=str(out), HIER_PATHS=str(arguments.paths),
+                       HIER_THREADS=str(arguments.threads), HIER_OUT=str(out),
                        HIER_MODE=mode, HIER_CORNER=corner, HIER_TOP=arguments.top,
                        HIER_LEFS=" ".join(arguments.lef), HIER_LIBS=" ".join(libs),
                        HIER_TOP_NETLIST=top_netlist, HIER_TOP_SPEF=top_spef,
                        HIER_BLOCK_NETLIST=block_netlist, HIER_BLOCK_SPEF=block_spef,
-                       HIER_INSTANCES=" ".join(instances), HIER_SDC=arguments.sdc[mode])
+                       HIER_INSTANCES=" ".join(instances), HIER_SDC=arguments.sdc[mode], **(settings or {}))
     command = shlex.split(arguments.run) + [arguments.script]
     start = time.time()
     with open(out / "session.log", "w") as log:
@@ -132,7 +149,7 @@ def run_session(arguments, mode, corner, libs, views, instances):
                 if len(fields) != 2:
                     raise Refused(f"{mode} {corner}: unreadable summary line: {line.strip()}")
                 figures[fields[0]] = fields[1]
-    missing = [key for key in FIGURES if key not in figures]
+    missing = [key for key in required if key not in figures]
     if status != 0 or missing:
         errors = [line.strip() for line in open(out / "session.log", errors="replace") if "Error" in line]
         raise Refused(f"{mode} {corner}: session exit {status}, figures missing: {' '.join(missing) or 'none'}"
@@ -163,6 +180,14 @@ def judge(arguments, results, pending):
         if share > arguments.unannotated_pct or int(figures["partial"]) > 0:
             failures.append(f"{label}: {figures['unannotated']} unannotated and {figures['partial']} partially "
                             f"annotated drivers of {figures['drivers']} ({share:.2f}%, limit {arguments.unannotated_pct}%)")
+        unexplained = [f"{kind} {figures[f'unannotated_{kind}']}" for kind in UNEXPLAINED
+                       if figures[f"unannotated_{kind}"] != "0"]
+        if unexplained:
+            failures.append(f"{label}: unannotated drivers that need parasitics: {', '.join(unexplained)}, "
+                            f"see unannotated_kinds.tsv")
+        if figures["unannotated_timed"] != "0":
+            failures.append(f"{label}: {figures['unannotated_timed']} unannotated drivers with loads on constrained "
+                            f"paths, see unannotated_kinds.tsv")
         for check in ("setup", "hold"):
             worst = number(figures, f"{check}_wns_ps")
             if worst is None:
@@ -214,15 +239,10 @@ def main():
         results = []
         for corner in arguments.corner:
             name, libs = corner[0], corner[1:]
-            views = {level: level_views(arguments.build, level, name) for level in (arguments.top, arguments.block)}
-            if arguments.block_spef:
-                views[arguments.block] = views[arguments.block][:1] + (need(arguments.block_spef, "block parasitics"),
-                                                                       f"given ({arguments.block_spef})")
-            for level, (netlist, spef, source) in views.items():
-                print(f"{name}  {level}: {netlist}, parasitics from {source}")
-            instances = block_instances(views[arguments.top][0], arguments.top, arguments.block)
+            views, instances = corner_views(arguments, name)
             for mode in arguments.sdc:
-                figures = run_session(arguments, mode, name, libs, views, instances)
+                figures = run_session(arguments, mode, name, libs, views, instances,
+                                      settings={"HIER_PATHS": str(arguments.paths)})
                 results.append(figures)
                 print(f"{mode:6} {name}  setup WNS {figures['setup_wns_ps']:>8} ps  TNS {figures['setup_tns_ps']:>10} ps  "
                       f"hold WNS {figures['hold_wns_ps']:>8} ps  TNS {figures['hold_tns_ps']:>10} ps  "
@@ -239,6 +259,10 @@ def main():
                               f"{figures[f'crossing_{check}_from']} -> {figures[f'crossing_{check}_to']}")
                 print(f"       {figures['unannotated']} of {figures['drivers']} drivers unannotated, "
                       f"{len(instances)} instances, {figures['boundary_pins']} boundary pins")
+                print("       unannotated by kind: " + ", ".join(
+                    f"{kind} {figures[f'unannotated_{kind}']}" for kind in EXPLAINED + UNEXPLAINED)
+                      + f"; {figures['unannotated_timed']} with loads on constrained paths, "
+                      f"{figures['unannotated_internal']} without loads passed inside their own cell")
     except Refused as refusal:
         print(f"FAIL  flat timing: {refusal}")
         return 1
