@@ -169,7 +169,10 @@ set cts_hold_margin         10
 
 set route_corners           {slow fast}
 set route_layer_adjustment  0.25
-set route_hold_margin       5
+# Global routes read the top's tree about 13% slower than the extraction does, against the tiles'
+# fixed views, and hold repair there padded up to 2,700 paths that met on the routed wires. Hold is
+# repaired once, in the ECO on the extracted wires.
+set route_hold_margin       none
 
 # ==================================================================
 # Finish

@@ -27,7 +27,9 @@ global_route -congestion_report_file [file join $reports route_congestion.rpt]
 
 estimate_parasitics -global_routing
 repair_timing -setup
-repair_timing -hold -hold_margin $route_hold_margin
+if {$route_hold_margin ne "none"} {
+  repair_timing -hold -hold_margin $route_hold_margin
+}
 
 # Cells moved by the repair get their routes again
 global_route -start_incremental
