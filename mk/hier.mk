@@ -31,12 +31,13 @@ flat-timing:
 
 # Offset of each tile's mean arrival from the band's, in ps, by corner:
 # target, tolerance either side, and the largest spread over the tiles
-CLOCK_ARRIVAL_TARGET_SS    ?= 0
-CLOCK_ARRIVAL_TOLERANCE_SS ?= 0
-CLOCK_ARRIVAL_SPREAD_SS    ?= 0
-CLOCK_ARRIVAL_TARGET_FF    ?= 0
-CLOCK_ARRIVAL_TOLERANCE_FF ?= 0
-CLOCK_ARRIVAL_SPREAD_FF    ?= 0
+# (specification, section 11.1)
+CLOCK_ARRIVAL_TARGET_SS    ?= 10
+CLOCK_ARRIVAL_TOLERANCE_SS ?= 12
+CLOCK_ARRIVAL_SPREAD_SS    ?= 16
+CLOCK_ARRIVAL_TARGET_FF    ?= 6
+CLOCK_ARRIVAL_TOLERANCE_FF ?= 4
+CLOCK_ARRIVAL_SPREAD_FF    ?= 8
 
 CLOCK_ARRIVAL_CORNERS := --corner SS $(SLOW_LIBS) --corner FF $(FAST_LIBS)
 CLOCK_ARRIVAL_LIMITS   = --limit SS $(CLOCK_ARRIVAL_TARGET_SS) $(CLOCK_ARRIVAL_TOLERANCE_SS) $(CLOCK_ARRIVAL_SPREAD_SS) \

@@ -77,16 +77,17 @@ def judge(corner, groups, instances, subsets, limit):
     empty = [instance for instance in instances if groups[instance]["registers"] == 0]
     if empty:
         return failures + [f"{corner}: no register found in {' '.join(empty)}"]
-    for index, edge in enumerate(EDGES):
-        band = groups["band"][edge][0]
-        offsets = {instance: groups[instance][edge][0] - band for instance in instances}
-        for instance, offset in offsets.items():
-            if abs(offset - target) > tolerance:
-                failures.append(f"{corner} {instance}: {edge} offset {offset:+.1f} ps, "
-                                f"outside {target:+g} +/- {tolerance:g} ps")
-        spread = max(offsets.values()) - min(offsets.values())
-        if spread > spread_limit:
-            failures.append(f"{corner}: {edge} spread {spread:.1f} ps over the tiles, limit {spread_limit:g} ps")
+    # Judged midway between early and late, as the budgets count from
+    offsets = {}
+    for instance in instances:
+        offsets[instance] = sum(groups[instance][edge][0] - groups["band"][edge][0] for edge in EDGES) / len(EDGES)
+    for instance, offset in offsets.items():
+        if abs(offset - target) > tolerance:
+            failures.append(f"{corner} {instance}: midway offset {offset:+.1f} ps, "
+                            f"outside {target:+g} +/- {tolerance:g} ps")
+    spread = max(offsets.values()) - min(offsets.values())
+    if spread > spread_limit:
+        failures.append(f"{corner}: midway spread {spread:.1f} ps over the tiles, limit {spread_limit:g} ps")
     return failures
 
 

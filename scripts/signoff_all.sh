@@ -79,5 +79,6 @@ step flat_timing make flat-timing
 step clock_arrival make clock-arrival
 step ir_instances make ir-instances
 step ir_maps make ir-maps
+step hold_cells make hold-cells
 
 steps_summary
