@@ -28,6 +28,13 @@ lef  = "build/idw_tile/views/idw_tile.lef"
 gds  = "build/idw_tile/final.gds"
 lib  = { slow = "build/idw_tile/views/idw_tile_slow.lib", typical = "build/idw_tile/views/idw_tile_typical.lib", fast = "build/idw_tile/views/idw_tile_fast.lib" }
 
+# Registers clocked apart for pin timing: the input skid registers take the pixel-export inputs
+# straight from their port buffers, and their clock gate hangs higher up the tree so that these
+# inputs hold without delay cells (specification, section 11.2)
+[[timing.offset]]
+name   = ["u_input_buffer.*"]
+reason = "the input skid registers are clocked about 25 ps ahead of the mean at FF and 36 ps at SS, so that the pixel-export inputs hold on their port buffers (specification, section 11.2)"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
