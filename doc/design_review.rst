@@ -15,7 +15,11 @@ changed the floorplan, and the requirements and the specification's
 floorplan and clocking sections were reviewed again in the same way. Its
 findings are CB-1 to CB-5, and the review found the outline, the band's
 row count, the track count at the pins, the input setup, the hold at the
-tiles' cache inputs, the drop shares and the taps to hold. Each row gives the failing case,
+tiles' cache inputs, the drop shares and the taps to hold. The clock plan
+at the tile boundary (specification, sections 11 to 13), its constraints and
+the layout scripts that build it were reviewed once more in the same way,
+before a build of them was signed off. Its findings are CP-1 to CP-7, all
+open. Each row gives the failing case,
 its severity, the fix now in the specification (or the reason for none), and
 the test or run that covers it, with its state. Bench runs are named as
 ``tile:NAME`` for the tile's testbench (``make sim-tile``) and ``top:NAME``
@@ -322,3 +326,118 @@ The findings are listed below.
        (section 10). The routed top has both straps across the whole band.
      - The grid and IR checks of the top's whole run in ``make signoff``,
        and ``make ir-maps`` for the band's cells
+   * - CP-1
+     - A tile whose clock-pin buffer already lands late is moved further
+       from its offset. The tree step adds a second buffer in series
+       whenever one buffer misses the target by more than 3 ps, and keeps
+       the pair even where it lies farther from the target than one buffer,
+       against section 11.1 (the offset that comes nearest the target). The
+       ECO swaps cells only, so a tile that is late with the fastest cell
+       stays late. In a trial build of the present top flow, tile 7 read
+       33.6 ps with one ``BUFx12f`` and 42.3 ps with two, against the 26 ps
+       aimed at, and kept two. After routing every tile took ``BUFx12f``,
+       the fastest cell, and read 15.5 to 41.2 ps against 14 ps. Less the
+       view's 8 ps, tile 7 stands near +33 ps at FF against +6 +/- 4 ps,
+       and the spread is 25.7 ps against 8 ps. Its cache inputs then ask
+       33 + 18 = 51 ps of hold margin against 28 ps (section 13), and at
+       least 488 of the top's hold cells drive tile 7's cache pins, 443 of
+       them already at the tree stage, where the top should pad none.
+     - Serious
+     - The tree step keeps a second buffer only where it comes nearer the
+       target. Where one buffer is late, it takes a feed net higher up the
+       pin's path beyond the 60 um, or leaves the pin unbuffered. The ECO
+       chooses the chain length and feed net as well as the cell, and
+       either stage stops with an error when a tile's estimate stays
+       outside the tolerance.
+     - ``make clock-arrival`` (fails outside the plan's table, in ``make
+       signoff``) and ``make hold-cells`` on the top. A layout case is
+       needed in which the tree step meets a pin whose one buffer lands
+       late. Open
+   * - CP-2
+     - Setup of ``sc_wr_ready`` at SS at the low end of the plan's
+       tolerance. The tile's 380 ps input budget leaves the top 60 ps beyond
+       its own 320 ps. The tile's constraints spend it on the band's buffer
+       (25 ps at SS) and the top's derates (40 ps), less the tile's
+       lateness, which they and section 13 give as about 20 ps. Section
+       11.1 now plans +10 +/- 12 ps at SS, so the input needs
+       25 + 40 - O <= 60, that is O >= +5 ps. At -2 ps it asks 67 ps and
+       misses by 7 ps, and at the FF low end (+2 ps, about +3 ps at SS
+       through the tree) by about 2 ps. At the target it keeps 5 ps, not
+       the 15 ps that the constraints leave. The outputs need
+       25 + 40 + O <= 90, which the plan's upper end of +22 ps meets.
+     - Moderate
+     - Section 13 and the tile's constraints are stated at the plan's
+       offsets. The SS tolerance's low end is raised to +5 ps, with the FF
+       low end to match, or the tile takes its cache inputs at 387 ps.
+     - ``make clock-arrival`` with the corrected bounds, and ``make
+       flat-timing`` setup at SS on the tile with the smallest offset. Open
+   * - CP-3
+     - The input skid registers are hung 25 ps ahead of the mean at FF
+       (section 11.2). The lead comes from tree stages left out, so it grows
+       with the tree's delay, 625 ps at SS (record top-signoff-8) against
+       about 350 ps at FF (section 11.2). At SS it is therefore about
+       25 x 625 / 350 = 45 ps. Sign-off's clocks check, as its help gives
+       it for ASAP7, holds registers on port paths within 5% of the period
+       (35.7 ps) or 30 ps of the mean at every corner, and the top's
+       configuration lists no register
+       under ``[[timing.offset]]``. Section 11.2 gives no offset at SS and
+       no tolerance, and nothing measures the two groups after routing,
+       where only the tile pins are sized again.
+     - Moderate
+     - Section 11.2 states the skid and beat registers' offsets at both
+       corners with a tolerance. The skid registers are listed under
+       ``[[timing.offset]]`` with the reason, or their lead at FF is held
+       to about 19 ps, so that SS stays within 35.7 ps. ``make
+       clock-arrival`` measures both groups as it does the tiles.
+     - ``signoff run --only clocks`` on the top, in its own output folder,
+       and ``make clock-arrival`` with the two groups added. Open
+   * - CP-4
+     - Section 13 sets the tile's hold margin so that the tile pads every
+       path across its edge and the top pads none, but no figure or check
+       says when that holds. ``make hold-cells`` counts the top's cells on
+       tile inputs and passes at any count. At the tolerance's ends the
+       derivation leaves nothing over: an input at +10 ps needs
+       10 + 18 = 28 ps, the whole margin, and an output at +2 ps needs
+       29 - 2 = 27 ps, where section 13 says both come to 28.
+     - Moderate
+     - Section 13 states the count of the top's hold cells allowed on tile
+       ports, none, and ``make hold-cells`` fails above it, with a case
+       that it refuses such a layout.
+     - ``make hold-cells`` with that bound, in ``make signoff``. Open
+   * - CP-5
+     - The top repairs hold at the tree stage. The top's settings say hold
+       is repaired once, in the ECO on the extracted wires, because repair
+       on estimated wires padded paths that met once routed. The tree stage
+       still runs hold repair at every level with ``cts_hold_margin``
+       (10 ps at the top), on wires estimated from the placement, which put
+       the tiles 4 to 20 ps off the routed wires (section 11.1). The trial
+       of CP-1 inserted 2,193 hold cells at that stage, 443 of them on
+       tile 7's cache inputs, and no later stage removes them.
+     - Moderate
+     - The top skips hold repair at the tree stage, as it does at global
+       route, or the settings and section 11.1 state that it runs and
+       why.
+     - ``make hold-cells`` on the top's tree-stage and final DEFs, and the
+       flow's own hold figures in the run table. Open
+   * - CP-6
+     - The tile's shift constraints keep a hold margin of 30 ps on every
+       port, with a comment that calls it the functional mode's margin,
+       which section 13 and the functional constraints now set at 28 ps.
+       Shift times the same cache and scan paths, so the tile's repair pads
+       them for 30 ps, and the 28 ps of section 13 does not take effect.
+     - Minor
+     - Both modes take the margin from one value, or section 13 states the
+       shift margin and why it differs.
+     - ``make hold-cells`` on the tile (port groups) after the change. The
+       sign-off sdc check does not compare the modes. Open
+   * - CP-7
+     - Section 12 says that each domain's flops are cut into columns of
+       whole clock leaves. The script that stitches the chains again after
+       the tree cuts columns of equal flop count from the leaves in their
+       order from west to east, so a leaf is split at each column edge. Hold is not affected, because the links
+       inside a split leaf still share their clock path.
+     - Minor
+     - Section 12 says that a leaf can be split at a column edge to keep
+       the chains balanced.
+     - The scan shift simulations ``make scan-flush-tile`` and ``make
+       scan-flush-top`` (chain lengths). Open
