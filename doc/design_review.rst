@@ -440,4 +440,4 @@ The findings are listed below.
      - Section 12 says that a leaf can be split at a column edge to keep
        the chains balanced.
      - The scan shift simulations ``make scan-flush-tile`` and ``make
-       scan-flush-top`` (chain lengths). Open
+       scan-flush-top`` (chain lengths). Fixed in the text of section 12

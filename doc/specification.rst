@@ -617,33 +617,40 @@ The plan expected about 18,500 flops and 43,000 cells a tile, and about
 8,700 flops and 21,000 cells at the top. A scan flop (``SDFHx1_ASAP7_75t_L``)
 is 1.35 x 0.27 um = 0.3645 um2, so the planned tile cell area with scan was
 about 9,300 um2 and its core at the starting utilization of 64% about 14,500
-um2. The next table sets the plan against the synthesis and the layout. Cells
-exclude taps and fillers.
+um2. The next table sets the plan against the synthesis and the layouts of
+releases 1.0 and 1.1. Placed cells exclude taps, fillers and decaps, and at
+the top the tile instances.
 
-===========================  ===========  ==========  ============
-Figure                       Plan         Synthesis   Layout
-===========================  ===========  ==========  ============
-Tile cells                   43,000       41,674      49,540
-Tile flops                   18,500       15,364      15,364
-Tile cell area with scan     9,300 um2    8,840 um2   9,711 um2
-Tile core                    14,500 um2   \-          127.87 x 108.00 um
-Top cells, own               21,000       22,063      36,153
-Top flops                    8,700        9,043       9,043
-===========================  ===========  ==========  ============
+===========================  ===========  ==========  ==================  ==================
+Figure                       Plan         Synthesis   Layout, 1.0         Layout, 1.1
+===========================  ===========  ==========  ==================  ==================
+Tile cells                   43,000       41,715      52,557              49,935
+Tile hold cells              \-           \-          5,063               2,186
+Tile flops                   18,500       15,364      15,364              15,364
+Tile cell area               9,300 um2    7,720 um2   9,907 um2           9,719 um2
+Tile core                    14,500 um2   \-          127.87 x 108.00 um  127.87 x 108.00 um
+Top cells, own               21,000       22,045      44,932              47,049
+Top hold cells               \-           \-          4,491               4,312
+Top flops                    8,700        9,043       9,043               9,043
+Top cell area, own           \-           3,900 um2   6,365 um2           6,602 um2
+===========================  ===========  ==========  ==================  ==================
 
-The tile figures are those of run record tile-signoff-2 and its build. The
-top's layout figures are those of the routed top (``make finish-top`` with the
-scripts of commit ca367a3, ``build/biak_idw/final.def``), whose synthesis is
-``make synth-top`` on the same scripts. The layout adds hold and repair
+The layout figures are those of ``make hold-cells`` on the layouts that
+``make signoff`` built for each release (records tile-signoff-9 and
+top-signoff-8 for 1.0, tile-signoff-10 and top-signoff-9 for 1.1), and the
+synthesis figures those of the 1.1 build, before the scan flops are swapped
+in (the plan counts them). The layout adds hold and repair
 buffers, the trees of the clocks and of ``scan_en``, and a buffer at every
-port that meets logic.
+port. Release 1.1 takes the kit's delay cells for hold in the tile and
+derives the tile's port hold margin from the clock plan (section 11.1,
+record hold-budget-1).
 
-The block holds 8 x 49,540 + 36,153 = 432,473 placed cells. That is 31% above
-the hand-off's estimate of about 330,000 placed instances (30% in each tile
-and 45% at the top). The design is neither padded nor cut to meet the
-estimate. Every unit is at the size that the rate and the latencies need,
-and both levels lie well within their ceilings of 76,000 and 50,000
-synthesized cells.
+The block holds 8 x 49,935 + 47,049 = 446,529 placed cells in release 1.1,
+against 465,388 in release 1.0. That is 35% above the hand-off's estimate
+of about 330,000 placed instances. The design is neither padded nor cut to
+meet the estimate. Every unit is at the size that the rate and the
+latencies need, and both levels lie well within their ceilings of 76,000
+and 50,000 synthesized cells.
 
 8.4 Die, north band and cache band
 ----------------------------------
@@ -1044,8 +1051,11 @@ and 310 outputs. ``scan_out`` is tied to 0 in the RTL, and the chains are
 stitched in layout.
 
 The chains of both levels are stitched again after the clock tree is
-built. Each domain's flops are cut into columns of whole clock leaves, so
-that most links between flops share their whole clock path. Within a
+built. Each domain's flops are cut into columns of equal count from the
+clock leaves in their order from west to east, so that most links between
+flops share their whole clock path. A leaf can be split at a column edge
+to keep the chains balanced, and the links inside it still share their
+clock path. Within a
 column the leaves follow each other from the latest clock arrival at FF to
 the earliest, so that each link between leaves launches no earlier than it
 captures and meets hold on the flop's own clock to output. Chains stitched
