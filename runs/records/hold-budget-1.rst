@@ -1,0 +1,233 @@
+==============================================================
+hold-budget-1: hold cells by cause, the clock plan and trials
+==============================================================
+
+Release 1.0 placed about one cell in ten as a hold cell. This record counts
+them by endpoint group on the 1.0 layouts, gives the plan for the clock at
+the tile boundary (specification, sections 11.1, 11.2 and 13), the trials
+that removed each group at its cause, and the figures of the layouts that
+``make signoff`` built for release 1.1 (records tile-signoff-10 and
+top-signoff-9).
+
+1 Baseline
+==========
+
+The 1.0 layouts were rebuilt from commit 237ba7d in an empty build folder.
+The tile's final DEF holds the same 5,063 hold cells as tile-signoff-9.
+``make hold-cells`` (``scripts/hold_cells.py``) traces each hold cell
+forward through other hold cells and port buffers to the pins that its
+chain drives, and back to the pin or port that starts it. The groups of
+both levels are given in the next table.
+
+===================================  ======  ======================================  ======
+Tile group                           1.0     Top group                               1.0
+===================================  ======  ======================================  ======
+Cache inputs                         2,585   Pixel-export inputs (skid registers)    1,850
+Cache outputs                        641     Distributor registers                   1,212
+Quad inputs                          480     Scan links                              436
+Internal paths                       473     Tile cache inputs (from the ports)      288
+Scan links between leaves            440     Snapshot registers                      299
+Scan inputs                          224     Feed registers (FIFOs, trunk)           250
+Scan outputs                         79      Scan inputs                             48
+Configuration inputs                 70      Output ports                            26
+Event outputs                        33      AHB slave                               28
+Clock-gate test enables              20      Tile outputs                            10
+Scan links within a leaf             18      Others                                  44
+All                                  5,063   All                                     4,491
+===================================  ======  ======================================  ======
+
+The issue's figure of about 4,900 for the top counted netlist lines that
+name a hold buffer (top-signoff-8), and the script counts 4,491 cells; the
+goals below are taken against both. At the top another 4,722 cells have a
+delay-cell master (``HB1xp67``), which the repair uses as small buffers
+(1,912 slew and 1,512 setup buffers, 979 input and 318 output port
+buffers). They are not hold cells and are not counted as such.
+
+Three causes stand out. The tile pads 4,112 cells on its ports against the
+fixed margin of 30 ps with buffers of about 10 ps each at FF. The tile's
+links between clock leaves take 440. At the top, the pixel-export inputs
+and the distributor's beat registers that they reach through one gate take
+3,062. Their registers sit behind clock gates 11 to 16 ps after the mean at
+FF, and the timer derates the whole clock path of a register against a
+port's reference register with no common part removed, some 10% of 350 ps.
+
+Placed cells, cell area and workload power of release 1.0 are those of
+tile-signoff-9 and top-signoff-8.
+
+=============================  ===========  ===========  =============
+Figure, release 1.0            Tile         Top (own)    Block
+=============================  ===========  ===========  =============
+Placed cells                   52,557       44,932       465,388
+Hold cells                     5,063        4,491        44,995
+Cell area                      9,906.9 um2  6,364.8 um2  85,620 um2
+Workload power                 36.58 mW     \-           320.63 mW
+=============================  ===========  ===========  =============
+
+Placed cells and cell area are from ``make hold-cells`` (taps, fillers and
+decaps left out, the tiles' macro area left out at the top). The block's
+power is the top run's workload figure, which counts the tiles.
+
+2 Plan
+======
+
+The plan is written in the specification before the layouts below were
+built. Each tile's offset, the mean arrival at its registers less the mean
+of the band's registers in flat timing, is held at +6 +/- 4 ps at FF with
+a spread of 8 ps, and +10 +/- 12 ps at SS with a spread of 16 ps. The top's
+tree sizes one or two buffers at each tile clock pin, cell and feeding net,
+against that target after the tree is built and again on the extracted
+wires in the ECO. The tile's port hold margin follows from the offsets
+(28 ps, section 13), so that the tile pads every path across its edge. The
+input skid and beat registers' clock gates are hung higher up the tree,
+25 and 10 ps ahead of the mean. ``make clock-arrival`` checks the offsets
+from both sign-off extractions inside ``make signoff``.
+
+3 Trials
+========
+
+Each trial built a level from its floorplan in a build folder of its own.
+Slack figures are the flow's own at the finish (setup at SS, hold at FF).
+
+3.1 Tile
+--------
+
+The tile trials compare as follows.
+
+===============================  ==========  ==========  ==========  ==========
+Figure                           1.0         A           B           C
+===============================  ==========  ==========  ==========  ==========
+Port hold margin                 30 ps       24 ps       28 ps       28 ps
+Delay cells for hold             no          yes         yes         yes
+Leaves by arrival                no          yes         yes         yes
+ECO on the extraction            no          no          no          yes
+Hold cells                       5,063       2,030       2,150       2,186
+Of them on ports                 4,112       1,571       1,655       1,685
+Scan links between leaves        440         231         235         251
+Setup WNS, hold WNS (flow)       0, +9.2     0, +5.3     0, +8.4     0, +9.6
+Cell area                        9,907 um2   9,683 um2   9,692 um2   9,719 um2
+===============================  ==========  ==========  ==========  ==========
+
+The delay cells do most of it: a port path that asked about 50 ps at FF
+took five ``BUFx2`` and now takes two ``HB3xp67``. A margin of 24 ps (A)
+left the top to pad the tiles' outputs (top trial A: 2,214 cells), so the
+margin was derived from the plan's offsets instead (B and C). Ordering the
+leaves by arrival removed about half of the links between leaves. The rest
+meet the flop's clock to output within the derates on the leaves' own
+uncommon paths and the flow's hold margin, and were not taken further.
+C is the release layout: ``make signoff`` rebuilt the same final DEF byte
+for byte.
+
+3.2 Top
+-------
+
+Every top trial ran on the tile of its column's tile trial.
+
+===============================  ==========  ==========  ==========  ==========  ==========
+Figure                           1.0         A           B           C           D
+===============================  ==========  ==========  ==========  ==========  ==========
+Tile                             1.0         A           A           C           C
+Gates moved                      no          straight    straight    buffered    buffered
+Skid, beat offset (flow, FF)     +13, +15    -8, -3      -8, -3      -25, -10    -25, -10
+Tile pins sized                  no          tree        tree        tree, ECO   tree, ECO
+Hold repair at global route      yes         yes         yes         yes         no
+Hold cells                       4,491       4,270       3,878       6,090       4,312
+Pixel-export inputs              1,850       1,077       1,280       1,432       1,413
+Distributor registers            1,212       547         1,204       2,199       1,361
+Tile cache inputs                288         21          139         1,351       792
+Tile outputs                     10          2,214       683         0           0
+Setup WNS (flow)                 0.0         -7.6 ps     0.0         -0.4 ps     0.0
+Hold WNS (flow)                  +6.7 ps     +7.1 ps     +7.2 ps     +9.7 ps     +9.9 ps
+===============================  ==========  ==========  ==========  ==========  ==========
+
+A hung the tile pins from the estimate at the tree's stage with a target
+of +12 ps. The routed wires then put the tiles 4 to 13 ps earlier, each
+differently, so their outputs needed 2,214 hold cells at the top and
+``sc_wr_ready`` missed setup by 7.6 ps into the earliest tile. B aimed the
+tree's estimate 12 ps late, and its ECO reached the tile buffers with no
+parasitics at all: the ECO's ``extract_parasitics`` had never reached the
+timer, which writes the extraction to timing only through a parasitics
+file. The ECOs of both levels now read it back (commit 4c8ecd9 for the
+tile, 14630f8 for the top). C moved the gates through a buffer onto the
+target and sized the tile pins on the extraction. Its global route read
+the top's tree about 13% slower than the extraction does, against the
+tiles' fixed views, and hold repair there padded 2,736 paths, most of which
+met once routed. D repairs hold once, in the ECO on the extracted wires,
+which gave 4,312.
+
+In every trial the pixel-export inputs kept more than 1,000 cells, also
+with the skid registers 25 ps ahead of the mean by the flow's estimate. One
+path of D read on its final extraction at FF shows why:
+
+.. code-block:: text
+
+   Startpoint: px_id[16] (input port clocked by render_clk)
+   Endpoint: u_distributor.slots_q[16]$_DFF_P_
+    317.8 ^ g_feed[0].u_fifo.g_entry[5].value_q[54]$_DFF_P_/CLK   (reference register)
+     13.7  333.3 v input364/Y (BUFx2_ASAP7_75t_L)
+     22.2  355.5 v hold18701/Y (HB2xp67_ASAP7_75t_L)
+     11.8  367.3 v u_distributor._08731_/Y (AO32x1_ASAP7_75t_L)
+     17.5  384.8 v hold25910/Y (HB2xp67_ASAP7_75t_L)
+    347.9 ^ u_distributor.slots_q[16]$_DFF_P_/CLK
+     22.4   slack (MET)
+
+The path asks 44.6 ps (30.1 ps of clock, 8 ps of uncertainty and 6.6 ps of
+hold time) and has 25.5 ps of its own, so it needs about 19 ps, and its two
+delay cells give 39.7 ps: 22 ps more than needed. The cells were placed by
+the hold repair after the tree, on wires estimated from the placement and
+with 10 ps of margin, and no later step takes back a hold cell that the
+routed wires no longer need. Hold repair only on the extracted wires, at
+both the tree and the global route, is the next step at the top. It was
+found after the release build had started, and one trial of it (F) ran
+beside that build on D's placement, from the tree on, with the tree
+stage's hold repair left out:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 542 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -27.035 | -1377.314 | g_feed[4]...value_q[28]$_DFF_P_/SI
+       final |       2 |    2639 |            0 |    +0.1% |   7.913 |   0.000 | u_config_render.pitch_q[7]$_DFF_P_/SI
+   [ERROR ODB-0372] Attempt to disconnect iterm input5009/A of dont_touch net scan_in[288]
+
+The ECO's repair on the extracted wires needed 2,639 hold cells in all,
+against 4,312 in D, but the ECO then stopped in its removal of unloaded
+buffers on a port net held from repair, so F has no routed layout and
+its figures were not judged. It is not part of release 1.1.
+
+4 Result
+========
+
+The goal of release 1.1 is at most half of release 1.0's hold cells at
+each level: 2,530 in the tile and 2,450 at the top. The tile meets it with
+2,186. The top does not, after the three attempts A, C and D with
+different causes addressed: its best trial holds 3,878 (B, which also
+missed the plan's basis by timing its ECO on no parasitics), and the
+release layout the figure of section 5. The cause that stays is the
+pixel-export and beat paths and the cache inputs of the later tiles.
+
+5 Release 1.1
+=============
+
+``make signoff`` in a fresh clone of commit 1710d3d, with an empty build
+folder, built the tile of trial C and the top of trial D byte for byte.
+The tile said SIGNOFF PASS (tile-signoff-10); the top did not pass
+(top-signoff-9). The figures of both releases compare as follows.
+
+=============================  ===========  ===========  ===========  ===========
+Figure                         Tile 1.0     Tile 1.1     Top 1.0      Top 1.1
+=============================  ===========  ===========  ===========  ===========
+Hold cells                     5,063        2,186        4,491        4,312
+Placed cells                   52,557       49,935       44,932       47,049
+Cell area                      9,906.9 um2  9,718.8 um2  6,364.8 um2  6,602.3 um2
+Workload power                 36.58 mW     34.81 mW     \-           \-
+Setup WNS at SS (sign-off)     +29.1 ps     +16.4 ps     +32.5 ps     -2.0 ps
+Hold WNS at FF (sign-off)      +8.6 ps      +8.9 ps      +6.0 ps      met
+=============================  ===========  ===========  ===========  ===========
+
+The block holds 8 x 2,186 + 4,312 = 21,800 hold cells against 44,995, and
+446,529 placed cells against 465,388. The top's own placed cells grew by
+2,117, which were not broken down. The top's 1.1 layout misses
+setup by 2.0 ps at ``sc_wr_ready[6]`` into tile 6, whose clock sits at the
+low end of the plan, and has one short at tile 7's cache pins, where the
+top padded the inputs of the latest tile (design review CP-1 and CP-2).
+The workload power of the block from the top's run is given in
+top-signoff-9.
