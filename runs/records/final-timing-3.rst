@@ -10,7 +10,10 @@ drivers that flat timing leaves without parasitics.
 1 Flat timing, clock arrival and drop
 =====================================
 
-FLAT_FIGURES
+``make flat-timing``, ``make clock-arrival``, ``make ir-instances``,
+``make ir-maps`` and ``make hold-cells`` run in the fourth step of ``make
+signoff``, after the top's whole run. That run had not ended when this
+record was written, so none of their figures is given here.
 
 2 Unannotated drivers
 =====================
