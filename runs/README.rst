@@ -38,6 +38,7 @@ tile-pins-1       ce8bab2   finish      met        0          +9.1 ps    0      
 tile-signoff-7    ce8bab2   sign-off    +31.4 ps   0          +9.1 ps    0         0      9,904 um2, 72%
 tile-signoff-8    0734c1f   sign-off    +31.4 ps   0          +9.1 ps    0         0      9,904 um2, 72%
 tile-signoff-9    8a1ddd7   sign-off    +29.1 ps   0          +8.6 ps    0         0      9,907 um2, 72%
+tile-signoff-10   7fb7058   sign-off    +16.4 ps   0          +8.9 ps    0         0      9,719 um2, 71%
 ================  ========  ==========  =========  =========  =========  ========  =====  ====================
 
 tile-signoff-1 failed on port buffers, IR drop (0.85% against 0.5%) and a
@@ -80,6 +81,7 @@ top-band-1 D      ce8bab2   finish      0.0 ps     0          +7.2 ps    \-     
 top-signoff-6     ce8bab2   sign-off    +21.7 ps   0          +0.8 ps    \-        160    6,203 um2, 77%
 top-signoff-7     0734c1f   sign-off    +10.2 ps   0          +3.4 ps    \-        0      6,278 um2, 77%
 top-signoff-8     8a1ddd7   sign-off    +32.5 ps   0          +6.0 ps    \-        0      6,286 um2, 77%
+top-signoff-9     1710d3d   sign-off    -2.0 ps    -0.004 ns  met        \-        0      6,602 um2, 78%
 ================  ========  ==========  =========  =========  =========  ========  =====  ====================
 
 top-floorplan-1 found the RTL paths that the top's second RTL pass
@@ -113,7 +115,11 @@ inside the fifth, says SIGNOFF PASS on the tile of tile-signoff-9, whose
 grid and clock cells answer the hot spots of ir-hotspots-1 (record
 ir-hotspots-2), with every own script passing and the final timing in
 final-timing-2. The release runs on the same layouts are in record
-release-1.
+release-1. tile-signoff-10 and top-signoff-9 are release 1.1's ``make
+signoff``, with the clock plan at the tile boundary and the hold cells of
+record hold-budget-1. The tile passes; the top misses setup by 2.0 ps into
+tile 6, has six scan-enable pins at their slew limit and one LVS short at
+tile 7's pins, all listed in ``signoff/pending``.
 
 3 Across the levels
 ===================
