@@ -31,7 +31,8 @@ The run failed three checks:
 
 Every other check that had ended when this record was written passed:
 lock, size, structure, placement, design, parasitics, corners, grid, equiv,
-crossings, macros, coverage, rtl, bench, power, gatesim, routing and ir.
+crossings, macros, coverage, rtl, bench, power, gatesim, routing, ir and
+mutants (at 3,919 s).
 The top's drop was 0.33% on VDD and 0.41% on VSS (1.9% allowed).
 
 2 Causes
@@ -57,6 +58,8 @@ signed off, and its release run was not made.
 =============
 
 The constraint audits of both modes (sdc, constrained, exceptions,
-clocks), drc and mutants had not ended when this record was written; the
+clocks) and drc had not ended at 18:01, after 82 minutes of the run, when
+this record was written, and the session's stop ends the run, so they have
+no verdict on this layout; the
 run's last lines are in the log of ``make signoff`` in the clone's build
 folder and are not quoted here.
