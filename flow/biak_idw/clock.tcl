@@ -96,11 +96,20 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $tile_master"]
   lassign [$iterm getAvgXY] found x y
   set feed [$iterm getNet]
 
-  # Nets up the pin's own clock path whose drivers stand near it
+  # The pin as the tree left it, for a tile that lands late even with one
+  # buffer
+  set unbuffered [tile_offset $pin $insertion $mean]
+
+  # Nets up the pin's own clock path whose drivers stand near it, and
+  # farther up where the pin lands late even on its own tree net
+  set distance $cts_tile_feed_distance
+  if {$unbuffered > $cts_tile_offset + $cts_tile_tolerance} {
+    set distance $cts_tile_far_feed_distance
+  }
   set feeds {}
   for {set net $feed} {$net ne ""} {set net [clock_parent $net]} {
     lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
-    if {abs($driver_x - $x) + abs($driver_y - $y) > $cts_tile_feed_distance * $dbu} {
+    if {abs($driver_x - $x) + abs($driver_y - $y) > $distance * $dbu} {
       break
     }
     lappend feeds $net
@@ -118,7 +127,23 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $tile_master"]
     set chain [linsert $chain 0 $buffer]
     incr tile_clock_index
     set offset [size_tile_chain $pin $chain $feeds $cts_tile_clock_buffers $insertion $mean $cts_tile_offset $balance_report]
-    if {abs($offset - $cts_tile_offset) <= $cts_tile_tolerance} {
+    # Where the pin straight on its tree net comes nearer the target than
+    # the best single buffer, the buffer is taken out again
+    if {$step == 0 && abs($unbuffered - $cts_tile_offset) < abs($offset - $cts_tile_offset)} {
+      set delay_net [$iterm getNet]
+      [$buffer findITerm A] disconnect
+      $iterm disconnect
+      $iterm connect $feed
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $delay_net
+      estimate_parasitics -placement
+      puts $balance_report [format "%-20s unbuffered on %s, offset %.1f ps" [get_full_name $pin] [$feed getName] \
+        [tile_offset $pin $insertion $mean]]
+      break
+    }
+    # A second buffer only delays the tile further, so it is added only
+    # where the best single buffer leaves the tile early of the target
+    if {$offset >= $cts_tile_offset - $cts_tile_tolerance} {
       break
     }
     set load_pin [sta::find_pin "[$buffer getName]/A"]

@@ -35,8 +35,11 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $tile_master"]
     lappend chain $buffer
     set net [[$buffer findITerm A] getNet]
   }
+  # A pin that the tree step left on its tree net keeps it
   if {[llength $chain] == 0} {
-    error "eco: [get_full_name $pin] is not fed by its tile clock buffer"
+    puts $balance_report [format "%-20s unbuffered, offset %.1f ps" [get_full_name $pin] \
+      [expr {[get_property $pin arrival_min_rise] + $insertion - $mean}]]
+    continue
   }
   set best ""
   foreach cell $cts_tile_clock_buffers {
@@ -60,9 +63,26 @@ close $balance_report
 # The new cells' pins stand apart from the routed wires until the route
 # below, so the repair keeps the extraction taken before the swap
 
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $eco_hold_margin
+# Slew and load on the extracted wires. Sign-off judges slew on the mode
+# pins' nets although both modes hold them constant, so they are freed for
+# this repair, as at the tree, and the constraints are read again after it.
+# The router's detours after this repair move slews by a few percent, and
+# setup by a few ps, so both repairs keep a margin.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+load_constraints
+set_propagated_clock [all_clocks]
+repair_timing -setup -setup_margin $eco_setup_margin
+# Hold is repaired here only, on the extracted wires, and each path should
+# get what it lacks of the margin and no more. The router's repair aimed far
+# past the margin, and a path that lacked 11 ps took 57 ps in three cells
+# (record hold-budget-1, trials I and L); its hook holds the repair to the
+# margin. Without a hook the plain repair runs.
+set eco_hold_repaired 0
+flow_hook eco_hold_repair
+if {!$eco_hold_repaired} {
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
 
 # ==================================================================
 # Incremental route
@@ -86,6 +106,11 @@ while {$found > 0} {
     }
     set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+      set feed [[$inst findITerm A] getNet]
+      if {$feed ne "NULL" && [$feed isDoNotTouch]} {
+        puts "eco: unloaded buffer [$inst getName] on held net [$feed getName] is kept"
+        continue
+      }
       odb::dbInst_destroy $inst
       if {$net ne "NULL"} {
         odb::dbNet_destroy $net

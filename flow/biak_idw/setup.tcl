@@ -152,16 +152,23 @@ set cts_root_buffer         BUFx12_ASAP7_75t_L
 set cts_buffers             {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_max_skew            25
 # Targets of the clock plan at FF (specification, section 11.1): the tiles' offset from the band's
-# mean, aimed 12 ps late on the tree's estimated wires, and the registers that take the pixel
-# inputs ahead of the mean
-set cts_tile_offset         26.0
+# mean as the flow estimates it, which reads 16 to 18 ps above flat timing's midway offset (record
+# hold-budget-1, trial G), aimed 2 ps early on the tree's estimated wires, which the routed wires
+# put 1 ps earlier to 10 ps later (trial F), and the registers that take the pixel inputs ahead
+# of the mean
+set cts_tile_offset         21.0
 set cts_tile_clock_buffers  {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
                              BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set cts_tile_fast_view      $tile_fast_lib
 set cts_tile_feed_distance 60
+# A tile that lands late even straight on its tree net takes a net higher up from farther off
+set cts_tile_far_feed_distance 150
 set cts_tile_tolerance      3.0
 set cts_branch_targets      {u_input_buffer.u_skid_gate.u_icg -25.0 u_distributor.u_beat_gate.u_icg -10.0}
-set cts_hold_margin         10
+# Hold is repaired in the ECO on the extracted wires, not here: repair on the placement's estimate
+# padded paths that met once routed (two delay cells giving 40 ps where 19 were asked, record
+# hold-budget-1). Setup repair still pads the few paths whose hold its own changes break.
+set cts_hold_margin         none
 
 # ==================================================================
 # Routing
@@ -180,9 +187,12 @@ set route_hold_margin       none
 
 set finish_corners          {slow fast}
 
-# Flat timing reads hold at the tiles' pins a few ps worse than their views
-set eco_hold_margin         5
-set eco_tile_offset         14.0
+# The route after the repair moved hold by up to 5 ps against sign-off's extraction (8 ps aimed,
+# 2.8 ps read, record hold-budget-1, trial M), and the release goal is +5 ps at every level
+set eco_hold_margin         11
+set eco_setup_margin        5
+set eco_slew_margin         10
+set eco_tile_offset         23.0
 
 # Fillers of both flavours, since a row's implant must match its neighbours
 set finish_fillers          {}

@@ -19,7 +19,10 @@ load_constraints
 
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $cts_hold_margin
+# A block that repairs hold only on its extracted wires sets the margin to none
+if {$cts_hold_margin ne "none"} {
+  repair_timing -hold -hold_margin $cts_hold_margin
+}
 detailed_placement
 check_placement
 
