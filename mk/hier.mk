@@ -152,11 +152,13 @@ FLAT_CASE_MODE   := --mode func constraints/biak_idw_func.sdc
 FLAT_CASE_SPEF    = $(firstword $(wildcard $(BUILD)/signoff/idw_tile/parasitics/SS.spef) $(BUILD)/idw_tile/final.spef)
 
 .PHONY: hier-case-flat-missing hier-case-flat-no-nets hier-case-flat-lost-nets hier-case-flat-fast-clock
+.PHONY: hier-case-flat-no-reference
 .PHONY: hier-case-arrival-missing hier-case-arrival-tolerance
 .PHONY: hier-case-ir-missing hier-case-ir-hot-cell hier-case-ir-unpowered hier-case-maps-bad-bump
 .PHONY: hier-case-maps-hot-box hier-case-maps-unknown-cell hier-case-ir-moved-cell hier-case-ir-blockage-order
 
 hier-cases: hier-case-flat-missing hier-case-flat-no-nets hier-case-flat-lost-nets hier-case-flat-fast-clock \
+            hier-case-flat-no-reference \
             hier-case-arrival-missing hier-case-arrival-tolerance \
             hier-case-ir-missing hier-case-ir-hot-cell hier-case-ir-unpowered hier-case-maps-bad-bump \
             hier-case-maps-hot-box hier-case-maps-unknown-cell hier-case-ir-moved-cell hier-case-ir-blockage-order
@@ -182,6 +184,14 @@ hier-case-flat-fast-clock:
 	@sed -f tests/cases/hier_flat_fast_clock.sed constraints/biak_idw_func.sdc > $(HIER_CASES)/fast_clock.sdc
 	@if cmp -s constraints/biak_idw_func.sdc $(HIER_CASES)/fast_clock.sdc; then echo "FAIL  case flat fast clock: the sed script changed nothing"; exit 1; fi
 	$(call hier_expect_failure,flat fast clock,$(call flat_timing,$(HIER_CASES)/flat_fast_clock,$(FLAT_CASE_CORNER),--mode func $(HIER_CASES)/fast_clock.sdc,),^FAIL  flat timing func SS: setup WNS -)
+
+# Constraints whose port budgets name no mean clock arrival leave the flat
+# session no reference to take among the top's own registers
+hier-case-flat-no-reference:
+	@mkdir -p $(HIER_CASES)
+	@sed -e 's/\[at_mean_arrival \([a-z_]*\)\]/[list -clock \1]/' constraints/biak_idw_func.sdc > $(HIER_CASES)/no_reference.sdc
+	@if cmp -s constraints/biak_idw_func.sdc $(HIER_CASES)/no_reference.sdc; then echo "FAIL  case flat no reference: the sed script changed nothing"; exit 1; fi
+	$(call hier_expect_failure,flat no reference,$(call flat_timing,$(HIER_CASES)/flat_no_reference,$(FLAT_CASE_CORNER),--mode func $(HIER_CASES)/no_reference.sdc,),^FAIL  flat timing: func SS: session exit 1.*takes no port budget from the mean clock arrival)
 
 hier-case-arrival-missing:
 	@mkdir -p $(HIER_CASES)

@@ -257,6 +257,9 @@ def main():
                     if figures[f"crossing_{check}_ps"] != "none":
                         print(f"       crossing {check:5} {figures[f'crossing_{check}_ps']:>8} ps  "
                               f"{figures[f'crossing_{check}_from']} -> {figures[f'crossing_{check}_to']}")
+                references = [f"{key[len('reference_'):]} {value}" for key, value in sorted(figures.items())
+                              if key.startswith("reference_")]
+                print(f"       port budgets from the top's own register nearest its mean: {', '.join(references) or 'none'}")
                 print(f"       {figures['unannotated']} of {figures['drivers']} drivers unannotated, "
                       f"{len(instances)} instances, {figures['boundary_pins']} boundary pins")
                 print("       unannotated by kind: " + ", ".join(

@@ -29,10 +29,54 @@ figure partial       $partial
 # Constraints
 # ==================================================================
 
+# The top's port budgets count from the mean clock arrival at the band's
+# registers, the top's own (specification, section 11.1), as the top's own
+# timing and sign-off take them, where the tiles are blocks. Linked flat,
+# the tiles' registers would join that mean and move each reference
+# register into a tile, about 6 ps later at FF, which no port budget
+# means. The constraints are therefore read with each reference register
+# taken among the top's own registers: the one whose arrival, midway
+# between early and late, lies nearest their mean.
+proc band_reference {clock} {
+  set_propagated_clock [all_clocks]
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -rise_clock $clock] {
+    set name [get_full_name $pin]
+    if {[string first / [get_full_name [get_cells -of_objects $pin]]] >= 0} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+      continue
+    }
+    lappend arrivals [list $name [expr {($early + $late) / 2.0}] $pin]
+  }
+  if {[llength $arrivals] == 0} {
+    error "band_reference: no register of the top's own is clocked by $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / double([llength $arrivals])}]
+  set ranked [lmap entry $arrivals {list [expr {abs([lindex $entry 1] - $mean)}] {*}$entry}]
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] gap name arrival pin
+  figure reference_$clock $name
+  return [list -clock $clock -reference_pin $pin]
+}
+
+set source [open $::env(HIER_SDC)]
+set text   [read $source]
+close $source
+if {[regsub -all {\mat_mean_arrival\M} $text band_reference text] == 0} {
+  error "$::env(HIER_SDC) takes no port budget from the mean clock arrival"
+}
+set flat_sdc [file join $out flat.sdc]
+set target [open $flat_sdc w]
+puts -nonewline $target $text
+close $target
+
 # Read after the parasitics, so the port budgets count from the mean
 # clock arrival of the routed trees
 set ::clock_tree_built 1
-read_sdc $::env(HIER_SDC)
+read_sdc $flat_sdc
 set_propagated_clock [all_clocks]
 
 # ==================================================================
