@@ -17,6 +17,8 @@
 #
 # SIGNOFF_RECORD=1 makes both sign-off runs write their figures to
 # runs/signoff.csv, for a run after a change that moves them.
+# SIGNOFF_RELEASE=1 applies the release bars to both, where nothing may be
+# open.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -28,6 +30,9 @@ jobs=${SIGNOFF_JOBS:-4}
 record=()
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
   record=(--record)
+fi
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+  record+=(--release)
 fi
 
 # Steps of one lane, one after the other
