@@ -18,8 +18,8 @@ row count, the track count at the pins, the input setup, the hold at the
 tiles' cache inputs, the drop shares and the taps to hold. The clock plan
 at the tile boundary (specification, sections 11 to 13), its constraints and
 the layout scripts that build it were reviewed once more in the same way,
-before a build of them was signed off. Its findings are CP-1 to CP-7, all
-open. Each row gives the failing case,
+before a build of them was signed off. Its findings are CP-1 to CP-7;
+CP-8 was found by running the clock-arrival check on trial builds. Each row gives the failing case,
 its severity, the fix now in the specification (or the reason for none), and
 the test or run that covers it, with its state. Bench runs are named as
 ``tile:NAME`` for the tile's testbench (``make sim-tile``) and ``top:NAME``
@@ -343,16 +343,19 @@ The findings are listed below.
        least 488 of the top's hold cells drive tile 7's cache pins, 443 of
        them already at the tree stage, where the top should pad none.
      - Serious
-     - The tree step keeps a second buffer only where it comes nearer the
-       target. Where one buffer is late, it takes a feed net higher up the
-       pin's path beyond the 60 um, or leaves the pin unbuffered. The ECO
-       chooses the chain length and feed net as well as the cell, and
-       either stage stops with an error when a tile's estimate stays
-       outside the tolerance.
+     - The tree step adds a second buffer only where the best single
+       buffer leaves the tile early, leaves the pin unbuffered where that
+       comes nearer the target, and takes a feed net from up to 150 um for
+       a pin that lands late even unbuffered (section 11.1). Not done: the
+       ECO still chooses the cell only, and no stage stops when a tile's
+       estimate stays outside the tolerance.
      - ``make clock-arrival`` (fails outside the plan's table, in ``make
-       signoff``) and ``make hold-cells`` on the top. A layout case is
-       needed in which the tree step meets a pin whose one buffer lands
-       late. Open
+       signoff``) and ``make hold-cells`` on the top. In trial M of record
+       hold-budget-1, tile 7, late with one buffer on its own net, took a
+       net 137 um off and read +6.7 ps at FF, and the top held no hold cell
+       on a tile port; tile 6 read +11.7 ps, since routing put it 8 ps
+       later than the tree's estimate, beyond the ECO's cells. Open for
+       tile 6's case
    * - CP-2
      - Setup of ``sc_wr_ready`` at SS at the low end of the plan's
        tolerance. The tile's 380 ps input budget leaves the top 60 ps beyond
@@ -370,7 +373,12 @@ The findings are listed below.
        offsets. The SS tolerance's low end is raised to +5 ps, with the FF
        low end to match, or the tile takes its cache inputs at 387 ps.
      - ``make clock-arrival`` with the corrected bounds, and ``make
-       flat-timing`` setup at SS on the tile with the smallest offset. Open
+       flat-timing`` setup at SS on the tile with the smallest offset. The
+       bounds were not changed. The top's sign-off timing of trial G met
+       setup with tile offsets at SS down to -21.6 ps (``sc_wr_ready[0]``
+       into tile 0 by +17.7 ps), so the sum above counts more than the
+       top's timing does; that of trial M met it by +22.1 ps. Open until
+       the sum is restated
    * - CP-3
      - The input skid registers are hung 25 ps ahead of the mean at FF
        (section 11.2). The lead comes from tree stages left out, so it grows
@@ -418,7 +426,11 @@ The findings are listed below.
        route, or the settings and section 11.1 state that it runs and
        why.
      - ``make hold-cells`` on the top's tree-stage and final DEFs, and the
-       flow's own hold figures in the run table. Open
+       flow's own hold figures in the run table. Fixed: the top runs no
+       hold repair at the tree or the global route, and repairs hold once
+       in its ECO (specification, section 13); the setup repair of those
+       stages still pads the paths whose hold its own changes break (39
+       and 27 cells in trial M)
    * - CP-6
      - The tile's shift constraints keep a hold margin of 30 ps on every
        port, with a comment that calls it the functional mode's margin,
@@ -441,3 +453,17 @@ The findings are listed below.
        the chains balanced.
      - The scan shift simulations ``make scan-flush-tile`` and ``make
        scan-flush-top`` (chain lengths). Fixed in the text of section 12
+   * - CP-8
+     - The plan's SS row (+10 +/- 12 ps, spread 16 ps) was taken to follow
+       from the FF row through the tree. Measured, it does not: a tile
+       whose clock passes more wire and fewer cells of the tree, as at the
+       row's ends, or fewer buffers at its pin, stands up to 20 ps earlier
+       against the others at SS than at FF. The builds of record
+       hold-budget-1 read SS spreads of 20 to 37 ps with FF spreads of 5 to
+       9 ps, so ``make clock-arrival`` fails at SS whatever the FF balance.
+       Found by running the check on the trials, not by the review.
+     - Moderate
+     - The SS bounds are derived from the setup budgets of the tile's
+       ports, or the tile pins are balanced at both corners (a second
+       buffer for the far tiles in place of a far feed). Not done.
+     - ``make clock-arrival`` at SS and ``make flat-timing`` at SS. Open

@@ -983,23 +983,34 @@ each corner alone, midway between early and late. The tiles are clocked a
 little after the band, as release 1.0 had them on average (-1 to +11 ps at
 FF). The tile's cache budgets of section 13 were set at that offset, since
 the tiles' cache inputs have less room for setup than their outputs. The
-SS offsets follow from the FF ones through the tree.
+SS offsets were taken to follow from the FF ones through the tree. The
+builds of release 1.1 show that they do not, tile by tile: a tile whose
+clock passes more wire and fewer cells of the tree, as at the row's ends,
+or fewer buffers at its pin, stands up to 20 ps earlier against the others
+at SS than at FF (design review CP-8). The SS row is therefore not met
+(record hold-budget-1), and setup across the tile edge at SS is judged by
+sign-off and by flat timing on both extractions.
 
 The top meets the plan in three steps. The tree takes each tile's
 insertion delay from the tile's timing view, which puts the tile pins near
-the right arrival. Each tile clock pin then gets one buffer, or two in
-series where one cannot come within 3 ps. Their cell, and the net of the
-tree that feeds them (any net up the pin's own clock path whose driver
-stands within 60 um), are chosen so that the tile's estimated offset at FF
-comes nearest the target. The estimate is the pin's arrival plus the
-midway insertion delay of the tile's fast view, less the band's mean. The
-tree's wires estimated from the placement put the tiles 4 to 20 ps later
-than the routed wires do, differently for each tile, so this step aims
-12 ps late. After routing, the repair on the extracted wires chooses the
-buffers' cell once more, aiming at 14 ps. The view's midway insertion
-reads about 8 ps above the mean of the tile's registers in flat timing,
-which brings that to the plan's +6 ps. The delay at the pin is therefore
-sized from the target, not set by the cell chosen.
+the right arrival. Each tile clock pin then gets one buffer; two in series
+where the best single buffer leaves the tile more than 3 ps early of the
+target; or none, where the pin straight on its tree net comes nearer the
+target than any single buffer. Their cell, and the net of the tree that
+feeds them, are chosen so that the tile's estimated offset at FF comes
+nearest the target. The feed is any net up the pin's own clock path whose
+driver stands within 60 um, or within 150 um for a pin that lands late of
+the target even straight on its tree net. The estimate is the pin's arrival
+plus the midway insertion delay of the tile's fast view, less the band's
+mean. It reads 16 to 18 ps above the offset that flat timing measures
+(all eight tiles of trial G, record hold-budget-1), so the plan's +6 ps is
+23 ps on the estimate. The routed wires put the tiles 1 ps earlier to
+10 ps later than the tree's estimate (trial F), so this step aims at 21 ps.
+After routing, the repair on the extracted wires chooses the buffers' cell
+once more, aiming at 23 ps; its cells span about 8 ps, and a tile that
+routing moved further than that stays off (trial M: tile 6, +11.7 ps). The
+delay at the pin is therefore sized from the target, not set by the cell
+chosen.
 
 The check ``make clock-arrival`` measures the offsets from both levels'
 sign-off extractions, one corner at a time, and fails outside the table.
@@ -1124,6 +1135,17 @@ offset and an output 29 ps less than the smallest. With the offsets of
 section 11.1, 6 +/- 4 ps at FF, both come to 28 ps. The inputs from the
 band's registers (``qd_``, ``cfg_pitch``) and the event outputs share the
 top's tree down to the band and need less, but keep the same margin.
+
+The top repairs hold once, in its ECO on the extracted wires, with a margin
+of 11 ps, and each path takes what it lacks of that margin and no more. The
+tree and the global route run no hold repair of their own; only their setup
+repair pads the few paths whose hold its own changes break (39 and 27 cells
+in trial M). Repair on the placement's estimate had padded paths that met
+once routed, and a repair aimed past the margin had given a path that
+lacked 11 ps three cells and 57 ps (record hold-budget-1). The top's own
+timing and flat timing both count the top's port budgets from the band's
+registers: flat timing takes each reference register among the top's own,
+since the tiles' registers, linked flat, would move the mean into a tile.
 
 The tightest tile inputs are ``sc_rd_ready`` and ``sc_wr_ready``. They leave
 714 - 380 - 21 = 313 ps to reach the request registers, the write-back queue
