@@ -18,7 +18,8 @@
 # SIGNOFF_RECORD=1 makes both sign-off runs write their figures to
 # runs/signoff.csv, for a run after a change that moves them.
 # SIGNOFF_RELEASE=1 applies the release bars to both, where nothing may be
-# open.
+# open and the figures are compared with runs/signoff.csv, so it follows a
+# recorded run.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -32,7 +33,11 @@ if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
   record=(--record)
 fi
 if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
-  record+=(--release)
+  if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+    echo "FAIL  make signoff: a release run compares its figures with runs/signoff.csv, so SIGNOFF_RELEASE=1 follows a run with SIGNOFF_RECORD=1 and never joins it"
+    exit 1
+  fi
+  record=(--release)
 fi
 
 # Steps of one lane, one after the other

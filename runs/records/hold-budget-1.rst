@@ -177,21 +177,97 @@ the hold repair after the tree, on wires estimated from the placement and
 with 10 ps of margin, and no later step takes back a hold cell that the
 routed wires no longer need. Hold repair only on the extracted wires, at
 both the tree and the global route, is the next step at the top. It was
-found after the release build had started, and one trial of it (F) ran
+found after the first release build had started. One trial of it (E) ran
 beside that build on D's placement, from the tree on, with the tree
-stage's hold repair left out:
+stage's hold repair left out: its ECO found 542 endpoints short of hold
+and inserted 2,639 hold cells, and then stopped in its removal of unloaded
+buffers, on a scan input's port net held from repair, so E has no routed
+layout and its figures were not judged.
 
-.. code-block:: text
+3.3 Top, second round
+---------------------
 
-   [INFO RSZ-0046] Found 542 endpoints with hold violations.
-           0 |       0 |       0 |            0 |    +0.0% | -27.035 | -1377.314 | g_feed[4]...value_q[28]$_DFF_P_/SI
-       final |       2 |    2639 |            0 |    +0.1% |   7.913 |   0.000 | u_config_render.pitch_q[7]$_DFF_P_/SI
-   [ERROR ODB-0372] Attempt to disconnect iterm input5009/A of dont_touch net scan_in[288]
+Every trial of this round built the top from its floorplan on the tile of
+trial C (the release tile, rebuilt byte for byte), in a build folder of its
+own. Hold cells are those of ``make hold-cells``; offsets are those of
+``make clock-arrival`` and timing that of ``make flat-timing``, both on the
+flow's own extractions; sign-off figures come from ``signoff run --only
+slack,electrical,lvs,routing`` on the trial's layout, each in an output
+folder of its own.
 
-The ECO's repair on the extracted wires needed 2,639 hold cells in all,
-against 4,312 in D, but the ECO then stopped in its removal of unloaded
-buffers on a port net held from repair, so F has no routed layout and
-its figures were not judged. It is not part of release 1.1.
+===========  ========================================================  ==========
+Trial        Change against the trial before                           Hold cells
+===========  ========================================================  ==========
+F            E built whole: no hold repair at the tree or global       4,754
+             route; the ECO keeps an unloaded buffer on a held net,
+             frees the mode pins for design repair, keeps 10% of slew
+             and 5 ps of setup in hand
+G            F, and tile pins aimed at 12 ps with feeds up to 150 um   2,761
+             and a second buffer only for an early tile
+H            G without setup repair at global route                    4,152
+I            G with feeds up to 60 um, pins left unbuffered where      4,099
+             nearer, aimed at 21 ps (ECO 23 ps)
+K            I, the ECO's hold repair barred the two smallest delay    3,240
+             cells
+L1, L2       K and I, the ECO's hold repair held to its margin         1,309,
+                                                                       1,337
+M            L2, and a feed up to 150 um for a pin late even           1,474
+             unbuffered; ECO hold margin 8 ps
+N            M, every tile pin sized again once all are in place       as M
+O            N, a far feed's buffer beside the feed's driver           not kept
+P            M with an ECO hold margin of 11 ps                        1,597
+===========  ========================================================  ==========
+
+- F. Without repair on estimated wires the ECO had the whole of hold to
+  repair and took 4,408 cells. Its tiles read 16 to 41 ps on the ECO's
+  estimate against a target of 14 ps, every tile on the fastest cell: the
+  tree step aimed 12 ps late on the grounds that routing puts the tiles
+  earlier, but here the routed wires put them 1 ps earlier to 10 ps later
+  than the tree's estimate. Tile 7, late already with one buffer, got a
+  second one (review CP-1).
+- G. With the targets lowered the tiles read 12 to 18 ps on the ECO's
+  estimate and -5.3 to -0.4 ps in flat timing at FF: the estimate reads 16
+  to 18 ps above flat timing's midway offset, not the 8 ps that section
+  11.1 had taken. At SS the offsets spread over 21 ps (-21.6 to -0.6 ps).
+  Flat timing: setup +10.60 ps at SS, hold +7.88 ps at FF. The top's
+  sign-off checks slack, electrical, LVS and routing passed, with setup met
+  at ``sc_wr_ready[0]`` into tile 0 by +17.7 ps at an SS offset of
+  -21.5 ps (review CP-2). The global route's setup repair, reading
+  ``sc_wr_ready`` 29 ps short, inserted 1,624 of G's hold cells.
+- H. Without that setup repair the ECO found no setup miss on the
+  extracted wires, but its own hold repair took 4,097 cells, more than G's
+  two stages together.
+- I. With the targets raised to the calibrated estimate the FF offsets
+  read +3.1 to +11.2 ps (spread 8.1 ps), tile 7 unbuffered; SS spread
+  20.9 ps. The ECO's hold repair took 4,021 cells. Read on the extraction
+  that the ECO repaired on, ``px_cov[53]`` into its skid register lacked
+  11 ps of the margin and took three cells and 57 ps; ``px_cov[27]``
+  already met and took one cell and 37 ps. The repair aims past the
+  margin and keeps slack in hand by default. Flat timing read hold
+  -7.09 ps at ``scan_out[290]``, whose output budget flat timing counted
+  from a tile's register: linked flat, the tiles' registers join the mean
+  that picks the reference register, about 6 ps later at FF. Flat timing
+  now takes the reference among the top's own registers, as the top's own
+  timing and sign-off do (specification, section 13).
+- K, L. Barring the two smallest delay cells cut the ECO's cells by a
+  fifth; holding the repair to its margin (a hook of the router's, see
+  ``tools/README.rst``) cut them to 1,231 and 1,259. L2 keeps every delay
+  cell and the least area.
+- M. Tile 7 took a net 137 um off and read +6.7 ps at FF. Tile 6 read
+  +11.7 ps: the tree's estimate put it at 21.1 ps with the fastest cell,
+  the routed wires 8 ps later, beyond what the ECO's cells span. FF spread
+  9.3 ps against 8 ps; SS offsets -14.3 to +22.5 ps (tile 3 with two
+  buffers the latest, tile 7 on its far feed the earliest). Flat timing,
+  with the new reference: setup +10.60 ps, hold +7.98 ps. The top's
+  sign-off checks passed with setup +22.1 ps, but hold read +2.8 ps on a
+  path inside FIFO 4, where the ECO had aimed at 8 ps.
+- N, O. Sizing every pin again after all were in place moved tile 6 by
+  1.6 ps on the estimate and changed no choice. Putting a far feed's buffer
+  beside the feed's driver read tile 7 at 62 ps on the tree's estimate and
+  31 ps after routing; not kept.
+- P. With a margin of 11 ps the ECO inserted 1,531 cells and sign-off read
+  hold +8.2 ps at FF and setup +22.7 ps at SS; slack and electrical passed.
+  P's flow files are those of the release.
 
 4 Result
 ========
