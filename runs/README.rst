@@ -147,3 +147,11 @@ and top-signoff-8). Record mutants-equiv-1 asks the equivalence checker
 whether either changes an output from reset. Both proofs ended undecided
 at their budget of 2,400 s, so both stay survivors, and a third mutant with
 a real fault was refuted in 255 s.
+
+5 Release 1.1, second make signoff
+==================================
+
+``tile-signoff-11`` and ``top-signoff-10``: the make signoff of commit
+0edb181, both levels SIGNOFF PASS, with the top built by the plan of
+record hold-budget-1 (trial P). ``make clock-arrival`` failed in the same
+make signoff; the release runs were not made.

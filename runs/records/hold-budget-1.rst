@@ -274,36 +274,55 @@ P            M with an ECO hold margin of 11 ps                        1,597
 
 The goal of release 1.1 is at most half of release 1.0's hold cells at
 each level: 2,530 in the tile and 2,450 at the top. The tile meets it with
-2,186. The top does not, after the three attempts A, C and D with
-different causes addressed: its best trial holds 3,878 (B, which also
-missed the plan's basis by timing its ECO on no parasitics), and the
-release layout the figure of section 5. The cause that stays is the
-pixel-export and beat paths and the cache inputs of the later tiles.
+2,186 (trial C). The top meets it with 1,597 (trial P), against 4,491 in
+release 1.0 and 4,312 in the first 1.1 build (trial D). Three causes were
+taken out at the top: repair on estimated wires (F), the tiles' clock
+arriving late of the plan, so that the top padded their cache inputs (G
+and later: no hold cell on a tile port), and the repair aiming past its
+margin (L). The pixel-export inputs (637) and the distributor's registers
+(651) keep most of the rest: their registers stand at the port budgets'
+reference less the 5% derates on the whole tree, which no common part
+removes (specification, section 11.2).
+
+========================  ===========  ===========  ===========
+Group of the top          1.0          D (1.1 a)    P (1.1)
+========================  ===========  ===========  ===========
+Pixel-export inputs       1,850        1,413        637
+Distributor registers     1,212        1,361        651
+Tile cache inputs         288          792          0
+Tile outputs              10           0            0
+Other groups              1,131        746          309
+All                       4,491        4,312        1,597
+========================  ===========  ===========  ===========
+
+The plan's offsets are not all met. At FF tile 6 reads +11.7 ps against
++6 +/- 4 ps and the spread is 9.1 ps against 8 ps; at SS the offsets spread
+over 36.9 ps against 16 ps (design review CP-1 and CP-8). The top pads no
+tile port all the same: the tile's margin of 28 ps covered tile 6's cache
+inputs at +11.7 ps.
 
 5 Release 1.1
 =============
 
-``make signoff`` in a fresh clone of commit 1710d3d, with an empty build
-folder, built the tile of trial C and the top of trial D byte for byte.
-The tile said SIGNOFF PASS (tile-signoff-10); the top did not pass
-(top-signoff-9). The figures of both releases compare as follows.
+``make signoff`` in a fresh clone of commit 0edb181, with an empty build
+folder, built the tile of trial C and the top of trial P byte for byte.
+Both whole runs said SIGNOFF PASS (tile-signoff-11, top-signoff-10); of
+the project's own steps ``make clock-arrival`` failed (section 4). The
+figures of both releases compare as follows.
 
 =============================  ===========  ===========  ===========  ===========
 Figure                         Tile 1.0     Tile 1.1     Top 1.0      Top 1.1
 =============================  ===========  ===========  ===========  ===========
-Hold cells                     5,063        2,186        4,491        4,312
-Placed cells                   52,557       49,935       44,932       47,049
-Cell area                      9,906.9 um2  9,718.8 um2  6,364.8 um2  6,602.3 um2
-Workload power                 36.58 mW     34.81 mW     \-           \-
-Setup WNS at SS (sign-off)     +29.1 ps     +16.4 ps     +32.5 ps     -2.0 ps
-Hold WNS at FF (sign-off)      +8.6 ps      +8.9 ps      +6.0 ps      met
+Hold cells                     5,063        2,186        4,491        1,597
+Placed cells                   52,557       49,935       44,932       39,944
+Cell area                      9,906.9 um2  9,718.8 um2  6,364.8 um2  6,125.1 um2
+Workload power                 36.58 mW     34.81 mW     320.63 mW    304.74 mW
+                                                         (block)      (block)
+Setup WNS at SS (sign-off)     +29.1 ps     +16.4 ps     +32.5 ps     +22.7 ps
+Hold WNS at FF (sign-off)      +8.6 ps      +8.9 ps      +6.0 ps      +8.2 ps
 =============================  ===========  ===========  ===========  ===========
 
-The block holds 8 x 2,186 + 4,312 = 21,800 hold cells against 44,995, and
-446,529 placed cells against 465,388. The top's own placed cells grew by
-2,117, which were not broken down. The top's 1.1 layout misses
-setup by 2.0 ps at ``sc_wr_ready[6]`` into tile 6, whose clock sits at the
-low end of the plan, and has one short at tile 7's cache pins, where the
-top padded the inputs of the latest tile (design review CP-1 and CP-2).
-The workload power of the block from the top's run is given in
-top-signoff-9.
+The block holds 8 x 2,186 + 1,597 = 19,085 hold cells against 44,995, and
+8 x 49,935 + 39,944 = 439,424 placed cells against 465,388. Flat timing on
+both sign-off extractions met setup by 16.35 ps and hold by 3.12 ps: the
+hold figure misses the goal of +5 ps. The release runs were not made.
