@@ -104,6 +104,17 @@ hint_list=""
 if [ -n "$hints" ] && [ -d "$hints" ]; then
   cp -r "$hints" "$work/in/hints"
   hint_list="'in/hints'"
+  # The stages instantiate the black boxes without defining them, so eqcheck
+  # would leave the whole ladder out: each stage takes the reference's boxes
+  if [ ${#boxes[@]} -gt 0 ]; then
+    [ -s "$work/in/ref.v.boxes" ] || fail "black boxes named, but the reference wrote no in/ref.v.boxes"
+    stages=$(awk -F'\t' '$1 == "stage" {print $3}' "$work/in/hints/ladder.txt" 2>/dev/null)
+    [ -n "$stages" ] || fail "no stage listed in $hints/ladder.txt"
+    for stage in $stages; do
+      [ -f "$work/in/hints/$stage" ] || fail "stage $stage of $hints/ladder.txt is missing"
+      cat "$work/in/ref.v.boxes" >> "$work/in/hints/$stage"
+    done
+  fi
 fi
 
 # ==================================================================
