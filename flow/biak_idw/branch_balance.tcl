@@ -188,3 +188,135 @@ proc view_insertion {lib_file clock_pin} {
   }
   return [mean_of $values]
 }
+
+# ==================================================================
+# Tile offsets at both corners
+# ==================================================================
+
+# With both corners loaded, a pin's early arrival is the fast corner's and
+# its late arrival the slow corner's. The mean at SS is taken late, like
+# the tile pins, so that the derates cancel.
+proc register_mean_late {} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master getType] ne "CORE"} {
+      continue
+    }
+    set clock_term [$inst findITerm CLK]
+    if {$clock_term eq "NULL" || $clock_term eq "" || [$clock_term getNet] eq "NULL"} {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/CLK"]
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return [mean_of $arrivals]
+}
+
+# The plan of the estimate: the tile's midway insertion delay of each
+# view, the band's mean at each corner, and the targets and scales of the
+# cost (specification, section 11.1)
+proc tile_plan_set {ins_ff ins_ss target_ff target_ss scale_ff scale_ss} {
+  set ::tile_plan [dict create ins_ff $ins_ff ins_ss $ins_ss \
+                     mean_ff [register_mean] mean_ss [register_mean_late] \
+                     target_ff $target_ff target_ss $target_ss scale_ff $scale_ff scale_ss $scale_ss]
+  return $::tile_plan
+}
+
+# Estimated offset of a tile's registers from the band's mean at FF and SS
+proc tile_offsets {pin} {
+  set ins_ff [dict get $::tile_plan ins_ff]
+  set ins_ss [dict get $::tile_plan ins_ss]
+  # A table gives the insertion at the pin's own slew at each corner
+  if {[llength $ins_ff] > 1} {
+    set ins_ff [table_at $ins_ff [get_property $pin slew_min_rise]]
+    set ins_ss [table_at $ins_ss [get_property $pin slew_max_rise]]
+  }
+  set ff [expr {[get_property $pin arrival_min_rise] + $ins_ff - [dict get $::tile_plan mean_ff]}]
+  set ss [expr {[get_property $pin arrival_max_rise] + $ins_ss - [dict get $::tile_plan mean_ss]}]
+  return [list $ff $ss]
+}
+
+# Distance from the targets at the worse corner, each in its own scale
+proc tile_cost {offsets} {
+  lassign $offsets ff ss
+  return [expr {max(abs($ff - [dict get $::tile_plan target_ff]) / [dict get $::tile_plan scale_ff],
+                    abs($ss - [dict get $::tile_plan target_ss]) / [dict get $::tile_plan scale_ss])}]
+}
+
+# Every assignment of the listed cells to a chain of the given length
+proc cell_combinations {cells length} {
+  set combinations {{}}
+  for {set index 0} {$index < $length} {incr index} {
+    set longer {}
+    foreach combination $combinations {
+      foreach cell $cells {
+        lappend longer [concat $combination [list $cell]]
+      }
+    }
+    set combinations $longer
+  }
+  return $combinations
+}
+
+# Puts each buffer of the chain on its cell of the combination
+proc chain_cells {chain combination} {
+  foreach buffer $chain cell $combination {
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+  }
+}
+
+# The view's midway insertion delay as a table over the slew at its clock
+# pin: the slew that the top's buffer gives the pin moves the tile's
+# registers, at SS by up to 10 ps between the cells that the plan uses
+proc view_insertion_table {lib_file clock_pin} {
+  set source [open $lib_file]
+  set text [read $source]
+  close $source
+  set start [string first "pin(\"$clock_pin\")" $text]
+  if {$start < 0} {
+    error "clock: no pin $clock_pin in $lib_file"
+  }
+  set pin_text [string range $text $start end]
+  set rows {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $kind;\\s*cell_rise\\((\[A-Za-z0-9_\]+)\\)\[^v\]*values\\(\"(\[0-9.,\]+)\"" $pin_text -> template values]} {
+      error "clock: no $kind table at $clock_pin in $lib_file"
+    }
+    lappend rows [split $values ,]
+  }
+  set template_start [string first "lu_table_template($template)" $text]
+  set template_text [string range $text $template_start [string first "index_1" $text $template_start]]
+  if {$template_start < 0 || ![string match "*variable_1 : input_net_transition;*" $template_text]
+      || [string match "*variable_2*" $template_text]
+      || ![regexp -start $template_start "index_1\\(\"(\[0-9.,\]+)\"" $text -> index]} {
+    error "clock: template $template in $lib_file is not a table over the input slew alone"
+  }
+  set index [split $index ,]
+  set midway {}
+  foreach low [lindex $rows 0] high [lindex $rows 1] {
+    lappend midway [expr {($low + $high) / 2.0}]
+  }
+  if {[llength $index] != [llength $midway]} {
+    error "clock: table of $clock_pin in $lib_file has [llength $midway] values for [llength $index] slews"
+  }
+  return [list $index $midway]
+}
+
+# Linear between the table's slews, held at its ends
+proc table_at {table slew} {
+  lassign $table index values
+  if {$slew <= [lindex $index 0]} {
+    return [lindex $values 0]
+  }
+  for {set i 1} {$i < [llength $index]} {incr i} {
+    set x1 [lindex $index $i]
+    if {$slew <= $x1} {
+      set x0 [lindex $index [expr {$i - 1}]]
+      set y0 [lindex $values [expr {$i - 1}]]
+      set y1 [lindex $values $i]
+      return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+    }
+  }
+  return [lindex $values end]
+}

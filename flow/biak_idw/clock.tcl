@@ -91,6 +91,102 @@ proc size_tile_chain {pin chain feeds cells insertion mean target report} {
 
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set tile_clock_index 0
+
+# Tries every feed net and cell for a chain of buffers at a tile pin, by
+# the estimated offsets at both corners; returns the best as a list of
+# cost, net, cell and offsets, and leaves the chain on the last tried
+proc try_tile_chain {pin chain feeds cells} {
+  set input [[lindex $chain 0] findITerm A]
+  set best ""
+  foreach net $feeds {
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    foreach cell [cell_combinations $cells [llength $chain]] {
+      chain_cells $chain $cell
+      set offsets [tile_offsets $pin]
+      set cost [tile_cost $offsets]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $net $cell $offsets]
+      }
+    }
+  }
+  return $best
+}
+
+if {$cts_tile_two_corner} {
+  # Each tile pin takes the chain of none to cts_tile_max_chain buffers,
+  # the feed net up its own clock path and the cell whose estimated
+  # offsets come nearest to the targets at both corners. Cells and wire
+  # scale differently from FF to SS, so the choice trades the two.
+  set plan [tile_plan_set [view_insertion_table $cts_tile_fast_view render_clk] \
+              [view_insertion_table $cts_tile_slow_view render_clk] \
+              $cts_tile_offset_ff $cts_tile_offset_ss $cts_tile_scale_ff $cts_tile_scale_ss]
+  puts $balance_report [format "two corners: band mean FF %.1f ps, SS %.1f ps; tile insertion by the pin's slew; targets FF %.1f, SS %.1f ps" \
+    [dict get $plan mean_ff] [dict get $plan mean_ss] $cts_tile_offset_ff $cts_tile_offset_ss]
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $tile_master"] -filter "name == render_clk"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    set feed [$iterm getNet]
+    set feeds {}
+    for {set net $feed} {$net ne ""} {set net [clock_parent $net]} {
+      lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+      if {abs($driver_x - $x) + abs($driver_y - $y) > $cts_tile_two_corner_feed_distance * $dbu} {
+        break
+      }
+      lappend feeds $net
+    }
+    set offsets [tile_offsets $pin]
+    set tile_choices [list [list [tile_cost $offsets] $feed "" $offsets]]
+    puts $balance_report [format "%-20s unbuffered on %s, offsets FF %.1f SS %.1f ps" [get_full_name $pin] \
+      [$feed getName] {*}$offsets]
+    set chain {}
+    set load_pin $pin
+    for {set length 1} {$length <= $cts_tile_max_chain} {incr length} {
+      set load_iterm [sta::sta_to_db_pin $load_pin]
+      insert_buffer -buffer_cell [lindex $cts_tile_clock_buffers 0] -load_pins $load_pin \
+        -buffer_name "tile_clock_delay_$tile_clock_index" -net_name "tile_clock_delay_net_$tile_clock_index" \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + $length}]]
+      set buffer [[[$load_iterm getNet] getFirstOutput] getInst]
+      set chain [linsert $chain 0 $buffer]
+      incr tile_clock_index
+      set best [try_tile_chain $pin $chain $feeds $cts_tile_clock_buffers]
+      lappend tile_choices $best
+      lassign $best cost net cell best_offsets
+      puts $balance_report [format "%-20s %d x %s on %s, offsets FF %.1f SS %.1f ps, cost %.2f" [get_full_name $pin] \
+        $length $cell [$net getName] {*}$best_offsets $cost]
+      set load_pin [sta::find_pin "[$buffer getName]/A"]
+    }
+    # The best length: buffers ahead of it are taken out again, front first
+    set length 0
+    for {set index 1} {$index < [llength $tile_choices]} {incr index} {
+      if {[lindex $tile_choices $index 0] < [lindex $tile_choices $length 0]} {
+        set length $index
+      }
+    }
+    lassign [lindex $tile_choices $length] cost net cell best_offsets
+    while {[llength $chain] > $length} {
+      set front [lindex $chain 0]
+      set chain [lrange $chain 1 end]
+      set front_net [[$front findITerm Y] getNet]
+      [$front findITerm A] disconnect
+      odb::dbInst_destroy $front
+      set next [expr {[llength $chain] ? [[lindex $chain 0] findITerm A] : $iterm}]
+      $next disconnect
+      odb::dbNet_destroy $front_net
+      $next connect $feed
+    }
+    if {$length > 0} {
+      set input [[lindex $chain 0] findITerm A]
+      $input disconnect
+      $input connect $net
+      chain_cells $chain $cell
+    }
+    estimate_parasitics -placement
+    puts $balance_report [format "%-20s takes %d x %s on %s, offsets FF %.1f SS %.1f ps" [get_full_name $pin] \
+      $length [expr {$length ? $cell : "none"}] [$net getName] {*}[tile_offsets $pin]]
+  }
+} else {
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $tile_master"] -filter "name == render_clk"] {
   set iterm [sta::sta_to_db_pin $pin]
   lassign [$iterm getAvgXY] found x y
@@ -148,6 +244,7 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $tile_master"]
     }
     set load_pin [sta::find_pin "[$buffer getName]/A"]
   }
+}
 }
 close $balance_report
 

@@ -164,6 +164,19 @@ set cts_tile_feed_distance 60
 # A tile that lands late even straight on its tree net takes a net higher up from farther off
 set cts_tile_far_feed_distance 150
 set cts_tile_tolerance      3.0
+# Every tile pin is chosen by its estimated offsets at both corners, since cells and wire, and LVT
+# and SLVT, scale differently from FF to SS (specification, section 11.1; review CP-8). The tile's
+# insertion is read from its views at the pin's slew. On the extracted wires the estimate read
+# 18.9 +/- 0.6 ps above flat timing's midway offset at FF and 2.1 +/- 0.4 ps above it at SS
+# (record hold-budget-1, trial Q); the tree aims 2 ps early of the ECO, as before.
+set cts_tile_two_corner     1
+set cts_tile_slow_view      $tile_slow_lib
+set cts_tile_offset_ff      23.0
+set cts_tile_offset_ss      10.0
+set cts_tile_scale_ff       4.0
+set cts_tile_scale_ss       8.0
+set cts_tile_max_chain      2
+set cts_tile_two_corner_feed_distance 150
 set cts_branch_targets      {u_input_buffer.u_skid_gate.u_icg -25.0 u_distributor.u_beat_gate.u_icg -10.0}
 # Hold is repaired in the ECO on the extracted wires, not here: repair on the placement's estimate
 # padded paths that met once routed (two delay cells giving 40 ps where 19 were asked, record
@@ -193,6 +206,8 @@ set eco_hold_margin         11
 set eco_setup_margin        5
 set eco_slew_margin         10
 set eco_tile_offset         23.0
+set eco_tile_offset_ff      25.0
+set eco_tile_offset_ss      12.0
 
 # Fillers of both flavours, since a row's implant must match its neighbours
 set finish_fillers          {}
