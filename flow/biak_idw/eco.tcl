@@ -10,8 +10,20 @@
 # The router's own wires are extracted, so the repair sees their detours.
 # Extraction reaches timing only through a parasitics file; without it the
 # repair ran on wires estimated from the placement.
-extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
-write_spef [file join $results eco.spef]
+# The extraction runs in OpenROAD on the routed DEF, as sign-off's does
+# (extract.tcl)
+set eco_def [file join $results eco_extract.def]
+write_def $eco_def
+set ::env(EXTRACT_LEFS)  $::env(FLOW_LEFS)
+set ::env(EXTRACT_DEF)   $eco_def
+set ::env(EXTRACT_RC)    [file join $::env(PLATFORM_DIR) setRC.tcl]
+set ::env(EXTRACT_RULES) [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
+set ::env(EXTRACT_SPEF)  [file join $results eco.spef]
+if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) \
+              [file join $block_dir extract.tcl] > [file join $results logs eco_extract.log] 2>@1} message]} {
+  error "eco: the extraction failed ($message), see [file join $results logs eco_extract.log]"
+}
+file delete $eco_def
 read_spef [file join $results eco.spef]
 
 # ==================================================================

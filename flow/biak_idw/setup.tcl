@@ -166,13 +166,14 @@ set cts_tile_far_feed_distance 150
 set cts_tile_tolerance      3.0
 # Every tile pin is chosen by its estimated offsets at both corners, since cells and wire, and LVT
 # and SLVT, scale differently from FF to SS (specification, section 11.1; review CP-8). The tile's
-# insertion is read from its views at the pin's slew. On the extracted wires the estimate read
-# 18.9 +/- 0.6 ps above flat timing's midway offset at FF and 2.1 +/- 0.4 ps above it at SS
-# (record hold-budget-1, trial Q); the tree aims 2 ps early of the ECO, as before.
+# insertion is read from its views at the pin's slew. On the ECO's extraction, which is sign-off's
+# (extract.tcl), the estimate read 20.8 +/- 1 ps above flat timing's midway offset at FF and
+# 6 +/- 1.5 ps above it at SS (record hold-budget-1, trial R1), so the ECO aims at +6 and +10 ps
+# there; the tree's placement estimate read about 1.5 ps below the ECO's at both corners.
 set cts_tile_two_corner     1
 set cts_tile_slow_view      $tile_slow_lib
-set cts_tile_offset_ff      23.0
-set cts_tile_offset_ss      10.0
+set cts_tile_offset_ff      25.5
+set cts_tile_offset_ss      14.0
 set cts_tile_scale_ff       4.0
 set cts_tile_scale_ss       8.0
 set cts_tile_max_chain      2
@@ -206,8 +207,8 @@ set eco_hold_margin         11
 set eco_setup_margin        5
 set eco_slew_margin         10
 set eco_tile_offset         23.0
-set eco_tile_offset_ff      25.0
-set eco_tile_offset_ss      12.0
+set eco_tile_offset_ff      26.8
+set eco_tile_offset_ss      16.0
 
 # Fillers of both flavours, since a row's implant must match its neighbours
 set finish_fillers          {}
