@@ -17,6 +17,7 @@
 #
 # SIGNOFF_RECORD=1 makes both sign-off runs write their figures to
 # runs/signoff.csv, for a run after a change that moves them.
+# SIGNOFF_FROM=top signs off the top alone on the tile's kept whole run.
 # SIGNOFF_RELEASE=1 applies the release bars to both, where nothing may be
 # open and the figures are compared with runs/signoff.csv, so it follows a
 # recorded run.
@@ -68,12 +69,21 @@ lane() {
 # 1  Tile
 step build_tile make gds-tile views-tile
 
-# 2  Tile sign-off beside the top's layout and the tile's own checks
-step_start signoff_tile signoff run signoff/idw_tile.toml -j "$jobs" "${record[@]}"
-step_start lane_tile_top lane build_top bumps_top scan_flush_tile xcheck_tile slvt_tile \
-  floorplan_tile flow_gate_tile equiv_tile
-step_wait signoff_tile
-step_wait lane_tile_top
+# 2  Tile sign-off beside the top's layout and the tile's own checks.
+#    SIGNOFF_FROM=top keeps the tile's whole run and own checks that the
+#    build folder holds, for a change that touches the top alone: the
+#    tile's GDS must be the one that run judged, and its verdict a pass.
+if [ "${SIGNOFF_FROM:-tile}" = top ]; then
+  step tile_kept scripts/signoff_kept.sh idw_tile
+  step_start lane_tile_top lane build_top bumps_top
+  step_wait lane_tile_top
+else
+  step_start signoff_tile signoff run signoff/idw_tile.toml -j "$jobs" "${record[@]}"
+  step_start lane_tile_top lane build_top bumps_top scan_flush_tile xcheck_tile slvt_tile \
+    floorplan_tile flow_gate_tile equiv_tile
+  step_wait signoff_tile
+  step_wait lane_tile_top
+fi
 sed -n '/^\(PASS\|FAIL\)  /p' "$STEP_LOGS/lane_tile_top.log"
 
 # 3  Top sign-off beside the top's own checks
