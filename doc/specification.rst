@@ -982,35 +982,33 @@ Offsets are those of flat timing on both levels' sign-off extractions,
 each corner alone, midway between early and late. The tiles are clocked a
 little after the band, as release 1.0 had them on average (-1 to +11 ps at
 FF). The tile's cache budgets of section 13 were set at that offset, since
-the tiles' cache inputs have less room for setup than their outputs. The
-SS offsets were taken to follow from the FF ones through the tree. The
-builds of release 1.1 show that they do not, tile by tile: a tile whose
-clock passes more wire and fewer cells of the tree, as at the row's ends,
-or fewer buffers at its pin, stands up to 20 ps earlier against the others
-at SS than at FF (design review CP-8). The SS row is therefore not met
-(record hold-budget-1), and setup across the tile edge at SS is judged by
-sign-off and by flat timing on both extractions.
+the tiles' cache inputs have less room for setup than their outputs.
+
+The SS row was first taken to follow from the FF row through the tree. It
+does not, tile by tile: a tile whose clock passes more wire and fewer
+cells of the tree, as at the row's ends, stands up to 20 ps earlier
+against the others at SS than at FF, and an LVT buffer at the pin stands
+about 10 ps later at SS than an SLVT one of the same delay at FF (design
+review CP-8). The layouts of trial P (release 1.1's first build) spread
+over 32.8 ps at SS. Each tile pin is therefore chosen at both corners.
 
 The top meets the plan in three steps. The tree takes each tile's
 insertion delay from the tile's timing view, which puts the tile pins near
-the right arrival. Each tile clock pin then gets one buffer; two in series
-where the best single buffer leaves the tile more than 3 ps early of the
-target; or none, where the pin straight on its tree net comes nearer the
-target than any single buffer. Their cell, and the net of the tree that
-feeds them, are chosen so that the tile's estimated offset at FF comes
-nearest the target. The feed is any net up the pin's own clock path whose
-driver stands within 60 um, or within 150 um for a pin that lands late of
-the target even straight on its tree net. The estimate is the pin's arrival
-plus the midway insertion delay of the tile's fast view, less the band's
-mean. It reads 16 to 18 ps above the offset that flat timing measures
-(all eight tiles of trial G, record hold-budget-1), so the plan's +6 ps is
-23 ps on the estimate. The routed wires put the tiles 1 ps earlier to
-10 ps later than the tree's estimate (trial F), so this step aims at 21 ps.
-After routing, the repair on the extracted wires chooses the buffers' cell
-once more, aiming at 23 ps; its cells span about 8 ps, and a tile that
-routing moved further than that stays off (trial M: tile 6, +11.7 ps). The
-delay at the pin is therefore sized from the target, not set by the cell
-chosen.
+the right arrival. Each tile clock pin then gets a chain of none, one or
+two buffers, each of its own cell among BUFx2 to BUFx16f in LVT and SLVT,
+fed from its tree net or any net up its own clock path whose driver stands
+within 150 um. The choice is the one whose estimated offsets come nearest
+the targets at both corners, by the larger of the FF error over 4 ps and
+the SS error over 8 ps. The estimate is the pin's arrival (early at FF,
+late at SS) plus the tile's midway insertion delay, read from its view at
+the slew that the chain gives the pin, less the band's mean at the same
+corner and edge. After routing, the ECO extracts the top as sign-off does
+and chooses each chain's cells once more on those wires. There the
+estimate reads 20.8 +/- 1 ps above flat timing's offset at FF and 6 +/-
+1.5 ps above it at SS (record hold-budget-1, trial R1), so the ECO aims at
+26.8 and 16 ps, and the tree, whose placement estimate reads about 1.5 ps
+lower, at 25.5 and 14 ps. The delay at the pin is therefore sized from the
+targets, not set by the cell chosen.
 
 The check ``make clock-arrival`` measures the offsets from both levels'
 sign-off extractions, one corner at a time, and fails outside the table.
@@ -1146,6 +1144,16 @@ lacked 11 ps three cells and 57 ps (record hold-budget-1). The top's own
 timing and flat timing both count the top's port budgets from the band's
 registers: flat timing takes each reference register among the top's own,
 since the tiles' registers, linked flat, would move the mean into a tile.
+
+The ECO extracts the routed top in OpenROAD with the platform's via
+resistances, as sign-off does, since the router's own extraction read the
+tile clock pins 2 to 10 ps early against sign-off's. Its hold repair counts
+the port budgets from the register that the fast corner alone takes as
+nearest the mean, as sign-off's FF analysis does. With both corners loaded
+the constraints take the register nearest the mean at both at once, and in
+trial Q that register was clocked 20 ps before FF's own, which left
+``scan_out[290]`` with 0.89 ps of hold unseen by the repair (record
+hold-budget-1).
 
 The tightest tile inputs are ``sc_rd_ready`` and ``sc_wr_ready``. They leave
 714 - 380 - 21 = 313 ps to reach the request registers, the write-back queue

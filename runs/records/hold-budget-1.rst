@@ -269,6 +269,86 @@ P            M with an ECO hold margin of 11 ps                        1,597
   hold +8.2 ps at FF and setup +22.7 ps at SS; slack and electrical passed.
   P's flow files are those of the release.
 
+3.4 Top, third round: both corners
+----------------------------------
+
+Release 1.1's ``make signoff`` (commit 0edb181, record top-signoff-10)
+failed ``make clock-arrival``: FF offsets +0.7 to +10.7 ps, SS spread 32.8
+ps. This round chose each tile pin at both corners. Every trial rebuilt
+the top from its tree stage on the release tile; offsets are midway ones
+of ``make clock-arrival``, on the extraction named. The flow's estimates
+were read with a scratch script that evaluated the final database with
+each extraction; it is not part of the project.
+
+=====  ===========================================================  =============
+Trial  Change against the trial before                              Extraction
+=====  ===========================================================  =============
+Q1     each pin by its FF and SS estimates: chains of 0 to 2        router's
+       buffers of one cell, feeds up to 150 um; the ECO chooses
+       the cell by both corners
+Q2     each buffer of a chain its own cell, at the tree and in      router's
+       the ECO
+Q3     the tile's insertion read from its views at the pin's        router's
+       slew; targets from that estimate
+Q4     the ECO's hold repair counts the port budgets from the       router's,
+       register that FF alone takes as nearest the mean             sign-off's
+R1     the ECO extracts in OpenROAD, as sign-off does               sign-off's
+R2     R1 with the targets calibrated on that extraction            sign-off's
+=====  ===========================================================  =============
+
+=====  =====================  ===========  =====================  ===========  ==========
+Trial  FF offsets             FF spread    SS offsets             SS spread    Hold cells
+=====  =====================  ===========  =====================  ===========  ==========
+P      +2.6 to +11.7 ps       9.1 ps       -14.3 to +22.5 ps      36.8 ps      1,597
+Q1     +4.8 to +11.2 ps       6.5 ps       +3.2 to +16.3 ps       13.1 ps
+Q2     +3.5 to +10.2 ps       6.7 ps       +2.3 to +11.8 ps       9.5 ps
+Q3     +4.7 to +9.3 ps        4.6 ps       +3.2 to +13.9 ps       10.7 ps      1,583
+Q4     +4.9 to +9.4 ps        4.5 ps       +3.2 to +14.1 ps       10.8 ps      1,581
+Q4 *   +0.4 to +11.6 ps       11.1 ps      -4.3 to +8.0 ps        12.3 ps
+R1 *   +0.6 to +11.1 ps       10.5 ps      -4.6 to +9.6 ps        14.2 ps
+R2 *   +3.8 to +9.3 ps        5.5 ps       +1.3 to +14.9 ps       13.6 ps      1,646
+=====  =====================  ===========  =====================  ===========  ==========
+
+Rows marked * are on sign-off's extraction (``signoff run --only
+parasitics`` of the trial's layout, in a folder of its own); the others on
+the router's. Row P is release 1.1's layout on the router's extraction;
+sign-off's extraction of the same layout read FF +0.7 to +10.7 ps and an
+SS spread of 32.8 ps (top-signoff-10).
+
+- Q1. The SS spread fell from 37 ps to 13 ps on the router's extraction,
+  but tile 0 stood at +11.2 ps at FF: its choices were all of one cell,
+  and a faster cell moved SS early as much as FF.
+- Q2. Mixed cells gave finer steps. On the final wires the SS estimate
+  read 1.3 to 9.7 ps below flat timing, tile by tile, while FF agreed
+  within 1 ps: the estimate took the tile's insertion at one slew, but
+  an LVT ``BUFx2`` gives the pin 50 to 56 ps of slew at SS and a
+  ``BUFx16f`` 14 ps, which moves the tile's registers by up to 10 ps.
+- Q3. Read at the pin's slew from the view's table, the estimate stood
+  18.9 +/- 0.6 ps above flat timing at FF and 2.1 +/- 0.4 ps at SS, and
+  the offsets met the plan on the router's extraction. Flat timing's hold
+  fell to +0.89 ps at ``scan_out[290]``: at FF alone the reference
+  register of the port budgets is another one, clocked 20 ps later than
+  the one that the ECO's two-corner session takes, so the ECO's repair
+  had not seen the path.
+- Q4. Repaired against FF's own reference, flat timing met hold by +9.65
+  ps. On sign-off's extraction, though, the offsets failed: FF +0.4 to
+  +11.6 ps. The router's extraction gives long clock nets about ten times
+  the segments of sign-off's and read the tile pins 2 to 10 ps earlier,
+  the east tiles the most; the via resistances that sign-off sets change
+  nothing in the router's extractor. OpenROAD's extraction of the same
+  DEF, with those resistances, gave sign-off's arrival at every tile pin.
+- R1. With the ECO extracting in OpenROAD, the estimate read 20.8 +/- 1
+  ps above flat timing at FF and 6 +/- 1.5 ps at SS on sign-off's
+  extraction; the targets, set for the router's, left tile 1 early and
+  tile 7 late.
+- R2. Targets calibrated on R1: every tile within the plan at both
+  corners on sign-off's extraction, FF +3.8 to +9.3 ps, SS +1.3 to +14.9
+  ps. Flat timing on sign-off's extractions: setup +16.35 ps at SS, hold
+  +9.43 ps at FF. ``signoff run --only slack,electrical,clocks`` on R2's
+  layout passed slack (36 items) and electrical (13 items). Tile 7 stands
+  0.7 ps inside the FF tolerance; it is the pin at the row's east end,
+  whose tree path is mostly wire.
+
 4 Result
 ========
 
