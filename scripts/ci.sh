@@ -52,6 +52,7 @@ step flow_gate_cases make flow-gate-cases
 step verify_cases make verify-cases
 step handoff_cases make handoff-case-missing-layout
 step hold_cells_cases make hold-cells-cases
+step kept_run_cases make signoff-kept-cases
 
 step_wait function_tile
 step_wait function_top
