@@ -371,8 +371,16 @@ pass on the same layouts (record release-1). The items below stay open.
   straps left it 12.81 ps short (record ir-hotspots-2).
 - One hot spot by the specification's rule stays in each instance's VDD
   map, at the tile's south edge (record ir-hotspots-2).
-- The hand-off's SPEF is the finish stage's extraction. The kit's
-  technology LEF gives the cut layers no resistance, so it counts none,
-  while sign-off extracts the same layout again with the kit's via
-  resistances and times with that extraction. The Liberty views are
-  written from the finish stage's SPEF.
+- The hand-off's SPEF is the finish stage's extraction, made by the
+  router's own extractor with the kit's rules. Sign-off extracts the same
+  layout in OpenROAD with the kit's via resistances and times with that
+  extraction; on the top's long clock nets the two differ by 2 to 10 ps at
+  a tile's clock pin (record hold-budget-1, trial Q4). The top's ECO
+  extracts as sign-off does, but the finish stage, and so the Liberty
+  views and the SPEF of both levels, still use the router's extraction.
+- The GDS that the flow streams holds the time it was written in the
+  library's and every cell's header, so two builds of one layout give GDS
+  files of the same size that differ in those time stamps alone (780
+  bytes in the first 1.9 MB of the tile's, ``cmp -l`` of two builds of
+  commit e777c4d). A block's kept sign-off run therefore holds only
+  against the GDS that it judged.
