@@ -354,8 +354,12 @@ The findings are listed below.
        hold-budget-1, tile 7, late with one buffer on its own net, took a
        net 137 um off and read +6.7 ps at FF, and the top held no hold cell
        on a tile port; tile 6 read +11.7 ps, since routing put it 8 ps
-       later than the tree's estimate, beyond the ECO's cells. Open for
-       tile 6's case
+       later than the tree's estimate, beyond the ECO's cells. Since trial
+       R2 the tree chooses chains of mixed cells at both corners and the
+       ECO chooses their cells on sign-off's extraction: every tile read
+       +3.8 to +9.3 ps at FF (record hold-budget-1, section 3.4).
+       Fixed; judged by the top's sign-off of commit e777c4d (record
+       top-signoff-11)
    * - CP-2
      - Setup of ``sc_wr_ready`` at SS at the low end of the plan's
        tolerance. The tile's 380 ps input budget leaves the top 60 ps beyond
@@ -463,7 +467,11 @@ The findings are listed below.
        9 ps, so ``make clock-arrival`` fails at SS whatever the FF balance.
        Found by running the check on the trials, not by the review.
      - Moderate
-     - The SS bounds are derived from the setup budgets of the tile's
-       ports, or the tile pins are balanced at both corners (a second
-       buffer for the far tiles in place of a far feed). Not done.
-     - ``make clock-arrival`` at SS and ``make flat-timing`` at SS. Open
+     - Each tile pin is chosen by its estimated offsets at both corners,
+       with the tile's insertion read from its views at the pin's slew
+       and the ECO timed on sign-off's extraction (specification, section
+       11.1). Trial R2 read SS offsets of +1.3 to +14.9 ps, a spread of
+       13.6 ps, against 36.8 ps for release 1.1's first layout.
+     - ``make clock-arrival`` at SS and ``make flat-timing`` at SS. Fixed;
+       judged by the top's sign-off of commit e777c4d (record
+       top-signoff-11)
