@@ -629,15 +629,15 @@ Tile hold cells              \-           \-          5,063               2,186
 Tile flops                   18,500       15,364      15,364              15,364
 Tile cell area               9,300 um2    7,720 um2   9,907 um2           9,719 um2
 Tile core                    14,500 um2   \-          127.87 x 108.00 um  127.87 x 108.00 um
-Top cells, own               21,000       22,045      44,932              39,944
-Top hold cells               \-           \-          4,491               1,597
+Top cells, own               21,000       22,045      44,932              39,031
+Top hold cells               \-           \-          4,491               1,646
 Top flops                    8,700        9,043       9,043               9,043
-Top cell area, own           \-           3,900 um2   6,365 um2           6,125 um2
+Top cell area, own           \-           3,900 um2   6,365 um2           6,061 um2
 ===========================  ===========  ==========  ==================  ==================
 
 The layout figures are those of ``make hold-cells`` on the layouts that
 ``make signoff`` built for each release (records tile-signoff-9 and
-top-signoff-8 for 1.0, tile-signoff-11 and top-signoff-10 for 1.1), and the
+top-signoff-8 for 1.0, tile-signoff-12 and top-signoff-11 for 1.1), and the
 synthesis figures those of the 1.1 build, before the scan flops are swapped
 in (the plan counts them). The layout adds hold and repair
 buffers, the trees of the clocks and of ``scan_en``, and a buffer at every
@@ -645,7 +645,7 @@ port. Release 1.1 takes the kit's delay cells for hold in the tile and
 derives the tile's port hold margin from the clock plan (section 11.1,
 record hold-budget-1).
 
-The block holds 8 x 49,935 + 39,944 = 439,424 placed cells in release 1.1,
+The block holds 8 x 49,935 + 39,031 = 438,511 placed cells in release 1.1,
 against 465,388 in release 1.0. That is 33% above the hand-off's estimate
 of about 330,000 placed instances. The design is neither padded nor cut to
 meet the estimate. Every unit is at the size that the rate and the

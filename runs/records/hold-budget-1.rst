@@ -6,8 +6,8 @@ Release 1.0 placed about one cell in ten as a hold cell. This record counts
 them by endpoint group on the 1.0 layouts, gives the plan for the clock at
 the tile boundary (specification, sections 11.1, 11.2 and 13), the trials
 that removed each group at its cause, and the figures of the layouts that
-``make signoff`` built for release 1.1 (records tile-signoff-10 and
-top-signoff-9).
+``make signoff`` built for release 1.1 (records tile-signoff-11 and -12,
+top-signoff-10 and -11).
 
 1 Baseline
 ==========
@@ -364,22 +364,22 @@ margin (L). The pixel-export inputs (637) and the distributor's registers
 reference less the 5% derates on the whole tree, which no common part
 removes (specification, section 11.2).
 
-========================  ===========  ===========  ===========
-Group of the top          1.0          D (1.1 a)    P (1.1)
-========================  ===========  ===========  ===========
-Pixel-export inputs       1,850        1,413        637
-Distributor registers     1,212        1,361        651
-Tile cache inputs         288          792          0
-Tile outputs              10           0            0
-Other groups              1,131        746          309
-All                       4,491        4,312        1,597
-========================  ===========  ===========  ===========
+========================  ===========  ===========  ===========  ===========
+Group of the top          1.0          D (1.1 a)    P (1.1 b)    R2 (1.1)
+========================  ===========  ===========  ===========  ===========
+Pixel-export inputs       1,850        1,413        637          637
+Distributor registers     1,212        1,361        651          655
+Tile cache inputs         288          792          0            0
+Tile outputs              10           0            0            0
+Other groups              1,131        746          309          354
+All                       4,491        4,312        1,597        1,646
+========================  ===========  ===========  ===========  ===========
 
-The plan's offsets are not all met. At FF tile 6 reads +11.7 ps against
-+6 +/- 4 ps and the spread is 9.1 ps against 8 ps; at SS the offsets spread
-over 36.9 ps against 16 ps (design review CP-1 and CP-8). The top pads no
-tile port all the same: the tile's margin of 28 ps covered tile 6's cache
-inputs at +11.7 ps.
+Trial P missed the plan's offsets: at FF tile 6 read +10.7 ps against +6
++/- 4 ps on sign-off's extraction, and at SS the offsets spread over 32.8
+ps against 16 ps (design review CP-1 and CP-8). Trial R2 (section 3.4)
+meets both rows on sign-off's extraction, with 49 more hold cells at the
+top than P, none on a tile port.
 
 5 Release 1.1
 =============
@@ -387,22 +387,25 @@ inputs at +11.7 ps.
 ``make signoff`` in a fresh clone of commit 0edb181, with an empty build
 folder, built the tile of trial C and the top of trial P byte for byte.
 Both whole runs said SIGNOFF PASS (tile-signoff-11, top-signoff-10); of
-the project's own steps ``make clock-arrival`` failed (section 4). The
-figures of both releases compare as follows.
+the project's own steps ``make clock-arrival`` failed. The top of trial R2
+(commit e777c4d) was then signed off on the same tile's whole run of the
+make signoff of commit 92ab8f7 (tile-signoff-12, top-signoff-11), and
+every own step passed. The figures of both releases compare as follows.
 
 =============================  ===========  ===========  ===========  ===========
 Figure                         Tile 1.0     Tile 1.1     Top 1.0      Top 1.1
 =============================  ===========  ===========  ===========  ===========
-Hold cells                     5,063        2,186        4,491        1,597
-Placed cells                   52,557       49,935       44,932       39,944
-Cell area                      9,906.9 um2  9,718.8 um2  6,364.8 um2  6,125.1 um2
-Workload power                 36.58 mW     34.81 mW     320.63 mW    304.74 mW
+Hold cells                     5,063        2,186        4,491        1,646
+Placed cells                   52,557       49,935       44,932       39,031
+Cell area                      9,906.9 um2  9,718.8 um2  6,364.8 um2  6,061.4 um2
+Workload power                 36.58 mW     34.81 mW     320.63 mW    304.70 mW
                                                          (block)      (block)
-Setup WNS at SS (sign-off)     +29.1 ps     +16.4 ps     +32.5 ps     +22.7 ps
-Hold WNS at FF (sign-off)      +8.6 ps      +8.9 ps      +6.0 ps      +8.2 ps
+Setup WNS at SS (sign-off)     +29.1 ps     +16.4 ps     +32.5 ps     +40.4 ps
+Hold WNS at FF (sign-off)      +8.6 ps      +8.9 ps      +6.0 ps      +10.9 ps
 =============================  ===========  ===========  ===========  ===========
 
-The block holds 8 x 2,186 + 1,597 = 19,085 hold cells against 44,995, and
-8 x 49,935 + 39,944 = 439,424 placed cells against 465,388. Flat timing on
-both sign-off extractions met setup by 16.35 ps and hold by 3.12 ps: the
-hold figure misses the goal of +5 ps. The release runs were not made.
+The block holds 8 x 2,186 + 1,646 = 19,134 hold cells against 44,995, and
+8 x 49,935 + 39,031 = 438,511 placed cells against 465,388. Flat timing on
+both sign-off extractions met setup by 16.35 ps and hold by 9.43 ps, both
+goals of +5 ps met (record final-timing-4). The tile's release run passed
+(record release-2); the top's was not run.
