@@ -155,3 +155,16 @@ a real fault was refuted in 255 s.
 0edb181, both levels SIGNOFF PASS, with the top built by the plan of
 record hold-budget-1 (trial P). ``make clock-arrival`` failed in the same
 make signoff; the release runs were not made.
+
+6 Release 1.1, the top chosen at both corners
+=============================================
+
+``tile-signoff-12``: the tile's whole run in the make signoff of commit
+92ab8f7, SIGNOFF PASS with the figures of tile-signoff-11 (one layout).
+``top-signoff-11``: the top of commit e777c4d (trial R2 of hold-budget-1,
+section 3.4) signed off with ``SIGNOFF_FROM=top`` on that tile run, SIGNOFF
+PASS with every own step passing, clock arrival among them.
+``final-timing-4`` gives both levels' slack tables, flat timing and the
+tile offsets; ``ir-hotspots-3`` the drop of every instance and the maps,
+with no hot spot. ``release-2`` holds the tile's release run (PASS) and
+the hand-off; the top's release run was not made.
