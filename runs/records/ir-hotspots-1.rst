@@ -60,7 +60,7 @@ same spot raised by its node's drop.
 3 What was done
 ===============
 
-No spot was cleared in this session. Every instance stays at or under
+No spot was cleared in this round. Every instance stays at or under
 0.87% at 1.25 times the virus power, against 3%, and the tile's own part
 is 0.29% against its 0.5% share, so the spots cost no target. Clearing
 them by the rule needs a change to the tile's grid over its north edge

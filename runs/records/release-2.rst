@@ -47,7 +47,7 @@ release as it stands, up to the GDS's time stamps.
 ``signoff run signoff/biak_idw.toml --release`` was not run on the top of
 commit e777c4d. Its whole run (top-signoff-11) ended at 05:58 and took
 6,425 seconds; a release run of the same length would have ended after
-the session's landing time. The top of commit 0edb181, which the first
+the time set for this work. The top of commit 0edb181, which the first
 plan was to release, was not given its release run either, since its
 ``make clock-arrival`` failed (top-signoff-10).
 
