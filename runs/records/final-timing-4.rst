@@ -129,12 +129,12 @@ constrained path.
 ``make clock-arrival``, midway offsets of each tile instance's registers
 from the band's mean (specification, section 11.1):
 
-=====  =====  =====  =====  =====  =====  =====  =====  =====  ======  ==================
-Corner t0     t1     t2     t3     t4     t5     t6     t7     Spread  Plan
-=====  =====  =====  =====  =====  =====  =====  =====  =====  ======  ==================
-FF     +7.1   +8.0   +3.8   +4.0   +6.8   +3.8   +6.2   +9.3   5.5     +6 +/- 4, <= 8
-SS     +4.2   +8.0   +6.8   +14.9  +7.6   +7.0   +8.3   +1.3   13.6    +10 +/- 12, <= 16
-=====  =====  =====  =====  =====  =====  =====  =====  =====  ======  ==================
+======  =====  =====  =====  =====  =====  =====  =====  =====  ======  ==========================
+Corner  t0     t1     t2     t3     t4     t5     t6     t7     Spread  Plan
+======  =====  =====  =====  =====  =====  =====  =====  =====  ======  ==========================
+FF      +7.1   +8.0   +3.8   +4.0   +6.8   +3.8   +6.2   +9.3   5.5     +6 +/- 4, <= 8
+SS      +4.2   +8.0   +6.8   +14.9  +7.6   +7.0   +8.3   +1.3   13.6    +10 +/- 12, <= 16
+======  =====  =====  =====  =====  =====  =====  =====  =====  ======  ==========================
 
 .. code-block:: text
 

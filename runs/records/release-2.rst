@@ -1,6 +1,6 @@
-===================================================
+====================================================
 release-2: release runs of release 1.1, and hand-off
-===================================================
+====================================================
 
 Release 1.1 is not yet tagged: the tile's release run passed, the top's
 has not been run on the top that now stands (commit e777c4d, record

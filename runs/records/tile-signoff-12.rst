@@ -1,6 +1,6 @@
-=================================================================
+====================================================================
 tile-signoff-12: tile sign-off of release 1.1, the top's third round
-=================================================================
+====================================================================
 
 ``SIGNOFF_RECORD=1 SIGNOFF_JOBS=8 make signoff`` ran in a fresh clone of
 commit 92ab8f7 beside the project's checkout, so that the lock check is
