@@ -156,10 +156,32 @@ status=$?
 seconds=$(( $(date +%s) - start ))
 verdict=$(grep -o 'Verdict: .*' run.log | tail -1 | cut -c1-160)
 
+# Mode replace claims that each power-up of the netlist acts as one of the
+# RTL. Where its search ends without an answer, as it did on the top with a
+# gate swapped (no relation between the registers found), mode settled
+# searches again: a difference that it finds after its settling ticks fails
+# the check as not equivalent in that mode. Its "equal" is not the claim of
+# this check, so the check still fails then.
+if [ $status -eq 2 ]; then
+  sed -e 's/^mode: .*/mode:          settled/' \
+      -e 's/^report_json: .*/report_json:    report_settled.json/' \
+      -e 's/^log_file: .*/log_file:       eqcheck_settled.log/' \
+      -e "s/^budget_wall_s: .*/budget_wall_s:  $budget/" job.yaml > job_settled.yaml
+  grep -q '^mode: *settled$' job_settled.yaml || fail "job_settled.yaml names no mode settled"
+  timeout $((budget + 300)) eqcheck --config job_settled.yaml > run_settled.log 2>&1
+  settled=$?
+  seconds=$(( $(date +%s) - start ))
+  case $settled in
+    0) fail "no answer in mode replace within the budget; mode settled finds the netlist equal only after its settling ticks ($seconds s), see $work/run.log" ;;
+    1) fail "not equivalent in mode settled, after mode replace ended without an answer ($seconds s), see $work/run_settled.log" ;;
+    2) fail "no answer within the budget in mode replace or in mode settled ($seconds s), see $work/run.log and run_settled.log" ;;
+    *) fail "no answer within the budget in mode replace, and mode settled ended with exit $settled ($seconds s), see $work/run_settled.log" ;;
+  esac
+fi
+
 case $status in
   0)   echo "PASS  equiv $top: $netlist equals the RTL, golden_x $golden_x ($seconds s)" ;;
   1)   fail "not equivalent ($seconds s), see $work/run.log" ;;
-  2)   fail "no answer within the budget ($seconds s), see $work/run.log" ;;
   3)   fail "netlist refused ($seconds s), see $work/run.log" ;;
   4)   fail "job, library or reference refused ($seconds s), see $work/run.log" ;;
   124) fail "stopped after $seconds s" ;;
