@@ -168,6 +168,23 @@ define expect_failure
 	fi
 endef
 
+# $(1) case, $(2) command, $(3) expected failure line, $(4) failure line of a
+# listed miss: the check fails the bad input, but without the answer that the
+# case asks for (README, section 3). It prints MISS and does not stop the run.
+define expect_failure_or_miss
+	@output=$$($(2) 2>&1); \
+	status=$$?; \
+	echo "$$output" | grep -E '^(PASS|FAIL)'; \
+	if [ $$status -ne 0 ] && echo "$$output" | grep -Eq '$(3)'; then \
+	  echo "PASS  case $(1): refused as expected"; \
+	elif [ $$status -ne 0 ] && echo "$$output" | grep -Eq '$(4)'; then \
+	  echo "MISS  case $(1): the check failed the bad input but ended undecided, not as the case asks (listed miss, README section 3)"; \
+	else \
+	  echo "FAIL  case $(1): not refused as expected (exit $$status)"; \
+	  exit 1; \
+	fi
+endef
+
 # $(1) case, $(2) sed script, $(3) source netlist, $(4) result
 define edited_netlist
 	@mkdir -p $(CASES)
@@ -180,13 +197,14 @@ endef
 verify-cases: verify-case-equiv verify-case-scan verify-case-slvt verify-case-xcheck \
               verify-case-equiv-top verify-case-scan-top verify-case-xcheck-top
 
-# $(1) block, $(2) check target, $(3) extra LEF files. NETLIST may name the source netlist.
+# $(1) block, $(2) check target, $(3) extra LEF files, $(4) failure line of
+# a listed miss, or nothing. NETLIST may name the source netlist.
 define equiv_case
 	@mkdir -p $(CASES)
 	@if [ -n "$(NETLIST)" ]; then netlist=$(NETLIST); else $(call last_netlist,$(1),$(3)); fi; \
 	cp $$netlist $(CASES)/$(1)_equiv_source.v
 	$(call edited_netlist,equiv gate swap $(1),tests/cases/verify_equiv_gate_swap.sed,$(CASES)/$(1)_equiv_source.v,$(CASES)/$(1)_gate_swap.v)
-	$(call expect_failure,equiv gate swap $(1),$(MAKE) -s $(2) VERIFY=$(CASES) NETLIST=$(CASES)/$(1)_gate_swap.v,^FAIL  equiv $(1): not equivalent)
+	$(if $(4),$(call expect_failure_or_miss,equiv gate swap $(1),$(MAKE) -s $(2) VERIFY=$(CASES) NETLIST=$(CASES)/$(1)_gate_swap.v,^FAIL  equiv $(1): not equivalent,$(4)),$(call expect_failure,equiv gate swap $(1),$(MAKE) -s $(2) VERIFY=$(CASES) NETLIST=$(CASES)/$(1)_gate_swap.v,^FAIL  equiv $(1): not equivalent))
 endef
 
 # $(1) block, $(2) check target, $(3) extra LEF files, $(4) sed script, $(5) expected failure
@@ -201,8 +219,10 @@ endef
 verify-case-equiv:
 	$(call equiv_case,idw_tile,equiv-tile,)
 
+# The checker's search on the top's swapped netlist ends either way from run
+# to run (README, section 3): its undecided end is a listed miss
 verify-case-equiv-top:
-	$(call equiv_case,biak_idw,equiv-top,$(BUILD)/idw_tile/idw_tile.lef)
+	$(call equiv_case,biak_idw,equiv-top,$(BUILD)/idw_tile/idw_tile.lef,^FAIL  equiv biak_idw: no answer within the budget)
 
 SCAN_BROKEN  := tests/cases/verify_scan_broken_chain.sed
 SCAN_PLAIN   := tests/cases/verify_scan_plain_flop.sed

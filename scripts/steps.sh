@@ -17,6 +17,8 @@ step_result() {
   if [ "$status" = 0 ]; then
     steps_passed=$((steps_passed + 1))
     echo "PASS  $name  ($seconds s)"
+    # Listed misses of a passing step stay in view
+    grep '^MISS  ' "$STEP_LOGS/$name.log" | sed 's/^/      /' || true
   else
     steps_failed=$((steps_failed + 1))
     steps_failures+=("$name")
