@@ -415,7 +415,13 @@ The findings are listed below.
      - Section 13 states the count of the top's hold cells allowed on tile
        ports, none, and ``make hold-cells`` fails above it, with a case
        that it refuses such a layout.
-     - ``make hold-cells`` with that bound, in ``make signoff``. Open
+     - ``make hold-cells`` with that bound, in ``make signoff``. Fixed:
+       section 13 allows none, ``make hold-cells`` fails above it, and
+       ``make hold-cells-cases`` sees it refuse a layout with one such cell.
+       On the top of top-signoff-11 it counts 0 (run of the script on that
+       layout, after the sign-off run). The derivation still leaves no room
+       at the tolerance's ends; the check, not the sum, now says when the
+       plan holds
    * - CP-5
      - The top repairs hold at the tree stage. The top's settings say hold
        is repaired once, in the ECO on the extracted wires, because repair

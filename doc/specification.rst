@@ -1120,7 +1120,9 @@ Hold is budgeted at every port but the handshake outputs and
 ``rst_sync_n``, with one margin of 28 ps: inputs are taken 28 ps early and
 outputs must hold 28 ps late, counted from the tile's mean clock arrival.
 The margin is set so that the tile pads every path across its edge and the
-top pads none. In the top's timing such a path differs from the tile's own
+top pads none: no hold cell of the top may stand on a path into a tile
+pin, and ``make hold-cells`` fails on a top layout that has one. In the
+top's timing such a path differs from the tile's own
 by three terms at FF. The timer derates the top's tree up to the tile pin
 (about 250 ps) by 5% each way and removes no common part against a port's
 reference register. The tile's offset from the band (section 11.1) moves

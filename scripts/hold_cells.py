@@ -271,7 +271,12 @@ def main():
     parser.add_argument("--level", choices=("tile", "top"), required=True)
     parser.add_argument("--block", default="idw_tile", help="master of the hardened block at the top")
     parser.add_argument("--out", help="TSV of every hold cell with its group")
+    parser.add_argument("--max-tile-inputs", type=int,
+                        help="top: most hold cells allowed on paths into the block's pins")
     arguments = parser.parse_args()
+    if arguments.max_tile_inputs is not None and arguments.level != "top":
+        print("FAIL  hold cells: --max-tile-inputs applies to the top alone")
+        return 1
 
     try:
         for path in [arguments.def_file] + arguments.lef:
@@ -316,6 +321,14 @@ def main():
             table.write("cell\tmaster\tgroup\n")
             for name in holds:
                 table.write(f"{name}\t{layout.masters[name]}\t{groups[name]}\n")
+    if arguments.max_tile_inputs is not None:
+        into_tiles = sum(count for group, count in counts.items() if group.startswith("tile inputs"))
+        if into_tiles > arguments.max_tile_inputs:
+            print(f"FAIL  hold cells: {into_tiles} hold cells on paths into {arguments.block} pins, "
+                  f"at most {arguments.max_tile_inputs} allowed")
+            return 1
+        print(f"PASS  hold cells: {into_tiles} hold cells on paths into {arguments.block} pins, "
+              f"at most {arguments.max_tile_inputs} allowed")
     return 0
 
 
