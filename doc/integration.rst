@@ -365,10 +365,10 @@ Release 1.0 is signed off in one ``make signoff`` (runs tile-signoff-9
 and top-signoff-8, commit 8a1ddd7), and the release runs of both levels
 pass on the same layouts (record release-1). In release 1.1 (commit
 e777c4d) both levels say SIGNOFF PASS (tile-signoff-12, top-signoff-11)
-and the tile's release run passes (release-2); the top's release run has
-not been made. The items below stay open; the first two are release
-1.0's, which release 1.1 answers (records final-timing-4 and
-ir-hotspots-3).
+and the release runs of both levels pass in one clean-clone make signoff
+of commit 45d99f5, which rebuilt the same layouts (release-2). The items
+below stay open; the first two are release 1.0's, which release 1.1
+answers (records final-timing-4 and ir-hotspots-3).
 
 - The balance at the cache ports moves with each rebuild of the top's
   tree, and both levels add hold delay on the same cache-input paths. The

@@ -166,5 +166,7 @@ section 3.4) signed off with ``SIGNOFF_FROM=top`` on that tile run, SIGNOFF
 PASS with every own step passing, clock arrival among them.
 ``final-timing-4`` gives both levels' slack tables, flat timing and the
 tile offsets; ``ir-hotspots-3`` the drop of every instance and the maps,
-with no hot spot. ``release-2`` holds the tile's release run (PASS) and
-the hand-off; the top's release run was not made.
+with no hot spot. ``release-2`` holds the release runs of both levels
+(PASS, PASS) in one clean-clone ``SIGNOFF_RELEASE=1 make signoff`` of
+commit 45d99f5, which rebuilt the same layouts byte for byte, and the
+hand-off.

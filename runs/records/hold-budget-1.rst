@@ -407,5 +407,6 @@ Hold WNS at FF (sign-off)      +8.6 ps      +8.9 ps      +6.0 ps      +10.9 ps
 The block holds 8 x 2,186 + 1,646 = 19,134 hold cells against 44,995, and
 8 x 49,935 + 39,031 = 438,511 placed cells against 465,388. Flat timing on
 both sign-off extractions met setup by 16.35 ps and hold by 9.43 ps, both
-goals of +5 ps met (record final-timing-4). The tile's release run passed
-(record release-2); the top's was not run.
+goals of +5 ps met (record final-timing-4). The release runs of both
+levels passed on the same layouts, rebuilt in a clean clone (record
+release-2).

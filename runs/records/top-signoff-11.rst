@@ -63,6 +63,7 @@ hold-cells. Record final-timing-4 gives the tables.
 =========
 
 ``signoff run signoff/biak_idw.toml --release`` was not run on this
-layout: the whole run ended at 05:58 and a release run takes about as
-long. The tile's release run passed on its layout (record release-2).
+layout in this clone: the whole run ended at 05:58 and a release run takes
+about as long. It passed later in a clean-clone make signoff of commit
+45d99f5, which rebuilt this layout byte for byte (record release-2).
 ``make handoff`` ran in the same clone on these layouts (record release-2).
