@@ -42,16 +42,26 @@ CLOCK_ARRIVAL_SPREAD_FF    ?= 8
 CLOCK_ARRIVAL_CORNERS := --corner SS $(SLOW_LIBS) --corner FF $(FAST_LIBS)
 CLOCK_ARRIVAL_LIMITS   = --limit SS $(CLOCK_ARRIVAL_TARGET_SS) $(CLOCK_ARRIVAL_TOLERANCE_SS) $(CLOCK_ARRIVAL_SPREAD_SS) \
                          --limit FF $(CLOCK_ARRIVAL_TARGET_FF) $(CLOCK_ARRIVAL_TOLERANCE_FF) $(CLOCK_ARRIVAL_SPREAD_FF)
-CLOCK_ARRIVAL_SUBSETS := --subset feed 'g_feed*' --subset fifo_output 'g_feed*.u_fifo.out_*_q*'
+CLOCK_ARRIVAL_SUBSETS := --subset feed 'g_feed*' --subset fifo_output 'g_feed*.u_fifo.out_*_q*' \
+                         --subset skid 'u_input_buffer.skid_slot*' --subset beat 'u_distributor.slots_q*'
+
+# Offset of the pixel-export input registers from the band's mean, in ps, by
+# group and corner: target and tolerance either side (specification, section
+# 11.2), and the slacks that bound them
+CLOCK_ARRIVAL_SUBSET_LIMITS := --subset-limit skid FF -31 10 --subset-limit skid SS -40 16 \
+                               --subset-limit beat FF -17 10 --subset-limit beat SS -17 12
+CLOCK_ARRIVAL_SLACK_GROUPS  := --slack-group skid 'u_input_buffer.skid_slot*' u_input_buffer.u_skid_gate.u_icg \
+                               --slack-group beat 'u_distributor.slots_q*' u_distributor.u_beat_gate.u_icg
 
 # $(1) output folder, $(2) corners, $(3) limits, $(4) further options
 clock_arrival = $(PYTHON) scripts/clock_arrival.py --top biak_idw --block idw_tile --build $(BUILD) \
                   --mode func constraints/biak_idw_func.sdc --clock render_clk $(2) $(3) $(CLOCK_ARRIVAL_SUBSETS) \
+                  $(CLOCK_ARRIVAL_SLACK_GROUPS) \
                   --lef $(KIT_LEFS) --run "$(LAYOUT_RUN)" --threads $(HIER_THREADS) --out $(1) $(4)
 
 .PHONY: clock-arrival
 clock-arrival:
-	@$(call clock_arrival,$(HIER)/arrival,$(CLOCK_ARRIVAL_CORNERS),$(CLOCK_ARRIVAL_LIMITS),)
+	@$(call clock_arrival,$(HIER)/arrival,$(CLOCK_ARRIVAL_CORNERS),$(CLOCK_ARRIVAL_LIMITS) $(CLOCK_ARRIVAL_SUBSET_LIMITS),)
 
 # ==================================================================
 # Drop per tile instance
@@ -153,13 +163,13 @@ FLAT_CASE_SPEF    = $(firstword $(wildcard $(BUILD)/signoff/idw_tile/parasitics/
 
 .PHONY: hier-case-flat-missing hier-case-flat-no-nets hier-case-flat-lost-nets hier-case-flat-fast-clock
 .PHONY: hier-case-flat-no-reference
-.PHONY: hier-case-arrival-missing hier-case-arrival-tolerance
+.PHONY: hier-case-arrival-missing hier-case-arrival-tolerance hier-case-arrival-subset
 .PHONY: hier-case-ir-missing hier-case-ir-hot-cell hier-case-ir-unpowered hier-case-maps-bad-bump
 .PHONY: hier-case-maps-hot-box hier-case-maps-unknown-cell hier-case-ir-moved-cell hier-case-ir-blockage-order
 
 hier-cases: hier-case-flat-missing hier-case-flat-no-nets hier-case-flat-lost-nets hier-case-flat-fast-clock \
             hier-case-flat-no-reference \
-            hier-case-arrival-missing hier-case-arrival-tolerance \
+            hier-case-arrival-missing hier-case-arrival-tolerance hier-case-arrival-subset \
             hier-case-ir-missing hier-case-ir-hot-cell hier-case-ir-unpowered hier-case-maps-bad-bump \
             hier-case-maps-hot-box hier-case-maps-unknown-cell hier-case-ir-moved-cell hier-case-ir-blockage-order
 
@@ -201,7 +211,13 @@ hier-case-arrival-missing:
 # No layout places eight tiles within a hundredth of a ps of the band
 hier-case-arrival-tolerance:
 	@mkdir -p $(HIER_CASES)
-	$(call hier_expect_failure,arrival tolerance,$(call clock_arrival,$(HIER_CASES)/arrival_tolerance,$(FLAT_CASE_CORNER),--limit SS 0 0.01 0.01,),^FAIL  clock arrival SS u_tile[0-7]: (early|late) offset)
+	$(call hier_expect_failure,arrival tolerance,$(call clock_arrival,$(HIER_CASES)/arrival_tolerance,$(FLAT_CASE_CORNER),--limit SS 0 0.01 0.01,),^FAIL  clock arrival SS u_tile[0-7]: midway offset)
+
+# The skid registers stand well ahead of the band, so a target of the band's
+# own mean with a hundredth of a ps either side refuses them
+hier-case-arrival-subset:
+	@mkdir -p $(HIER_CASES)
+	$(call hier_expect_failure,arrival subset,$(call clock_arrival,$(HIER_CASES)/arrival_subset,$(FLAT_CASE_CORNER),--limit SS 10 12 16 --subset-limit skid SS 0 0.01,),^FAIL  clock arrival SS skid: midway offset)
 
 hier-case-ir-missing:
 	@rm -rf $(HIER_CASES)/ir_missing && mkdir -p $(HIER_CASES)/ir_missing

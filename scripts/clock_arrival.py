@@ -13,7 +13,7 @@ from pathlib import Path
 
 from flat_timing import Refused, corner_views, need, run_session
 
-FIGURES = ["mode", "corner", "instances", "registers", "unclocked", "all_registers", "done"]
+FIGURES = ["mode", "corner", "instances", "slack_groups", "registers", "unclocked", "all_registers", "done"]
 EDGES = ("early", "late")
 
 
@@ -36,6 +36,31 @@ def read_arrivals(path):
             except (IndexError, ValueError):
                 raise Refused(f"{path} line {number} not parsed: {line.strip()}")
     return arrivals
+
+
+def read_slacks(path, names):
+    """Worst setup and hold slack in ps by slack group and kind of path."""
+    need(path, "slack table")
+    slacks = {}
+    with open(path) as table:
+        header = table.readline().rstrip("\n").split("\t")
+        if header != ["group", "paths", "pins", "setup_ps", "hold_ps"]:
+            raise Refused(f"unexpected header in {path}: {' '.join(header)}")
+        for number, line in enumerate(table, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 5 or fields[1] not in ("into", "from", "gate"):
+                raise Refused(f"{path} line {number} not parsed: {line.strip()}")
+            slacks[(fields[0], fields[1])] = fields[2:]
+    for name in names:
+        if (name, "into") not in slacks or (name, "from") not in slacks:
+            raise Refused(f"{path}: no slack of group {name}")
+    return slacks
+
+
+def slack_lines(corner, slacks):
+    yield f"{corner:4} {'slack group':22} {'paths':>9} {'pins':>7} {'setup':>9} {'hold':>9}"
+    for (name, paths), (pins, setup, hold) in slacks.items():
+        yield f"{corner:4} {name:22} {paths:>9} {int(pins):>7,} {setup:>9} {hold:>9}"
 
 
 def describe(arrivals):
@@ -66,7 +91,12 @@ def group(arrivals, instances, subsets):
 # Judgement
 # ==================================================================
 
-def judge(corner, groups, instances, subsets, limit):
+def midway(groups, name):
+    """Offset of a group's mean arrival from the band's, midway between early and late."""
+    return sum(groups[name][edge][0] - groups["band"][edge][0] for edge in EDGES) / len(EDGES)
+
+
+def judge(corner, groups, instances, subsets, limit, subset_limits):
     failures = []
     target, tolerance, spread_limit = limit
     if groups["band"]["registers"] == 0:
@@ -74,13 +104,19 @@ def judge(corner, groups, instances, subsets, limit):
     for name, _ in subsets:
         if groups[name]["registers"] == 0:
             failures.append(f"{corner}: no register of the band is in subset {name}")
+        elif (name, corner) in subset_limits:
+            subset_target, subset_tolerance = subset_limits[(name, corner)]
+            offset = midway(groups, name)
+            if abs(offset - subset_target) > subset_tolerance:
+                failures.append(f"{corner} {name}: midway offset {offset:+.1f} ps, "
+                                f"outside {subset_target:+g} +/- {subset_tolerance:g} ps")
     empty = [instance for instance in instances if groups[instance]["registers"] == 0]
     if empty:
         return failures + [f"{corner}: no register found in {' '.join(empty)}"]
     # Judged midway between early and late, as the budgets count from
     offsets = {}
     for instance in instances:
-        offsets[instance] = sum(groups[instance][edge][0] - groups["band"][edge][0] for edge in EDGES) / len(EDGES)
+        offsets[instance] = midway(groups, instance)
     for instance, offset in offsets.items():
         if abs(offset - target) > tolerance:
             failures.append(f"{corner} {instance}: midway offset {offset:+.1f} ps, "
@@ -105,7 +141,7 @@ def rows(corner, groups, instances):
                 row += ["none"] * 4
                 continue
             mean, low, high = figures[edge]
-            offset = f"{mean - band[edge][0]:+.2f}" if name in instances else "-"
+            offset = f"{mean - band[edge][0]:+.2f}" if name != "band" else "-"
             row += [f"{mean:.2f}", f"{low:.2f}", f"{high:.2f}", offset]
         yield row
 
@@ -137,6 +173,12 @@ def main():
                         required=True, help="offset target, its tolerance and the spread limit of a corner, in ps")
     parser.add_argument("--subset", action="append", nargs=2, default=[], metavar=("NAME", "PATTERN"),
                         help="registers of the band whose clock pin matches PATTERN")
+    parser.add_argument("--subset-limit", action="append", nargs=4, default=[],
+                        metavar=("NAME", "CORNER", "TARGET", "TOLERANCE"),
+                        help="offset target of a subset against the band at a corner and its tolerance, in ps")
+    parser.add_argument("--slack-group", action="append", nargs=3, default=[], metavar=("NAME", "CELLS", "GATE"),
+                        help="registers whose cell names match the glob CELLS, and their clock gate or -: "
+                             "reports the worst slack into, out of and at the gate's enable")
     parser.add_argument("--lef", nargs="+", required=True, help="kit LEFs, for the cell masters")
     parser.add_argument("--block-spef", help="block parasitics to read in place of the chosen ones")
     parser.add_argument("--run", required=True, help="command that runs a Tcl session")
@@ -160,6 +202,18 @@ def main():
         for lef in arguments.lef:
             need(lef, "LEF")
         need(arguments.mode[1], f"{mode} constraints")
+        subset_names = [name for name, _ in arguments.subset]
+        subset_limits = {}
+        for name, corner, *values in arguments.subset_limit:
+            if name not in subset_names:
+                raise Refused(f"limit of subset {name}, which --subset does not name")
+            try:
+                subset_limits[(name, corner)] = tuple(float(value) for value in values)
+            except ValueError:
+                raise Refused(f"limit of subset {name} at {corner} is not a number: {' '.join(values)}")
+        for name, cells, gate in arguments.slack_group:
+            if any(character.isspace() for character in name + cells + gate):
+                raise Refused(f"slack group {name}: names and globs may not hold spaces")
         limits = {}
         for corner, *values in arguments.limit:
             try:
@@ -183,10 +237,16 @@ def main():
         try:
             views, instances = corner_views(arguments, name)
             figures = run_session(arguments, mode, name, libs, views, instances, required=FIGURES,
-                                  settings={"HIER_CLOCK": arguments.clock})
+                                  settings={"HIER_CLOCK": arguments.clock,
+                                            "HIER_SLACK_GROUPS": " ".join(" ".join(group)
+                                                                          for group in arguments.slack_group)})
             arrivals = read_arrivals(out / f"{mode}_{name}" / "arrivals.tsv")
             if int(figures["registers"]) != len(arrivals):
                 raise Refused(f"{name}: {figures['registers']} registers timed, {len(arrivals)} in the table")
+            if int(figures["slack_groups"]) != len(arguments.slack_group):
+                raise Refused(f"{name}: {figures['slack_groups']} slack groups measured, "
+                              f"{len(arguments.slack_group)} asked")
+            slacks = read_slacks(out / f"{mode}_{name}" / "slacks.tsv", [group[0] for group in arguments.slack_group])
             if int(figures["unclocked"]):
                 raise Refused(f"{name}: {figures['unclocked']} registers of {arguments.clock} have no arrival")
         except Refused as refusal:
@@ -195,12 +255,14 @@ def main():
         groups = group(arrivals, instances, arguments.subset)
         table += ["\t".join(row) for row in rows(name, groups, instances)]
         lines = list(text_lines(name, groups, instances))
+        if arguments.slack_group:
+            lines += list(slack_lines(name, slacks))
         lines.append(f"{name:4} {arguments.clock} registers {figures['registers']} of {figures['all_registers']} "
                      f"in {mode}, rising edge, propagated, derated as the SDC sets ({figures['seconds']} s)")
         for line in lines:
             print(line)
         report += lines + [""]
-        failures += judge(name, groups, instances, arguments.subset, limits[name])
+        failures += judge(name, groups, instances, arguments.subset, limits[name], subset_limits)
 
     elapsed = f"{time.time() - start:.0f} s"
     verdict = []
@@ -208,13 +270,17 @@ def main():
         verdict = [f"FAIL  clock arrival {failure}" for failure in failures]
         verdict.append(f"FAIL  clock arrival {arguments.top}: see {out} ({elapsed})")
     else:
-        verdict.append(f"PASS  clock arrival {arguments.top}: every {arguments.block} instance within its offset "
-                       f"and the spread limit at {', '.join(corner[0] for corner in arguments.corner)} ({elapsed})")
+        judged = f" and every subset with a limit" if arguments.subset_limit else ""
+        verdict.append(f"PASS  clock arrival {arguments.top}: every {arguments.block} instance{judged} within its "
+                       f"offset and the spread limit at {', '.join(corner[0] for corner in arguments.corner)} "
+                       f"({elapsed})")
     for line in verdict:
         print(line)
     (out / "arrival.tsv").write_text("\n".join(table) + "\n")
     limit_lines = [f"limit {corner}: offset {target} +/- {tolerance} ps, spread at most {spread} ps"
                    for corner, target, tolerance, spread in arguments.limit]
+    limit_lines += [f"limit {corner} {name}: offset {target} +/- {tolerance} ps"
+                    for name, corner, target, tolerance in arguments.subset_limit]
     (out / "arrival.txt").write_text("\n".join(report + limit_lines + verdict) + "\n")
     return 1 if failures else 0
 

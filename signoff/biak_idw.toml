@@ -33,7 +33,7 @@ lib  = { slow = "build/idw_tile/views/idw_tile_slow.lib", typical = "build/idw_t
 # inputs hold without delay cells (specification, section 11.2)
 [[timing.offset]]
 name   = ["u_input_buffer.*"]
-reason = "the input skid registers are clocked about 25 ps ahead of the mean at FF and 36 ps at SS, so that the pixel-export inputs hold on their port buffers (specification, section 11.2)"
+reason = "the input skid registers are clocked about 31 ps ahead of the band's mean at FF and 40 ps at SS, so that the pixel-export inputs hold on their port buffers; make clock-arrival holds them to -31 +/- 10 ps and -40 +/- 16 ps (specification, section 11.2)"
 
 # Scan
 [[inserted]]
