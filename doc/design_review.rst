@@ -381,8 +381,13 @@ The findings are listed below.
        bounds were not changed. The top's sign-off timing of trial G met
        setup with tile offsets at SS down to -21.6 ps (``sc_wr_ready[0]``
        into tile 0 by +17.7 ps), so the sum above counts more than the
-       top's timing does; that of trial M met it by +22.1 ps. Open until
-       the sum is restated
+       top's timing does; that of trial M met it by +22.1 ps. Fixed:
+       section 13 restates the sum with the terms measured in flat timing
+       at SS on release 1.1's layouts (record boundary-groups-1): the top
+       spends 51.6 ps of the 60 at tile 7 (offset +1.3 ps) and 49.4 ps at
+       tile 0 (+4.2 ps), so an input needs an offset of at least -6.4 ps,
+       and the plan's low end of -2 ps keeps 4.4 ps. The outputs were
+       not measured this way
    * - CP-3
      - The input skid registers are hung 25 ps ahead of the mean at FF
        (section 11.2). The lead comes from tree stages left out, so it grows
@@ -402,7 +407,18 @@ The findings are listed below.
        to about 19 ps, so that SS stays within 35.7 ps. ``make
        clock-arrival`` measures both groups as it does the tiles.
      - ``signoff run --only clocks`` on the top, in its own output folder,
-       and ``make clock-arrival`` with the two groups added. Open
+       and ``make clock-arrival`` with the two groups added. Fixed:
+       section 11.2 states both groups' offsets at FF and SS with
+       tolerances taken from the slacks that a move of each group eats;
+       the skid registers are listed as clocked apart with the measured
+       lead; ``make clock-arrival`` measures both groups, prints those
+       slacks and fails outside the table, and its case ``arrival subset``
+       sees it refuse. On release 1.1's layouts the skid registers read
+       -30.8 ps at FF and -40.1 ps at SS, the beat registers -16.9 and
+       -16.6 ps (record boundary-groups-1). Sign-off's clocks check passed
+       in the release run of both levels (record release-2), with the
+       beat registers within 18.8 ps of the port registers' mean at FF;
+       it was not run again on its own
    * - CP-4
      - Section 13 sets the tile's hold margin so that the tile pads every
        path across its edge and the top pads none, but no figure or check

@@ -1036,6 +1036,40 @@ lose it in hold, and the paths from the gates' enables lose it in setup.
 The reports ``cts_balance.txt`` of the top's build give the offsets before
 and after.
 
+Those targets are the tree's, on the placement's estimate. Routed, and
+read on the sign-off extraction midway between early and late as for the
+tiles, both groups stand about 6 ps further ahead at FF. The plan for the
+routed top is the following, with each group's offset from the band's
+mean.
+
+==================  =========  =========  =========  =========
+Group               FF target  Tolerance  SS target  Tolerance
+==================  =========  =========  =========  =========
+Skid registers      -31 ps     +/- 10 ps  -40 ps     +/- 16 ps
+Beat registers      -17 ps     +/- 10 ps  -17 ps     +/- 12 ps
+==================  =========  =========  =========  =========
+
+The lead of the skid registers grows with the tree's delay, from about 31
+ps at FF to about 40 ps at SS, beyond the 5% of the period (35.7 ps) that
+sign-off allows a port register from the mean, so the skid registers are
+listed in the top's sign-off configuration as clocked apart, with that
+reason. The beat registers stay within the bound and are not listed.
+
+The tolerances come from the slacks that a move of a group's clock eats.
+A later group loses hold on the paths into it and setup on the paths out
+of it; an earlier one loses hold on the paths out of it and setup on the
+paths into it and at its gate's enable. Paths inside a group move at both
+ends and are left out. On the layouts of release 1.1 the smallest of
+these are, at FF, 15.2 ps (hold into the skid registers) and 12.5 ps (hold
+from them into the beat registers), and 12.5 and 13.0 ps of hold into and
+out of the beat registers; at SS, 23.0 and 39.7 ps of hold into and out of
+the skid registers and 48.9 ps of setup at the skid gate's enable, and
+34.9 and 33.1 ps of hold around the beat registers. Each tolerance keeps
+at least 2 ps of these, and the beat registers' tolerance at SS keeps
+them within 30 ps of the band's mean. The check ``make clock-arrival``
+measures both groups with the tiles, prints these slacks beside the
+offsets, and fails outside the table.
+
 12 Test
 =======
 
@@ -1115,6 +1149,23 @@ With the tiles clocked about 37 ps later, the outputs missed setup by 34 ps
 ps more than before, and the top clocks the tiles about 20 ps late (section
 11). With these the top met setup by 21.7 ps and hold by 0.8 ps in a
 timing-only sign-off, with 265 repair cells left on the cache outputs.
+
+What the top spends of the 60 ps above its own 320 ps is measured in flat
+timing at SS on both levels' sign-off extractions, on the tightest input,
+``sc_wr_ready``, at the tiles that flat timing reports worst (release 1.1,
+record release-2). Its path to a lane's write gate keeps 38.1 ps of setup
+at tile 7 and 40.3 ps at tile 0, where the tile's own sign-off keeps 29.7
+ps on the same path. The top therefore spends 60 + 29.7 - 38.1 = 51.6 ps
+at tile 7 and 49.4 ps at tile 0, whose offsets at SS are +1.3 and +4.2 ps.
+The spend is K - O for a tile at offset O, with K = 52.9 ps at tile 7 and
+53.6 ps at tile 0: the band's buffer and wire take 26 ps of K, and the rest
+is the top's derates beyond what the tile's own timing already charges.
+An input thus needs K - O <= 60; with the larger K, an offset of at least
+-6.4 ps at SS, and the low end of the plan's SS tolerance (-2 ps) keeps
+4.4 ps. The first count, 25 ps of buffer and 40 ps of derates, was a bound
+on the derates, not a measure. The outputs were not measured this way; by
+the first count they need 25 + 40 + O <= 90, which holds up to the plan's
+upper end of +22 ps.
 
 Hold is budgeted at every port but the handshake outputs and
 ``rst_sync_n``, with one margin of 28 ps: inputs are taken 28 ps early and

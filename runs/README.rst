@@ -170,3 +170,13 @@ with no hot spot. ``release-2`` holds the release runs of both levels
 (PASS, PASS) in one clean-clone ``SIGNOFF_RELEASE=1 make signoff`` of
 commit 45d99f5, which rebuilt the same layouts byte for byte, and the
 hand-off.
+
+7 After release 1.1
+===================
+
+``boundary-groups-1``: on the build of release-2, the clock arrival of the
+top's skid and beat registers against the band with the slacks that bound
+it (``make clock-arrival``, which now judges both groups), every case of
+the checks across the levels, and the cache-input sum of the
+specification's section 13 measured in flat timing. Design review rows
+CP-2 and CP-3 are closed by it.
