@@ -24,7 +24,10 @@ provide.
 finished layout of each level, the one that ``make signoff`` built and
 judged, and never runs the layout again. A level whose finished layout is
 missing, or whose layout the flow would rebuild from changed sources, stops
-the hand-off with a ``FAIL`` line. Views and GDS that are missing are made
+the hand-off with a ``FAIL`` line, and so does one whose finished DEF is
+not the one that its sign-off run names among its inputs, whose sign-off
+did not say PASS, or whose sign-off extractions differ by corner
+(``scripts/handoff_source.py``). Views and GDS that are missing are made
 from that layout by their own targets, and the rest is copied.
 ``make check-handoff`` then lists every file with its size and fails if
 one is missing, empty or does not name its level.
@@ -39,20 +42,26 @@ File                       Made by                Contents
                            ``make gds-top``
 ``L.lef``                  ``make views-tile``,   abstract: outline, pins, obstructions, M7 supply pins (tile)
                            ``make views-top``
-``L_slow.lib``,            same                   timing model of one corner each (SS, TT, FF), written in a
-``L_typical.lib``,                                session of its own from the level's SPEF
-``L_fast.lib``
+``L_slow.lib``,            ``make handoff``       timing model of one corner each (SS, TT, FF), written in a
+``L_typical.lib``,                                session of its own from the finished database and sign-off's
+``L_fast.lib``                                    SPEF; the top's reads the tile's hand-off models
 ``L.v``                    ``make finish-tile``,  routed netlist, scan chains stitched, no fillers or taps
                            ``make finish-top``
-``L.spef``                 same                   parasitics of the routed layout, for every corner
+``L.spef``                 ``make signoff``       sign-off's extraction of the routed layout, for every corner
 ``L.odb``, ``L.def``       same                   the finished database
 ``L_func.sdc``,            copied                 constraints of the two modes, as in ``constraints/``
 ``L_shift.sdc``
 =========================  =====================  ==============================================================
 
 One SPEF serves all three corners. The kit's extraction rules hold a single
-model with no corner tables, and the finish stage extracts once, so three
-files would be three copies of it. The Liberty views are written from
+model with no corner tables, and sign-off's extractions of the three
+corners are the same file, which the hand-off checks byte for byte. The
+SPEF and the Liberty views are sign-off's extraction, made in OpenROAD with
+the platform's via resistances, not the finish stage's, which the router
+makes with its own extractor and the top's build reads. Between the two,
+the clock insertion in the models differs by 2.2 to 2.9 ps at SS and 1.0
+ps at FF for the tile and by up to 5.8 ps for the top (record
+handoff-signoff-1). The Liberty views are written from
 constraints without the ``set_driving_cell`` lines, because the parent
 drives the ports and a driving cell in every arc would hide hold at the
 fast corner. The SDC files source the sign-off command's helper for
@@ -376,13 +385,15 @@ answers (records final-timing-4 and ir-hotspots-3).
   straps left it 12.81 ps short (record ir-hotspots-2).
 - One hot spot by the specification's rule stays in each instance's VDD
   map, at the tile's south edge (record ir-hotspots-2).
-- The hand-off's SPEF is the finish stage's extraction, made by the
-  router's own extractor with the kit's rules. Sign-off extracts the same
-  layout in OpenROAD with the kit's via resistances and times with that
-  extraction; on the top's long clock nets the two differ by 2 to 10 ps at
-  a tile's clock pin (record hold-budget-1, trial Q4). The top's ECO
-  extracts as sign-off does, but the finish stage, and so the Liberty
-  views and the SPEF of both levels, still use the router's extraction.
+- The finish stage extracts with the router's own extractor, and the
+  flow's views of the tile, which the top's build reads, come from that
+  extraction. Sign-off extracts the same layout in OpenROAD with the
+  kit's via resistances; on the top's long clock nets the two differ by
+  2 to 10 ps at a tile's clock pin (record hold-budget-1, trial Q4). The
+  top's ECO extracts as sign-off does, and since release 1.1 the
+  hand-off's SPEF and Liberty views of both levels are sign-off's
+  extraction (record handoff-signoff-1); the tile views inside the top's
+  build are still the finish stage's.
 - The GDS that the flow streams holds the time it was written in the
   library's and every cell's header, so two builds of one layout give GDS
   files of the same size that differ in those time stamps alone (780

@@ -180,3 +180,7 @@ it (``make clock-arrival``, which now judges both groups), every case of
 the checks across the levels, and the cache-input sum of the
 specification's section 13 measured in flat timing. Design review rows
 CP-2 and CP-3 are closed by it.
+
+``handoff-signoff-1``: the hand-off's SPEF and Liberty views of both levels
+from sign-off's extraction, on the same build, with the check that the
+hand-off's layout is the one that sign-off passed.
