@@ -38,9 +38,11 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set render_io [at_mean_arrival render_clk]
 
-# Shift times the same cache and scan paths as func, so port hold keeps
-# the functional mode's 30 ps margin
-set hold_margin 30
+# Port hold margin: the functional mode's 28 ps (specification, section 13).
+# The layout repairs hold on the functional constraints alone, with scan_en
+# left free, so this margin adds no cell; it is the same so that the shift
+# check asks no more of a port than the repair gave it
+set hold_margin 28
 
 # ==================================================================
 # render_clk: every port

@@ -467,7 +467,14 @@ The findings are listed below.
      - Both modes take the margin from one value, or section 13 states the
        shift margin and why it differs.
      - ``make hold-cells`` on the tile (port groups) after the change. The
-       sign-off sdc check does not compare the modes. Open
+       sign-off sdc check does not compare the modes. Fixed: the shift
+       constraints take 28 ps, and section 13 says so. The layout reads
+       only the functional constraints (``flow/idw_tile/setup.tcl`` and
+       the stage stamps name no shift file), so the 30 ps had padded no
+       path; it had made the shift check 2 ps stricter than the repair.
+       The tile's hold cells are unchanged, as is its layout; judged by
+       the tile's whole sign-off run after the change (record
+       release-3)
    * - CP-7
      - Section 12 says that each domain's flops are cut into columns of
        whole clock leaves. The script that stitches the chains again after

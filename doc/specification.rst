@@ -1186,6 +1186,12 @@ offset and an output 29 ps less than the smallest. With the offsets of
 section 11.1, 6 +/- 4 ps at FF, both come to 28 ps. The inputs from the
 band's registers (``qd_``, ``cfg_pitch``) and the event outputs share the
 top's tree down to the band and need less, but keep the same margin.
+The tile's shift constraints take the same 28 ps at every port but
+``rst_sync_n``. The layout never reads them: it repairs hold on the
+functional constraints with ``scan_en`` left free, so the shift paths are
+padded to the functional margin, and the shift constraints are a sign-off
+check of that mode. Until release 1.1 they kept 30 ps, 2 ps more than the
+repair gave a port, which added no cell but asked the check for more.
 
 The top repairs hold once, in its ECO on the extracted wires, with a margin
 of 11 ps, and each path takes what it lacks of that margin and no more. The
