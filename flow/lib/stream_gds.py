@@ -95,6 +95,9 @@ if pin_shapes < pins or labels < pins:
 
 options_out = db.SaveLayoutOptions()
 options_out.format = "GDS2"
+# Time fields written as zero, so that one layout always streams to the same
+# bytes and a rebuilt GDS can be compared with the one that sign-off judged
+options_out.gds2_write_timestamps = False
 merged.write(args.out, options_out)
 
 print(f"stream_gds: {args.out}, {len(list(merged.each_cell())) - 1} cells, {pins} pins, "
