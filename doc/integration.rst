@@ -375,7 +375,9 @@ and top-signoff-8, commit 8a1ddd7), and the release runs of both levels
 pass on the same layouts (record release-1). In release 1.1 (commit
 e777c4d) both levels say SIGNOFF PASS (tile-signoff-12, top-signoff-11)
 and the release runs of both levels pass in one clean-clone make signoff
-of commit 45d99f5, which rebuilt the same layouts (release-2). The items
+of commit 45d99f5, which rebuilt the same layouts (release-2), and again
+at commit d7ec07c, with the tile's shift margin of 28 ps, GDS without time
+stamps and the hand-off on sign-off's extraction (release-3). The items
 below stay open; the first two are release 1.0's, which release 1.1
 answers (records final-timing-4 and ir-hotspots-3).
 
@@ -394,9 +396,10 @@ answers (records final-timing-4 and ir-hotspots-3).
   hand-off's SPEF and Liberty views of both levels are sign-off's
   extraction (record handoff-signoff-1); the tile views inside the top's
   build are still the finish stage's.
-- The GDS that the flow streams holds the time it was written in the
-  library's and every cell's header, so two builds of one layout give GDS
-  files of the same size that differ in those time stamps alone (780
-  bytes in the first 1.9 MB of the tile's, ``cmp -l`` of two builds of
-  commit e777c4d). A block's kept sign-off run therefore holds only
-  against the GDS that it judged.
+- Up to commit 9664265 the GDS that the flow streamed held the time it
+  was written in the library's and every cell's header, so two builds of
+  one layout gave files that differed in those time stamps alone. Since
+  commit d7ec07c the time fields are written as zero, and two builds of
+  the tile's layout in different folders gave the same file (record
+  release-3). Release 1.1's GDS of record release-2 still holds its
+  time stamps.

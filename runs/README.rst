@@ -184,3 +184,9 @@ CP-2 and CP-3 are closed by it.
 ``handoff-signoff-1``: the hand-off's SPEF and Liberty views of both levels
 from sign-off's extraction, on the same build, with the check that the
 hand-off's layout is the one that sign-off passed.
+
+``release-3``: release 1.1 signed off again with the release bars at
+commit d7ec07c, after the tile's shift hold margin and the GDS time fields
+changed: one clean-clone ``SIGNOFF_RELEASE=1 make signoff``, both levels
+SIGNOFF PASS, the layouts of release-2 byte for byte, and the hand-off
+from sign-off's extraction.
