@@ -127,4 +127,5 @@ wrote the views from sign-off's extraction (record handoff-signoff-1):
 
 The files have the sizes given in handoff-signoff-1, but for
 ``idw_tile_shift.sdc`` (2,501 bytes, the new margin). ``make
-handoff-cases`` then refused its three bad inputs as expected.
+handoff-cases`` then refused its three bad inputs as expected, and ``make
+hier-cases`` passed all 18 of its cases on the same build.
