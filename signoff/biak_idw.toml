@@ -28,12 +28,13 @@ lef  = "build/idw_tile/views/idw_tile.lef"
 gds  = "build/idw_tile/final.gds"
 lib  = { slow = "build/idw_tile/views/idw_tile_slow.lib", typical = "build/idw_tile/views/idw_tile_typical.lib", fast = "build/idw_tile/views/idw_tile_fast.lib" }
 
-# Registers clocked apart for pin timing: the input skid registers take the pixel-export inputs
-# straight from their port buffers, and their clock gate hangs higher up the tree so that these
-# inputs hold without delay cells (specification, section 11.2)
+# Registers clocked apart for pin timing: the input skid slots (skid_slots_q and skid_slot_valid_q)
+# take the pixel-export inputs straight from their port buffers, and their clock gate u_skid_gate
+# hangs higher up the tree so that these inputs hold without delay cells (specification, section
+# 11.2). The input buffer's other registers are on the ungated tree and are not listed.
 [[timing.offset]]
-name   = ["u_input_buffer.*"]
-reason = "the input skid registers are clocked about 31 ps ahead of the band's mean at FF and 40 ps at SS, so that the pixel-export inputs hold on their port buffers; make clock-arrival holds them to -31 +/- 10 ps and -40 +/- 16 ps (specification, section 11.2)"
+name   = ["u_input_buffer.skid_slot*"]
+reason = "the input skid slots, behind their own clock gate, are clocked about 31 ps ahead of the band's mean at FF and 40 ps at SS, so that the pixel-export inputs hold on their port buffers; make clock-arrival holds them to -31 +/- 10 ps and -40 +/- 16 ps (specification, section 11.2)"
 
 # Scan
 [[inserted]]
