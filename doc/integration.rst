@@ -153,7 +153,10 @@ The die is 1,126.224 x 141.480 um (run top-signoff-8).
 =========================
 
 The block takes two clocks, with no phase or frequency relation between
-them. Both are also the shift clocks of scan and enter on the north edge.
+them. Each clock may run at any frequency up to its rated one, because the
+domains pass data only by four-phase handshakes through two-flop
+synchronisers and every bound on the render side is counted in render
+cycles. Both are also the shift clocks of scan and enter on the north edge.
 
 ==========  ====================  =========  =======================================
 Clock       ``func``              ``shift``  Logic
@@ -184,9 +187,25 @@ The reset pins are asynchronous and carry no input delay. Their wires are
 bounded by one period of their own clock, and they have no hold check.
 Paths between the clocks are bounded by one render period and have no hold
 check, because every crossing passes a two-flop synchroniser or a held bus
-qualified by one. A counter read that follows a SNAPSHOT write waits for
-the render domain's answer, so ``render_clk`` must run whenever software
-reads counters, unless the render domain is held in reset.
+qualified by one.
+
+Both clocks must run through the joint reset at power-on (section 4), and
+each must run while its own reset pin is low until the logic of its domain
+is in reset. Otherwise a clock may stop as listed below, and a handshake
+between the domains that is in flight resumes when it runs again.
+
+- ``render_clk`` may stop once the render logic is in reset, after edge
+  a + 5 of the interface description (section 6), and must run again before
+  ``render_rst_n`` rises.
+- ``render_clk`` may also stop outside reset, with quads in flight, if the
+  surface cache stops with it, because returns have no ready and must arrive
+  within 10 ``render_clk`` cycles of their reads. While it is stopped, a
+  counter read made while STATUS.SNAPSHOT is 1 waits until it runs again,
+  so software must not make one.
+- ``fabric_clk`` may stop while no register access is needed. The render
+  domain keeps working with the configuration that it holds. After a render
+  reset, however, ``px_ready`` stays low until ``fabric_clk`` runs again and
+  the update that the render side requests has crossed.
 
 The tile's budgets are derived from the top's, and the top's timing holds
 with them. They are listed below for the tile's timing view. Port hold is
@@ -216,11 +235,11 @@ every port in ``shift``                                 3.0 ns     3.0 ns
 ``render_rst_n`` and ``fabric_rst_n`` are active low and asynchronous at
 the pins. Each passes a two-flop synchroniser in its own domain, and every
 flop resets synchronously, so a pin must be held low for at least two
-cycles of its clock, and both clocks must run during reset. After its
-synchroniser releases, the render domain stays in reset 16 more cycles, so
-returns for reads taken before the reset arrive in that time and are
-discarded. The top passes the synchronised render reset to each tile as
-``rst_sync_n`` from a register in the band over that tile.
+cycles of its clock. After its synchroniser releases, the render domain
+stays in reset 16 more cycles, so returns for reads taken before the reset
+arrive in that time and are discarded. The top passes the synchronised
+render reset to each tile as ``rst_sync_n`` from a register in the band
+over that tile.
 
 The edges at the ports are given in the interface description (section 6).
 The cache ports close on the fourth render edge after the pin is first
@@ -232,8 +251,11 @@ the enable.
 The block is started as follows.
 
 1. Hold both reset pins low together, with both clocks running, for at
-   least 6 ``fabric_clk`` cycles, and start no access to the slave in that
-   time. An access captured while both pins are low is dropped.
+   least 6 ``fabric_clk`` cycles at the rated clocks, and at other
+   frequencies for at least three ``render_clk`` cycles plus four
+   ``fabric_clk`` cycles (specification, section 5.3). Start no access to
+   the slave in that time. An access captured while both pins are low is
+   dropped.
 2. Release the pins in either order.
 3. Write PITCH, then write CTRL with ENABLE at 1. STATUS.UPDATE reads 0
    once both have reached the render domain.

@@ -192,7 +192,8 @@ port, which the testbench may check as assertions.
   them. It can be taken at the next edge, in the case of section 9 where a
   window check falls in the cycle that accepts the older write. Otherwise it
   is taken two edges after that write at the earliest.
-- Between two reads of one address, at least one write to it is accepted.
+- Between two reads of one address, at least one write to it is accepted,
+  unless a render reset lies between them.
 - No write to an address is offered while a read of it is outstanding
   (taken and not yet returned), so a read and a write to one address are
   never accepted at the same edge.
@@ -242,7 +243,7 @@ state, with the period taken from ``+period_ns``.
 
 A reset pin is seen when it is sampled low at one rising edge of its own
 clock. Integration holds it low for at least two cycles. Every flop resets
-synchronously, and both clocks must run during reset.
+synchronously.
 
 For the render reset, let a be the first edge at which ``render_rst_n`` is
 sampled low and b the first edge after it at which it is sampled high. The
@@ -327,7 +328,11 @@ Bit    Name          1 when
 IDLE is reported one render edge after the render side's own idle flag, so
 it is 1 only after every event of the quads taken has reached the counters,
 and a snapshot requested after IDLE reads 1 holds exact totals. IDLE is 0
-while the render domain is in reset. RENDER_RESET does not cover the
+while the render logic is in reset. As a reset starts, the flag behind IDLE
+falls two render cycles after the one behind RENDER_RESET, and each bit
+crosses on its own synchroniser, so IDLE falls one or two fabric cycles
+after RENDER_RESET rises at the rated clocks. A read as a render reset
+starts can therefore return both as 1. RENDER_RESET does not cover the
 16-cycle hold and can fall up to about 17 render cycles before the render
 logic leaves reset. UPDATE stays 1 while a new pitch waits for the render
 side to be idle.
@@ -347,19 +352,21 @@ when ``ahb_hsel`` and ``ahb_htrans[1]`` are 1. IDLE and BUSY transfers
 complete at once with OKAY and have no effect. A transfer's data phase
 behaves as the next table gives.
 
-================================================  ======================================  ========
-Transfer                                          Data phase                              Response
-================================================  ======================================  ========
-Write to CTRL, PITCH or SNAPSHOT                  no wait state, takes effect at its end  OKAY
-Write to STATUS or a counter                      no wait state, ignored                  OKAY
-Read                                              one wait state, then data               OKAY
-Counter read while SNAPSHOT is 1, render running  waits for the snapshot, then as a read  OKAY
-Counter read while RENDER_RESET is 1              one wait state, last copied values      OKAY
-Unmapped, unaligned or not a word                 two cycles, no effect                   ERROR
-================================================  ======================================  ========
+================================================  ====================================================================  ========
+Transfer                                          Data phase                                                            Response
+================================================  ====================================================================  ========
+Write to CTRL, PITCH or SNAPSHOT                  no wait state, takes effect at its end                                OKAY
+Write to STATUS or a counter                      no wait state, ignored                                                OKAY
+Read                                              one wait state, then data                                             OKAY
+Counter read while SNAPSHOT is 1, render running  waits for the snapshot, at most 27 fabric cycles at the rated clocks  OKAY
+Counter read while RENDER_RESET is 1              one wait state, last copied values                                    OKAY
+Unmapped, unaligned or not a word                 two cycles, no effect                                                 ERROR
+================================================  ====================================================================  ========
 
 An address is unmapped at 0x040 and above, unaligned when ``ahb_haddr[1:0]``
-is not 0, and not a word when ``ahb_hsize`` is not 3'b010.
+is not 0, and not a word when ``ahb_hsize`` is not 3'b010. The bound on a
+counter read that waits for a snapshot is derived in the Biak-IDW
+specification, section 4.5.
 
 An ERROR response drives ``ahb_hresp`` 1 with ``ahb_hreadyout`` 0 for one
 cycle and then 1 with ``ahb_hreadyout`` 1. ``ahb_hrdata`` is valid only in
@@ -371,9 +378,10 @@ data phase that has not been performed when the fabric logic's reset is
 asserted keeps ``ahb_hreadyout`` at 0 until the reset ends and is then
 performed as the table gives. A write is therefore never both acknowledged
 and lost. The second cycle of a read or of an ERROR already under way
-completes. While both reset pins are low, as seen in the fabric domain, the
-slave drops any access, which then completes with OKAY and no effect. This
-joint reset is what gives the flops a value at power-on (section 10).
+completes, a read with the value from before the reset. While both reset
+pins are low, as seen in the fabric domain, the slave drops any access,
+which then completes with OKAY and no effect. This joint reset is what gives
+the flops a value at power-on (section 10).
 
 
 9 Requests that meet
@@ -463,12 +471,13 @@ listed below. Where a case is not listed, the order is free.
 The block relies on its surroundings for the following.
 
 - The cache meets the requirements of section 4, read-after-write included.
-- Both clocks run during reset. Each reset pin is held low for at least two
-  cycles of its clock.
-- At power-on both reset pins are low together for at least 6
-  ``fabric_clk`` cycles with both clocks running. The crossing's request
-  registers and the slave's pending access are cleared only when both
-  domains are in reset (Biak-IDW specification, section 5.3).
+- Each reset pin is held low for at least two cycles of its clock. The
+  clocks run, and may stop, as the Biak-IDW integration notes give
+  (section 3).
+- At power-on both reset pins are low together, with both clocks running,
+  for the time that the integration notes give (section 4). The crossing's
+  request registers and the slave's pending access are cleared only when
+  both domains are in reset (Biak-IDW specification, section 5.3).
 - The bus does not access the slave while both reset pins are low. Such an
   access is dropped.
 - Pixel export does not depend on progress while the block is disabled.

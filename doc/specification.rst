@@ -73,9 +73,11 @@ follows, where left[e] is the number of samples outside c whose index is e.
    lowest index on a tie) is chosen and takes ID f. Its remaining samples
    stay with it, so they now belong to f.
 
-Every sample in c then gets the chosen entry as its index. A record whose
-indices are not all below n gives an unspecified result. A pixel with zero
-coverage is neither read nor written and is not counted.
+Every sample in c then gets the chosen entry as its index. A merge changes
+only the chosen entry's ID, n and the indices of the samples in c, and
+writes bits 113:0 back otherwise as read. A record whose indices are not all
+below n gives an unspecified result. A pixel with zero coverage is neither
+read nor written and is not counted.
 
 As an example of step 4, a record with four entries of two samples each
 (indices 0,0,1,1,2,2,3,3 for samples 0 to 7) merged with c = 0x55 keeps one
@@ -266,9 +268,11 @@ them over its tile, the counters register them again at the end of the
 strip's wires, and the sum of the eight tiles is registered before it is
 added. The counters therefore lag the tiles' events by 4 edges, and STALLS
 lags its cycles by the same 4. Each counter adds in four 12-bit segments with
-registered carries, so its value is whole only while no carry is pending.
-A snapshot waits for that, at most 3 cycles. A snapshot requested after
-STATUS reports idle holds exact totals.
+registered carries, so its value is whole only while no carry is pending,
+and a snapshot waits until no counter has one. A counter adds at most 32 a
+cycle, so its low segment wraps at most once in 128 cycles, and its carries
+are then pending for at most 3 cycles. A snapshot requested after STATUS
+reports idle holds exact totals.
 
 4.4 Configuration crossing
 --------------------------
@@ -324,9 +328,41 @@ acknowledges. The fabric side copies them into its read registers on the
 synchronised acknowledge. A SNAPSHOT write while a snapshot is in flight
 marks one more, taken when the first completes. A counter read waits while a
 snapshot is wanted or in flight, unless the render domain is in reset, in
-which case it completes at once with the last copied values. Because of the
-carries, a snapshot taken during traffic can land one render edge later than
-its request alone would give.
+which case it completes at once with the last copied values.
+
+The wait is bounded by the crossing. A read can find one snapshot just
+started and one more marked by a SNAPSHOT write ahead of it on the bus, so
+it waits for two. At the worst phase of the clocks, a synchroniser's first
+stage samples a change up to one period of its own clock after it, and the
+second stage and the register that it feeds add one edge each. The longest
+data phase of such a read starts at the edge that sets the first request
+and is made up of the cycles of each clock listed below.
+
+=========================================================  ======  ======
+Step                                                       Render  Fabric
+=========================================================  ======  ======
+First request synchronised, counters copied, acknowledge   3       \-
+Acknowledge synchronised, read registers loaded            \-      3
+Request fall synchronised, acknowledge falls               3       \-
+Acknowledge fall synchronised, second request set          \-      3
+Second request synchronised, counters copied, acknowledge  3       \-
+Acknowledge synchronised, read registers loaded            \-      3
+Carries pending, both copies together                      18      \-
+Read data register loaded, transfer completes              \-      2
+Total                                                      27      11
+=========================================================  ======  ======
+
+Each of the six counters keeps its carries pending for at most 3 cycles
+after a wrap (section 4.3). The wait lasts fewer than 128 render cycles, so
+no counter wraps twice in it, and the carries hold the two copies for at
+most 18 cycles together. At the rated clocks the total is 27 x 0.714 ns +
+11 x 1.25 ns = 33.0 ns, or 26.4 fabric cycles, so the data phase lasts at
+most 27 fabric cycles. A read that starts as STATUS bit 2 falls, while the
+render logic is still held (section 5.2), waits longer for the first copy,
+but the counters then start from 0 with no carry, and its data phase lasts
+at most 25 fabric cycles. At lower frequencies the steps are the same, and
+with up to 18 carry cycles for each copy the data phase lasts at most 45
+render cycles plus 11 fabric cycles.
 
 4.6 AHB-Lite slave
 ------------------
@@ -369,7 +405,7 @@ synchronised handshake.
 Each domain has an active-low reset pin (``render_rst_n``,
 ``fabric_rst_n``) that passes through a two-flop synchroniser. Assertion and
 release both act through it, and every flop resets synchronously, because no
-ASAP7 scan flop has an asynchronous reset. The clocks must run during reset.
+ASAP7 scan flop has an asynchronous reset.
 
 After its synchroniser releases, the render domain stays in reset 16 more
 cycles (``RESET_HOLD``). The held reset leaves the hold counter as one
@@ -416,8 +452,14 @@ A render reset alone has the following effects.
   render-side enable and pitch reset to 0.
 - On leaving reset, the render side requests an update. ``px_ready`` stays
   low until that update has applied the fabric's enable, and traffic then
-  resumes with the register values. A snapshot in flight completes after the
-  reset, with the counters counted from the reset.
+  resumes with the register values.
+- A snapshot in flight gets the counters of one instant, because the six
+  snapshot registers load together and the fabric side copies them
+  together. If the render side has copied the counters and its acknowledge
+  reaches the fabric side before the reset clears it, the read registers
+  get the totals from before the reset. Otherwise the render side copies
+  the counters after the reset, and the read registers get the counts from
+  the reset.
 - The fabric domain keeps running. Register writes are taken, counter reads
   complete at once with the last copied values, and STATUS shows the render
   domain in reset. STATUS bit 2 follows the render synchroniser, not the
@@ -427,10 +469,11 @@ A render reset alone has the following effects.
 A fabric reset alone has the following effects.
 
 - CTRL, PITCH and the counter read registers are cleared. An access whose
-  data phase meets the reset is held with ``ahb_hreadyout`` low until the
-  reset ends and is then performed. The second cycle of a read or of an
-  ERROR response already under way completes.
+  data phase meets the reset completes as the interface description gives
+  (section 8).
 - A configuration or snapshot handshake in flight keeps running to its end.
+  A snapshot's copy lands in the read registers if its acknowledge arrives
+  after the reset, and is lost, leaving them at 0, if it arrives during it.
 - On leaving reset, the fabric side sends an update with enable 0 and pitch
   0. The render side disables at once and loads pitch 0 only when it is
   idle, so queued quads finish with the old pitch. Traffic stops until
@@ -438,13 +481,18 @@ A fabric reset alone has the following effects.
 - The render domain keeps running and no quad is lost.
 
 At power-on the flops that no reset clears get their value from a joint
-reset. Both pins must be low together until the fabric logic's reset copy
-(three fabric edges after the pin) and the synchronised render status (three
-render edges, then two fabric edges) show reset at one fabric edge. The
-request registers of both handshakes and the address phase's valid flag are
-cleared at that edge, at most about 5.4 fabric cycles after the pins fall, so
-the integration notes ask for 6 cycles. An access captured while both pins
-are low is dropped.
+reset. The request registers of both handshakes are cleared at the first
+fabric edge at which the fabric logic's reset copy and the synchronised
+render status both show reset. Each pin is first sampled up to one period
+of its clock after it falls. The reset copy (three fabric edges after the
+pin) then shows reset at a fabric edge at most four fabric cycles after the
+pins fall, and the render status (three render edges, then a two-flop
+synchroniser) at most three render cycles plus three fabric cycles after
+them. The address phase's valid flag, which takes the render pin through one
+synchroniser, is cleared no later. Both pins are therefore held low together
+for at least three render cycles plus four fabric cycles, which is 5.7
+fabric cycles at the rated clocks, and the integration notes (section 4)
+give the requirement. An access captured while both pins are low is dropped.
 
 5.4 Modes
 ---------
