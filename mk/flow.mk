@@ -211,9 +211,10 @@ picture-tile: $(BUILD)/idw_tile/final.odb
 # Floorplan and scan check
 # ==================================================================
 
-# Targets of the tile: 64% at the start, cache pins south, the limits' layers
+# Targets of the tile: 64% at the start, cache pins south under their lane, the rest north, the limits' layers
 TILE_CHECK = $(PYTHON) scripts/check_floorplan.py $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(KIT_LEFS))) \
-             --package rtl/common/idw_pkg.sv --chains TILE_CHAINS --utilization 64 --south 'sc_*' \
+             --package rtl/common/idw_pkg.sv --chains TILE_CHAINS --utilization 64 --side 'sc_*' south --side '*' north \
+             --skip centre 'no port group of the tile is centred; its north pins stand over their lanes' \
              --limits signoff/idw_tile.limits.toml --settings flow/idw_tile/setup.tcl
 
 .PHONY: check-floorplan-tile check-floorplan-cases
@@ -222,8 +223,18 @@ check-floorplan-tile: $(BUILD)/idw_tile/place.odb
 	$(TILE_CHECK) --floorplan $(BUILD)/idw_tile/floorplan.def --placed $(BUILD)/idw_tile/place.def
 
 # Each bad case must be refused on its own item
+FLOORPLAN_CASES := $(BUILD)/floorplan_cases
+
 check-floorplan-cases: $(BUILD)/idw_tile/place.odb
-	$(TILE_CHECK) --floorplan $(BUILD)/idw_tile/floorplan.def --placed $(BUILD)/idw_tile/place.def \
-	  --settings tests/cases/signal_layers_m7.tcl | tee /dev/stderr | grep -q '^FAIL  layers'
-	$(TILE_CHECK) --floorplan tests/cases/cache_pin_north.def --placed tests/cases/cache_pin_north.def \
-	  | tee /dev/stderr | grep -q '^FAIL  pin sides'
+	@mkdir -p $(FLOORPLAN_CASES)
+	@for entry in "layers:--floorplan $(BUILD)/idw_tile/floorplan.def --placed $(BUILD)/idw_tile/place.def --settings tests/cases/signal_layers_m7.tcl" \
+	              "pin sides:--floorplan tests/cases/cache_pin_north.def --placed tests/cases/cache_pin_north.def"; do \
+	  item=$${entry%%:*}; \
+	  if $(TILE_CHECK) $${entry#*:} > $(FLOORPLAN_CASES)/tile_case.txt; then \
+	    cat $(FLOORPLAN_CASES)/tile_case.txt; echo "FAIL  tile floorplan case $$item: passed"; exit 1; \
+	  fi; \
+	  cat $(FLOORPLAN_CASES)/tile_case.txt; \
+	  grep -q "^FAIL  $$item " $(FLOORPLAN_CASES)/tile_case.txt \
+	    || { echo "FAIL  tile floorplan case $$item: not refused on its own item"; exit 1; }; \
+	  echo "PASS  tile floorplan case $$item: refused as expected"; \
+	done

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # top.mk
-# Top-level picture, bump sources and the flow gate
+# Top-level picture, bumps, floorplan check and flow gate
 # ------------------------------------------------------------------
 
 TOP_DIR      := $(BUILD)/biak_idw
@@ -43,6 +43,55 @@ check-bumps-top: $(TOP_DIR)/floorplan.odb
 	@cmp -s $(TOP_DIR)/bumps.toml $(BUMPS) \
 	  || { echo "FAIL  $(BUMPS) differs from the floorplan's bumps; run make bumps-top"; exit 1; }
 	@echo "PASS  $(BUMPS) matches the floorplan"
+
+# ==================================================================
+# Floorplan check
+# ==================================================================
+
+# Targets of the top: cache ports south under their tile, every other group north, pixel export and
+# the render clock and reset centred, the tiles in R0, the limits' layers. The top has no starting
+# utilization, since the tile row and the band size its die, and its chains pass through the tiles.
+TOP_CHECK = $(PYTHON) scripts/check_floorplan.py $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(KIT_LEFS)) $(TILE_LEF)) \
+            --skip utilization 'the tile row and the band size the die, not a starting utilization' \
+            --skip settings 'the top sets no floorplan utilization' \
+            --skip chains 'chains pass through the tile macros, which this script cannot trace; make scan-flush-top flushes every one' \
+            --side 'sc_*' south --side 'px_*' north --side 'ahb_*' north --side 'scan_*' north \
+            --side 'render_*' north --side 'fabric_*' north \
+            --centre 'px_*' --centre render_clk --centre render_rst_n --tile-instance 'u_tile{}' --tiles 8 \
+            --limits signoff/biak_idw.limits.toml --settings flow/biak_idw/setup.tcl
+
+.PHONY: check-floorplan-top check-floorplan-top-cases
+
+check-floorplan-top: $(TOP_DIR)/place.odb
+	$(TOP_CHECK) --placed $(TOP_DIR)/place.def
+
+# Each bad case must be refused on its own item
+
+# A cache port on the north edge, one under the next tile, and the pixel-export span pulled west
+TOP_MOVES := pin_sides:sc_rd_addr[2]:north=1 cache_pins:sc_rd_addr[2]:dx=141696 centre:px_valid:dx=-400000
+
+check-floorplan-top-cases: $(TOP_DIR)/place.odb
+	@mkdir -p $(FLOORPLAN_CASES)
+	@for move in $(TOP_MOVES); do \
+	  name=$${move%%:*}; rest=$${move#*:}; \
+	  awk -v pin="$${rest%%:*}" -v $${rest#*:} -f tests/cases/top_pin_moved.awk $(TOP_DIR)/place.def \
+	    > $(FLOORPLAN_CASES)/top_$$name.def || exit 1; \
+	done
+	@for entry in "layers:--placed $(TOP_DIR)/place.def --settings tests/cases/top_signal_layers_m8.tcl" \
+	              "pin sides:--placed $(FLOORPLAN_CASES)/top_pin_sides.def" \
+	              "cache pins:--placed $(FLOORPLAN_CASES)/top_cache_pins.def" \
+	              "centre:--placed $(FLOORPLAN_CASES)/top_centre.def"; do \
+	  item=$${entry%%:*}; \
+	  if $(TOP_CHECK) $${entry#*:} > $(FLOORPLAN_CASES)/top_case.txt; then \
+	    cat $(FLOORPLAN_CASES)/top_case.txt; echo "FAIL  top floorplan case $$item: passed"; exit 1; \
+	  fi; \
+	  cat $(FLOORPLAN_CASES)/top_case.txt; \
+	  grep -q "^FAIL  $$item " $(FLOORPLAN_CASES)/top_case.txt \
+	    || { echo "FAIL  top floorplan case $$item: not refused on its own item"; exit 1; }; \
+	  [ $$(grep -c '^FAIL' $(FLOORPLAN_CASES)/top_case.txt) = 1 ] \
+	    || { echo "FAIL  top floorplan case $$item: refused on other items too"; exit 1; }; \
+	  echo "PASS  top floorplan case $$item: refused as expected"; \
+	done
 
 # ==================================================================
 # Flow gate

@@ -193,34 +193,72 @@ def keepouts(design, sizes, report):
                 f"{len(design.blockages)} placement blockages" + (f" ({outside[0]})" if outside else ""))
 
 
-def pin_sides(design, report, south_patterns, lanes):
-    _, die_bottom, _, die_top = design.die
-    die_left, die_right = design.die[0], design.die[2]
+def pin_sides(design, report, groups):
+    die_left, die_bottom, die_right, die_top = design.die
     wrong = []
     for name, pin in design.pins.items():
         if pin["use"] in ("POWER", "GROUND"):
             continue
-        south = any(fnmatch.fnmatchcase(name, pattern) for pattern in south_patterns)
+        wanted = next((edge for pattern, edge in groups if fnmatch.fnmatchcase(name, pattern)), None)
+        if wanted is None:
+            wrong.append(f"{name} in no port group")
+            continue
         gaps = {"south": pin["y"] - die_bottom, "north": die_top - pin["y"],
                 "west": pin["x"] - die_left, "east": die_right - pin["x"]}
         edge = min(gaps, key=gaps.get)
-        if edge != ("south" if south else "north"):
-            wrong.append(f"{name} on the {edge} edge")
+        if edge != wanted:
+            wrong.append(f"{name} on the {edge} edge, wanted {wanted}")
     report.item("pin sides", not wrong,
                 f"{len(wrong)} of {len(design.pins)} pins off their edge" + (f" ({wrong[0]})" if wrong else ""))
 
-    # Lane k's cache bits under the k-th quarter of the edge
-    widths = {"sc_rd_mask": 1, "sc_wr_mask": 1, "sc_rd_addr": 20, "sc_wr_addr": 20, "sc_rt_data": 128, "sc_wr_data": 128}
-    quarter = (die_right - die_left) / lanes
+
+# Cache port widths of one lane
+CACHE_WIDTHS = {"sc_rd_mask": 1, "sc_wr_mask": 1, "sc_rd_addr": 20, "sc_wr_addr": 20, "sc_rt_data": 128, "sc_wr_data": 128}
+
+
+def cache_pins(design, report, item, lanes_per_span, spans):
+    """Each cache bit lies over the span of its lane (a tile) or of its tile (the top)."""
     misplaced = []
     for name, pin in design.pins.items():
         match = re.match(r"^(\w+)\[(\d+)\]$", name)
-        if match and match.group(1) in widths:
-            lane = int(match.group(2)) // widths[match.group(1)]
-            if not die_left + lane * quarter <= pin["x"] <= die_left + (lane + 1) * quarter:
+        if match and match.group(1) in CACHE_WIDTHS:
+            index = int(match.group(2)) // (CACHE_WIDTHS[match.group(1)] * lanes_per_span)
+            if index >= len(spans) or not spans[index][0] <= pin["x"] <= spans[index][1]:
                 misplaced.append(name)
-    report.item("lane pins", not misplaced,
-                f"{len(misplaced)} cache pins outside their lane's quarter" + (f" ({misplaced[0]})" if misplaced else ""))
+    report.item(item, not misplaced and bool(spans),
+                f"{len(misplaced)} cache pins outside their {'lane' if lanes_per_span == 1 else 'tile'}'s span "
+                f"over {len(spans)} spans" + (f" ({misplaced[0]})" if misplaced else ""))
+
+
+def lane_spans(design, lanes):
+    die_left, die_right = design.die[0], design.die[2]
+    quarter = (die_right - die_left) / lanes
+    return [(die_left + lane * quarter, die_left + (lane + 1) * quarter) for lane in range(lanes)]
+
+
+def tile_spans(design, sizes, instance_format, count):
+    """West and east edges of each tile instance, by index; a missing one ends the list."""
+    spans = []
+    for index in range(count):
+        part = design.components.get(instance_format.format(index))
+        if not part or part["x"] is None or part["master"] not in sizes:
+            break
+        spans.append((part["x"], part["x"] + sizes[part["master"]][0] * design.dbu))
+    return spans
+
+
+def centre(design, report, patterns, tolerance_pct):
+    die_left, die_right = design.die[0], design.die[2]
+    xs = [pin["x"] for name, pin in design.pins.items()
+          if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)]
+    if not xs:
+        report.item("centre", False, f"no pin matches {' '.join(patterns)}")
+        return
+    middle = (min(xs) + max(xs)) / 2
+    off = 100.0 * (middle - (die_left + die_right) / 2) / (die_right - die_left)
+    report.item("centre", abs(off) <= tolerance_pct,
+                f"{len(xs)} pins of {' '.join(patterns)} centred {off:+.2f}% of the width off the middle, "
+                f"limit {tolerance_pct:.1f}%")
 
 
 def orientation(design, report, macro, orient):
@@ -308,43 +346,92 @@ def chains(design, settings, report, expected, max_length, scan_in, scan_out):
 # Main
 # ==================================================================
 
+ITEMS = ["utilization", "keep-outs", "pin sides", "centre", "cache pins", "orientation", "layers", "chains", "settings"]
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--floorplan", required=True, help="DEF as floorplanned")
     parser.add_argument("--placed", required=True, help="DEF after placement and scan")
+    parser.add_argument("--floorplan", help="DEF as floorplanned, for the utilization")
     parser.add_argument("--settings", action="append", required=True, help="flow settings, later files win")
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--package", required=True, help="package that sets the chain count")
+    parser.add_argument("--limits", required=True, help="limits file with the routing layers")
+    parser.add_argument("--items", help="comma-separated items to judge; default every item not skipped")
+    parser.add_argument("--skip", action="append", nargs=2, default=[], metavar=("ITEM", "REASON"),
+                        help="an item not judged here, printed with its reason")
+    parser.add_argument("--package", help="package that sets the chain count")
     parser.add_argument("--chains", default="TILE_CHAINS", help="package parameter of the chain count")
-    parser.add_argument("--utilization", type=float, required=True, help="starting utilization in percent")
+    parser.add_argument("--max-chain", type=int, default=500)
+    parser.add_argument("--utilization", type=float, help="starting utilization in percent")
     parser.add_argument("--tolerance", type=float, default=1.0)
-    parser.add_argument("--south", action="append", default=[], help="pins on the south edge")
-    parser.add_argument("--lanes", type=int, default=4)
+    parser.add_argument("--side", action="append", nargs=2, default=[], metavar=("PATTERN", "EDGE"),
+                        help="edge of the pins that match; the first match binds, and a pin in no group fails")
+    parser.add_argument("--centre", action="append", default=[], metavar="PATTERN",
+                        help="pins whose span is centred on the edge")
+    parser.add_argument("--centre-tolerance", type=float, default=1.0, help="percent of the die's width")
+    parser.add_argument("--lanes", type=int, default=4, help="lanes of a tile")
+    parser.add_argument("--tile-instance", help="tile instances by index, as a format such as u_tile{}: "
+                                                "cache pins then lie over their tile, not their lane")
+    parser.add_argument("--tiles", type=int, default=8)
     parser.add_argument("--macro", default="idw_tile")
     parser.add_argument("--orient", default="N")
-    parser.add_argument("--limits", required=True, help="limits file with the routing layers")
-    parser.add_argument("--max-chain", type=int, default=500)
     arguments = parser.parse_args()
+
+    skipped = [name for name, _ in arguments.skip]
+    if arguments.items is None:
+        items = [item for item in ITEMS if item not in skipped]
+    else:
+        items = [item.strip() for item in arguments.items.split(",") if item.strip()]
+    unknown = [item for item in items + skipped if item not in ITEMS]
+    if unknown:
+        print(f"FAIL  items          unknown item {unknown[0]}")
+        return 1
+    for item, reason in arguments.skip:
+        if item in items:
+            print(f"FAIL  items          {item} is both judged and skipped")
+            return 1
+        print(f"SKIP  {item:<14} {reason}")
+    for item in ITEMS:
+        if item not in items and item not in skipped:
+            print(f"FAIL  items          {item} is neither judged nor skipped with a reason")
+            return 1
 
     settings = read_settings(arguments.settings)
     with open(arguments.limits, "rb") as limits:
         routing = tomllib.load(limits)["routing"]
     sizes = macro_sizes(arguments.lef)
-    expected = read_package(arguments.package)[arguments.chains]
     report = Report()
 
-    utilization(Design(arguments.floorplan), sizes, report, arguments.utilization, arguments.tolerance)
+    if "utilization" in items:
+        utilization(Design(arguments.floorplan), sizes, report, arguments.utilization, arguments.tolerance)
     placed = Design(arguments.placed)
-    keepouts(placed, sizes, report)
-    pin_sides(placed, report, arguments.south, arguments.lanes)
-    orientation(placed, report, arguments.macro, arguments.orient)
-    layers(placed, settings, report, routing["top_layer"], routing["top_supply_layer"])
-    chains(placed, settings, report, expected, arguments.max_chain,
-           settings.get("scan_in_port", "scan_in"), settings.get("scan_out_port", "scan_out"))
-
-    setting = 100.0 * float(settings["floorplan_utilization"])
-    report.item("settings", abs(setting - arguments.utilization) < 0.01,
-                f"floorplan_utilization {setting:.0f}%, target {arguments.utilization:.0f}%")
+    if "keep-outs" in items:
+        keepouts(placed, sizes, report)
+    if "pin sides" in items:
+        pin_sides(placed, report, arguments.side)
+    if "centre" in items:
+        centre(placed, report, arguments.centre, arguments.centre_tolerance)
+    if "cache pins" in items:
+        if arguments.tile_instance:
+            spans = tile_spans(placed, sizes, arguments.tile_instance, arguments.tiles)
+            if len(spans) != arguments.tiles:
+                report.item("cache pins", False, f"{len(spans)} of {arguments.tiles} tile instances found placed")
+            else:
+                cache_pins(placed, report, "cache pins", arguments.lanes, spans)
+        else:
+            cache_pins(placed, report, "cache pins", 1, lane_spans(placed, arguments.lanes))
+    if "orientation" in items:
+        orientation(placed, report, arguments.macro, arguments.orient)
+    if "layers" in items:
+        layers(placed, settings, report, routing["top_layer"], routing["top_supply_layer"])
+    if "chains" in items:
+        expected = read_package(arguments.package)[arguments.chains]
+        chains(placed, settings, report, expected, arguments.max_chain,
+               settings.get("scan_in_port", "scan_in"), settings.get("scan_out_port", "scan_out"))
+    if "settings" in items:
+        setting = 100.0 * float(settings["floorplan_utilization"])
+        report.item("settings", abs(setting - arguments.utilization) < 0.01,
+                    f"floorplan_utilization {setting:.0f}%, target {arguments.utilization:.0f}%")
     return 1 if report.failed else 0
 
 

@@ -12,7 +12,7 @@ STEP_LOGS=build/ci
 source scripts/steps.sh
 
 function_checks() {
-  signoff run "signoff/$1.toml" -j 4 --only lock,design,bench,mutants --out "build/ci/signoff_$1"
+  signoff run "signoff/$1.toml" -j 4 --only lock,design,bench,coverage,mutants --out "build/ci/signoff_$1"
 }
 
 early_checks() {
@@ -41,6 +41,7 @@ step views_tile make views-tile
 step layout_top make finish-top
 step early_top early_checks biak_idw
 step bumps_top make check-bumps-top
+step floorplan_top make check-floorplan-top
 step flow_gate_top make flow-gate-top
 step scan_flush_top make scan-flush-top
 step slvt_top make slvt-share BLOCK=biak_idw
@@ -48,6 +49,7 @@ step equiv_top make equiv-top
 
 # Every check of the project's own is seen to refuse its bad inputs
 step floorplan_cases make check-floorplan-cases
+step floorplan_top_cases make check-floorplan-top-cases
 step flow_gate_cases make flow-gate-cases
 step verify_cases make verify-cases
 step handoff_cases make handoff-case-missing-layout

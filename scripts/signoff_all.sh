@@ -54,6 +54,7 @@ lane() {
       equiv_tile)      step "$name" make equiv-tile ;;
       build_top)       step "$name" make gds-top views-top ;;
       bumps_top)       step "$name" make check-bumps-top ;;
+      floorplan_top)   step "$name" make check-floorplan-top ;;
       flat_timing)     step "$name" make flat-timing ;;
       scan_flush_top)  step "$name" make scan-flush-top ;;
       xcheck_top)      step "$name" make xcheck-top ;;
@@ -75,11 +76,11 @@ step build_tile make gds-tile views-tile
 #    tile's GDS must be the one that run judged, and its verdict a pass.
 if [ "${SIGNOFF_FROM:-tile}" = top ]; then
   step tile_kept scripts/signoff_kept.sh idw_tile
-  step_start lane_tile_top lane build_top bumps_top
+  step_start lane_tile_top lane build_top bumps_top floorplan_top
   step_wait lane_tile_top
 else
   step_start signoff_tile signoff run signoff/idw_tile.toml -j "$jobs" "${record[@]}"
-  step_start lane_tile_top lane build_top bumps_top scan_flush_tile xcheck_tile slvt_tile \
+  step_start lane_tile_top lane build_top bumps_top floorplan_top scan_flush_tile xcheck_tile slvt_tile \
     floorplan_tile flow_gate_tile equiv_tile
   step_wait signoff_tile
   step_wait lane_tile_top
