@@ -1099,9 +1099,11 @@ Beat registers      -17 ps     +/- 10 ps  -17 ps     +/- 12 ps
 
 The lead of the skid registers grows with the tree's delay, from about 31
 ps at FF to about 40 ps at SS, beyond the 5% of the period (35.7 ps) that
-sign-off allows a port register from the mean, so the skid registers are
+sign-off allows a port register from the mean, so the skid registers
+(``skid_slots_q`` and ``skid_slot_valid_q``, behind ``u_skid_gate``) are
 listed in the top's sign-off configuration as clocked apart, with that
-reason. The beat registers stay within the bound and are not listed.
+reason. The beat registers and the input buffer's other registers, which
+are on the ungated tree, stay within the bound and are not listed.
 
 The tolerances come from the slacks that a move of a group's clock eats.
 A later group loses hold on the paths into it and setup on the paths out

@@ -190,3 +190,11 @@ commit d7ec07c, after the tile's shift hold margin and the GDS time fields
 changed: one clean-clone ``SIGNOFF_RELEASE=1 make signoff``, both levels
 SIGNOFF PASS, the layouts of release-2 byte for byte, and the hand-off
 from sign-off's extraction.
+
+``release-4``: the top's clock-offset entry narrowed to the skid slots
+behind their own clock gate at commit 5315cf0, and release 1.1 signed off
+again with the release bars in one clean-clone ``SIGNOFF_RELEASE=1 make
+signoff``: both levels SIGNOFF PASS, the top's 697 port registers within
+the clocks check's bound, the layouts of release-2 byte for byte, and the
+hand-off. CI of commit 8a15928, with the top's floorplan check and
+coverage, passed beside it.
