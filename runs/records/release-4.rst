@@ -105,3 +105,9 @@ checks of both levels with coverage (3 of 3 items at each level) and
 mutants, the top's new floorplan check, and its four bad cases, each
 refused on its own item alone. The top's gate-swap equivalence case was
 refused as "not equivalent" in its first mode (264 s).
+
+The floorplan script's other refusals were each run once by hand on the
+top's placement in the project's checkout, and each failed as intended:
+an unknown item, an item both judged and skipped, an item neither judged
+nor skipped, pins in no port group (712, ``ahb_haddr[0]`` first), and nine
+tiles asked for where eight are placed. These are not CI cases.
