@@ -189,7 +189,7 @@ port, which the testbench may check as assertions.
 
 - A read of an address is offered only after every write to it by an older
   pixel has been accepted, and is taken at a later edge than the last of
-  them. It can be taken at the next edge, in the case of section 9 where a
+  them. A pixel that a render reset abandons (section 6) makes no write. It can be taken at the next edge, in the case of section 9 where a
   window check falls in the cycle that accepts the older write. Otherwise it
   is taken two edges after that write at the earliest.
 - Between two reads of one address, at least one write to it is accepted,
