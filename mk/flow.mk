@@ -137,13 +137,14 @@ $$($(1)_DIR)/final.odb: $$($(1)_DIR)/stamps/final $$($(1)_DIR)/route.odb
 
 # Timing views one corner a session; the abstract comes with the slow one.
 # Links at the block folder keep the older paths working.
-$$($(1)_DIR)/views/$(1)_slow.lib $$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/final.odb flow/lib/views.tcl flow/lib/abstract_pins.py
+$$($(1)_DIR)/views/$(1)_slow.lib $$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/final.odb $$($(1)_DIR)/final.gds flow/lib/views.tcl flow/lib/abstract_pins.py
 	@echo "views $(1) slow"
 	@$(call layout_env,$(1)) FLOW_VIEW_CORNER=slow \
 	  $(LAYOUT_RUN) flow/lib/views.tcl > $$($(1)_DIR)/logs/views_slow.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/logs/views_slow.log; exit 1; }
 	@$(PYTHON) flow/lib/abstract_pins.py --lef $$($(1)_DIR)/views/$(1)_abstract.lef \
-	  --tech $(firstword $(KIT_LEFS)) --out $$($(1)_DIR)/views/$(1).lef
+	  --tech $(firstword $(KIT_LEFS)) --gds $$($(1)_DIR)/final.gds --top $(1) \
+	  --map $(PLATFORM_DIR)/KLayout/asap7.lyt --out $$($(1)_DIR)/views/$(1).lef
 	@ln -sf views/$(1).lef $$($(1)_DIR)/$(1).lef
 	@ln -sf views/$(1)_slow.lib $$($(1)_DIR)/$(1)_slow.lib
 

@@ -1,0 +1,43 @@
+# ------------------------------------------------------------------
+# drawn.mk
+# Own checks on the drawn layouts of both levels, each over the whole die:
+# the abstracts cover the blocks' metal
+# ------------------------------------------------------------------
+
+DRAWN_DIR   := $(BUILD)/drawn
+DRAWN_MAP   = $(PLATFORM_DIR)/KLayout/asap7.lyt
+DRAWN_TECH  = $(firstword $(KIT_LEFS))
+
+.PHONY: check-abstract-tile check-abstract-top check-abstract-cases
+
+# ==================================================================
+# Abstract cover
+# ==================================================================
+
+# $(call check_abstract,BLOCK,LEF,LOG)
+check_abstract = $(PYTHON) scripts/check_abstract.py --lef $(2) --gds $(BUILD)/$(1)/final.gds --top $(1) \
+                   --map $(DRAWN_MAP) > $(3) 2>&1; status=$$?; grep -v '^PASS  M' $(3); exit $$status
+
+check-abstract-tile: $(BUILD)/idw_tile/views/idw_tile.lef $(BUILD)/idw_tile/final.gds
+	@mkdir -p $(DRAWN_DIR)
+	@$(call check_abstract,idw_tile,$<,$(DRAWN_DIR)/abstract_idw_tile.log)
+
+check-abstract-top: $(BUILD)/biak_idw/views/biak_idw.lef $(BUILD)/biak_idw/final.gds
+	@mkdir -p $(DRAWN_DIR)
+	@$(call check_abstract,biak_idw,$<,$(DRAWN_DIR)/abstract_biak_idw.log)
+
+# The tile's abstract without the metal that the cut-back would open: the
+# check must refuse it
+check-abstract-cases: $(BUILD)/idw_tile/views/idw_tile.lef $(BUILD)/idw_tile/final.gds
+	@mkdir -p $(DRAWN_DIR)/cases
+	@awk -f tests/cases/abstract_uncovered.awk $< > $(DRAWN_DIR)/cases/idw_tile_uncovered.lef
+	@if $(PYTHON) scripts/check_abstract.py --lef $(DRAWN_DIR)/cases/idw_tile_uncovered.lef \
+	      --gds $(BUILD)/idw_tile/final.gds --top idw_tile --map $(DRAWN_MAP) --layers "M3 M5" \
+	      > $(DRAWN_DIR)/cases/abstract_uncovered.log 2>&1; then \
+	  echo "FAIL  check_abstract.py passed an abstract that leaves the tile's metal open"; exit 1; \
+	elif ! grep -q '^FAIL  M3: .* pieces of drawn metal neither under an obstruction nor touching a pin' \
+	      $(DRAWN_DIR)/cases/abstract_uncovered.log; then \
+	  echo "FAIL  check_abstract.py refused the uncovered abstract for another reason:"; \
+	  tail -3 $(DRAWN_DIR)/cases/abstract_uncovered.log; exit 1; \
+	fi
+	@echo "PASS  check_abstract.py refuses the tile's abstract with the cut-back's metal left open"
