@@ -1,7 +1,8 @@
 # ------------------------------------------------------------------
 # drawn.mk
 # Own checks on the drawn layouts of both levels, each over the whole die:
-# the abstracts cover the blocks' metal
+# the abstracts cover the blocks' metal, and no gap on a metal layer lies
+# under its spacing
 # ------------------------------------------------------------------
 
 DRAWN_DIR   := $(BUILD)/drawn
@@ -9,6 +10,7 @@ DRAWN_MAP   = $(PLATFORM_DIR)/KLayout/asap7.lyt
 DRAWN_TECH  = $(firstword $(KIT_LEFS))
 
 .PHONY: check-abstract-tile check-abstract-top check-abstract-cases
+.PHONY: check-gaps-tile check-gaps-top check-gaps-cases
 
 # ==================================================================
 # Abstract cover
@@ -41,3 +43,34 @@ check-abstract-cases: $(BUILD)/idw_tile/views/idw_tile.lef $(BUILD)/idw_tile/fin
 	  tail -3 $(DRAWN_DIR)/cases/abstract_uncovered.log; exit 1; \
 	fi
 	@echo "PASS  check_abstract.py refuses the tile's abstract with the cut-back's metal left open"
+
+# ==================================================================
+# Gaps at any edge
+# ==================================================================
+
+# $(call check_gaps,BLOCK,LOG)
+check_gaps = $(PYTHON) scripts/check_gaps.py --gds $(BUILD)/$(1)/final.gds --top $(1) --tech $(DRAWN_TECH) \
+               --map $(DRAWN_MAP) --out $(DRAWN_DIR)/gaps_$(1).txt > $(2) 2>&1; status=$$?; cat $(2); exit $$status
+
+check-gaps-tile: $(BUILD)/idw_tile/final.gds
+	@mkdir -p $(DRAWN_DIR)
+	@$(call check_gaps,idw_tile,$(DRAWN_DIR)/gaps_idw_tile.log)
+
+check-gaps-top: $(BUILD)/biak_idw/final.gds
+	@mkdir -p $(DRAWN_DIR)
+	@$(call check_gaps,biak_idw,$(DRAWN_DIR)/gaps_biak_idw.log)
+
+# A copy of the tile's layout with a wire planted on M3 whose end stops
+# 2 nm short of another's, as a parent's wire did at a tile pin: both
+# measures must find it, and only there
+check-gaps-cases: $(BUILD)/idw_tile/final.gds
+	@mkdir -p $(DRAWN_DIR)/cases
+	@$(PYTHON) tests/cases/gap_planted.py --gds $< --top idw_tile --out $(DRAWN_DIR)/cases/idw_tile_gap.gds
+	@if $(PYTHON) scripts/check_gaps.py --gds $(DRAWN_DIR)/cases/idw_tile_gap.gds --top idw_tile \
+	      --tech $(DRAWN_TECH) --map $(DRAWN_MAP) --layers M3 > $(DRAWN_DIR)/cases/gap_planted.log 2>&1; then \
+	  echo "FAIL  check_gaps.py passed a layout with a 2 nm gap on M3"; exit 1; \
+	elif ! grep -q '^FAIL  M3: 1 gaps under 18 nm' $(DRAWN_DIR)/cases/gap_planted.log \
+	  || ! grep -q '^FAIL  M3: 1 line ends facing closer than 31 nm' $(DRAWN_DIR)/cases/gap_planted.log; then \
+	  echo "FAIL  check_gaps.py did not find the planted gap alone:"; cat $(DRAWN_DIR)/cases/gap_planted.log; exit 1; \
+	fi
+	@echo "PASS  check_gaps.py finds the planted 2 nm gap on M3, by both measures and nowhere else"
