@@ -1,8 +1,8 @@
 # ------------------------------------------------------------------
 # drawn.mk
 # Own checks on the drawn layouts of both levels, each over the whole die:
-# the abstracts cover the blocks' metal, and no gap on a metal layer lies
-# under its spacing
+# the abstracts cover the blocks' metal, no gap on a metal layer lies under
+# its spacing, and every supply strap has a width that its grid sets
 # ------------------------------------------------------------------
 
 DRAWN_DIR   := $(BUILD)/drawn
@@ -74,3 +74,36 @@ check-gaps-cases: $(BUILD)/idw_tile/final.gds
 	  echo "FAIL  check_gaps.py did not find the planted gap alone:"; cat $(DRAWN_DIR)/cases/gap_planted.log; exit 1; \
 	fi
 	@echo "PASS  check_gaps.py finds the planted 2 nm gap on M3, by both measures and nowhere else"
+
+# ==================================================================
+# Strap widths
+# ==================================================================
+
+# The widths that each level's grid sets (flow/idw_tile/floorplan.tcl,
+# flow/biak_idw/grid.tcl and setup.tcl's grid_upper_width): a strap or rail
+# of any other width is one that the grid builder squeezed in
+STRAPS_idw_tile := --width M1=0.018 --width M2=0.018 --width M5=0.120 --width M6=0.288 --width M7=0.544
+STRAPS_biak_idw := $(STRAPS_idw_tile) --width M8=1.600 --width M9=1.600
+
+.PHONY: check-straps-tile check-straps-top check-straps-cases
+
+check-straps-tile: $(BUILD)/idw_tile/final.odb
+	@$(PYTHON) scripts/check_straps.py --def $(BUILD)/idw_tile/final.def $(STRAPS_idw_tile)
+
+check-straps-top: $(BUILD)/biak_idw/final.odb
+	@$(PYTHON) scripts/check_straps.py --def $(BUILD)/biak_idw/final.def $(STRAPS_biak_idw)
+
+# The top's layout with one M7 strap drawn 32 nm wide, as the grid builder
+# once drew them between the east tile and the core's edge: the check must
+# refuse it on M7 alone
+check-straps-cases: $(BUILD)/biak_idw/final.odb
+	@mkdir -p $(DRAWN_DIR)/cases
+	@sed -f tests/cases/strap_narrow_m7.sed $(BUILD)/biak_idw/final.def > $(DRAWN_DIR)/cases/strap_narrow_m7.def
+	@if $(PYTHON) scripts/check_straps.py --def $(DRAWN_DIR)/cases/strap_narrow_m7.def $(STRAPS_biak_idw) \
+	      > $(DRAWN_DIR)/cases/strap_narrow_m7.log 2>&1; then \
+	  echo "FAIL  check_straps.py passed a layout with a 32 nm M7 strap"; exit 1; \
+	elif ! grep -q '^FAIL  M7: .* supply wires, 1 of a width other than 0.544 um' $(DRAWN_DIR)/cases/strap_narrow_m7.log \
+	  || [ "$$(grep -c '^FAIL  M' $(DRAWN_DIR)/cases/strap_narrow_m7.log)" != 1 ]; then \
+	  echo "FAIL  check_straps.py did not refuse the narrow strap on M7 alone:"; cat $(DRAWN_DIR)/cases/strap_narrow_m7.log; exit 1; \
+	fi
+	@echo "PASS  check_straps.py refuses the top's layout with one M7 strap 32 nm wide, on M7 alone"

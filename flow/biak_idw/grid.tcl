@@ -22,7 +22,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 # Straps
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 2.7  -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7  -offset 0.600
+set m7_pitch 2.7
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.806 -pitch $m7_pitch -offset 0.600
 
 # ==================================================================
 # Whole die, power only
@@ -55,13 +56,27 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells $tile_master -halo $tile_row_halo
 add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch 0.078
 
-# The tiles' M7 straps are their supply pins, so the band's M7 straps stop at the tile outline
+# The tiles' M7 straps are their supply pins, so the band's M7 straps stop at the tile outline.
+# Between the outer tiles and the core's west and east edges lie slivers narrower than one M7 pitch
+# (0.432 um on the east), into which the grid builder would squeeze narrow straps whose V6 and V7
+# cuts lack the kit's enclosure; the outer tiles' blocks run on to the die's edge instead.
 set m7 [[[ord::get_db] getTech] findLayer M7]
+set core_box [$block_db getCoreArea]
+set die_box  [$block_db getDieArea]
+set m7_sliver [expr {round($m7_pitch * $dbu)}]
 set m7_blocks {}
 foreach inst [$block_db getInsts] {
   if {[[$inst getMaster] getName] eq $tile_master} {
-    set box [$inst getBBox]
-    lappend m7_blocks [odb::dbObstruction_create $block_db $m7 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set box   [$inst getBBox]
+    set x_min [$box xMin]
+    set x_max [$box xMax]
+    if {$x_min - [$core_box xMin] < $m7_sliver} {
+      set x_min [$die_box xMin]
+    }
+    if {[$core_box xMax] - $x_max < $m7_sliver} {
+      set x_max [$die_box xMax]
+    }
+    lappend m7_blocks [odb::dbObstruction_create $block_db $m7 $x_min [$box yMin] $x_max [$box yMax]]
   }
 }
 
