@@ -36,8 +36,12 @@ step scan_flush_tile make scan-flush-tile
 step slvt_tile make slvt-share BLOCK=idw_tile
 step equiv_tile make equiv-tile
 
-# Top on the tile's views, through detailed routing and finish
+# Top on the tile's views, through detailed routing and finish; the
+# tile's abstract, gaps and straps over its whole layout
 step views_tile make views-tile
+step abstract_tile make check-abstract-tile
+step gaps_tile make check-gaps-tile
+step straps_tile make check-straps-tile
 step layout_top make finish-top
 step early_top early_checks biak_idw
 step bumps_top make check-bumps-top
@@ -46,6 +50,9 @@ step flow_gate_top make flow-gate-top
 step scan_flush_top make scan-flush-top
 step slvt_top make slvt-share BLOCK=biak_idw
 step equiv_top make equiv-top
+step gaps_top make check-gaps-top
+step straps_top make check-straps-top
+step abstract_top make check-abstract-top
 
 # Every check of the project's own is seen to refuse its bad inputs
 step floorplan_cases make check-floorplan-cases
@@ -55,6 +62,9 @@ step verify_cases make verify-cases
 step handoff_cases make handoff-case-missing-layout
 step hold_cells_cases make hold-cells-cases
 step kept_run_cases make signoff-kept-cases
+step abstract_cases make check-abstract-cases
+step gaps_cases make check-gaps-cases
+step straps_cases make check-straps-cases
 
 step_wait function_tile
 step_wait function_top

@@ -61,6 +61,12 @@ lane() {
       slvt_top)        step "$name" make slvt-share BLOCK=biak_idw ;;
       flow_gate_top)   step "$name" make flow-gate-top ;;
       equiv_top)       step "$name" make equiv-top ;;
+      abstract_tile)   step "$name" make check-abstract-tile ;;
+      gaps_tile)       step "$name" make check-gaps-tile ;;
+      straps_tile)     step "$name" make check-straps-tile ;;
+      abstract_top)    step "$name" make check-abstract-top ;;
+      gaps_top)        step "$name" make check-gaps-top ;;
+      straps_top)      step "$name" make check-straps-top ;;
       *)               echo "FAIL  $name: no such step"; return 1 ;;
     esac
   done
@@ -81,7 +87,7 @@ if [ "${SIGNOFF_FROM:-tile}" = top ]; then
 else
   step_start signoff_tile signoff run signoff/idw_tile.toml -j "$jobs" "${record[@]}"
   step_start lane_tile_top lane build_top bumps_top floorplan_top scan_flush_tile xcheck_tile slvt_tile \
-    floorplan_tile flow_gate_tile equiv_tile
+    floorplan_tile flow_gate_tile equiv_tile abstract_tile gaps_tile straps_tile
   step_wait signoff_tile
   step_wait lane_tile_top
 fi
@@ -89,7 +95,7 @@ sed -n '/^\(PASS\|FAIL\)  /p' "$STEP_LOGS/lane_tile_top.log"
 
 # 3  Top sign-off beside the top's own checks
 step_start signoff_top signoff run signoff/biak_idw.toml -j "$jobs" "${record[@]}"
-step_start lane_top lane scan_flush_top xcheck_top slvt_top flow_gate_top equiv_top
+step_start lane_top lane scan_flush_top xcheck_top slvt_top flow_gate_top equiv_top abstract_top gaps_top straps_top
 step_wait signoff_top
 step_wait lane_top
 sed -n '/^\(PASS\|FAIL\)  /p' "$STEP_LOGS/lane_top.log"
