@@ -11,7 +11,7 @@ biak_idw,hold_slack_ns,0.010944
 biak_idw,max_delays_ns,11.964
 biak_idw,period_ns,0.714
 biak_idw,power_mw,304.699
-biak_idw,setup_slack_ns,0.040423
+biak_idw,setup_slack_ns,0.039506
 biak_idw,synth_cells,22037
 biak_idw,timed_endpoints,54864
 biak_idw,wire_length_um,489464
