@@ -40,8 +40,8 @@ File                       Made by                Contents
 =========================  =====================  ==============================================================
 ``L.gds``                  ``make gds-tile``,     routed layout merged with the kit's cells, the top with the tile
                            ``make gds-top``
-``L.lef``                  ``make views-tile``,   abstract: outline, pins, obstructions, M7 supply pins (tile)
-                           ``make views-top``
+``L.lef``                  ``make views-tile``,   abstract: outline, pins, obstructions over all drawn metal but
+                           ``make views-top``     the pins' own nets at the pins, M7 supply pins (tile)
 ``L_slow.lib``,            ``make handoff``       timing model of one corner each (SS, TT, FF), written in a
 ``L_typical.lib``,                                session of its own from the finished database and sign-off's
 ``L_fast.lib``                                    SPEF; the top's reads the tile's hand-off models
@@ -145,7 +145,11 @@ none. The tile's pins on its north and south edges are 0.5 um long, and a
 strip of 0.3 um along those edges is kept free of the tile's own routing,
 so a parent's wire lands on a pin's outer end. The tile's abstract has its
 obstructions cut back from every pin by the pin layer's spacings,
-end-of-line rules included. The channels between the tiles hold no rows.
+end-of-line rules included, and covers again, as drawn, the tile's wires
+of other nets that the cut-back would leave open between neighbouring
+pins. The top's abstract likewise covers every piece of drawn metal that
+touches none of its pins, so a parent's router sees all of each level's
+metal but the pins. The channels between the tiles hold no rows.
 The die is 1,126.224 x 141.480 um (run top-signoff-8).
 
 
@@ -402,6 +406,20 @@ at commit d7ec07c, with the tile's shift margin of 28 ps, GDS without time
 stamps and the hand-off on sign-off's extraction (release-3). The items
 below stay open; the first two are release 1.0's, which release 1.1
 answers (records final-timing-4 and ir-hotspots-3).
+
+- Sign-off's DRC runs the kit's deck on a draw of windows, 36 of the
+  tile's 154 and 339 of the top's 1,695, and the deck drops a spacing
+  marker on M1 to M3 that touches both a short and a long edge. Two faults
+  of release 1.1's top lay where that run did not look (record
+  drawn-checks-1): M3 via pads 2 nm apart at nine tile pins, and M7 straps
+  too narrow for their vias' enclosure east of the last tile. Both causes
+  are fixed, and three own checks read the whole layout of each level:
+  every gap on M1 to M9 against the layer's least spacing and facing line
+  ends against the end-to-end spacing (``make check-gaps-tile``,
+  ``check-gaps-top``), every supply strap's width against its grid
+  (``check-straps-*``), and the abstract's cover of the drawn metal
+  (``check-abstract-*``). The deck's other rules are not run by this
+  project on the windows that sign-off leaves out.
 
 - The balance at the cache ports moves with each rebuild of the top's
   tree, and both levels add hold delay on the same cache-input paths. The

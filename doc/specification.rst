@@ -843,7 +843,12 @@ M5, where a strip counts as a wide shape). The tile's wire therefore meets a
 pin only at its inner end, and the top's wire lands on its outer end. The
 tile's abstract has its obstructions cut back from every pin by that
 layer's spacing to a wide shape, so the top's router sees the pin's outer
-end free, and no shape of either level lies beside the other's at a pin.
+end free. The cut-back also opens the track between two neighbouring pins
+up to the pins' inner ends, where the tile's own wires and via pads of
+other nets stand beyond the strip; the abstract covers each such shape
+again as it is drawn, so the top's wires keep their spacing from it. Each
+level's abstract covers all of its drawn metal but the pins' own nets at
+the pins (``make check-abstract-tile`` and ``check-abstract-top``).
 
 Tiles route signals on M1 to M6 and have their supply pins on M7. The top
 routes signals on M1 to M7. M8 and M9 carry power only.
@@ -900,6 +905,14 @@ The top's M6 straps of VDD start 0.513 um and those of VSS 0.897 um above
 the core's south edge, so each rail has one M6 strap in the cache band,
 which is 2.16 um of rows above that edge. The band's M1 and M2 rails reach
 it through the M5 straps.
+
+The top's M7 straps stop at each tile's outline, since the tile's M7
+straps are its supply pins. East of the last tile a sliver of 0.432 um
+remains to the core's edge, narrower than one M7 pitch, so the blockage
+over the outer tiles runs on to the die's edge and no M7 strap stands in
+the sliver: one squeezed in there would be too narrow for its vias' M7
+enclosure. Every strap and rail of either level has one of the widths in
+the table above (``make check-straps-tile`` and ``check-straps-top``).
 
 The tile's M5 and M7 straps stand at half the pitch first planned. At the
 wider pitch the tile's drop was 0.85% against its 0.5%, with a hot spot over

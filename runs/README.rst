@@ -198,3 +198,18 @@ signoff``: both levels SIGNOFF PASS, the top's 697 port registers within
 the clocks check's bound, the layouts of release-2 byte for byte, and the
 hand-off. CI of commit 8a15928, with the top's floorplan check and
 coverage, passed beside it.
+
+8 Faults outside sign-off's DRC windows
+=======================================
+
+``drawn-checks-1``: two faults of release 1.1.2's top that sign-off's DRC
+did not look at, M3 via pads 2 nm apart at nine tile pins and a 32 nm M7
+strap east of the last tile, their causes (a track that the tile's
+abstract left open beside its pins, and a sliver of core narrower than an
+M7 pitch), the fixes, and the gap, strap and abstract checks that read the
+whole layout of each level.
+
+``release-5``: the make signoff of commit 742d452 with those fixes,
+tile-signoff-13 and top-signoff-12, both SIGNOFF PASS with every own step
+passing; the tile's layout is release-4's byte for byte, and the top's is
+re-laid, at +39.5 ps of setup against +40.4 ps.
