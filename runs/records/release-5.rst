@@ -83,3 +83,15 @@ top layout in the project's checkout, a draw of windows other than the
 default, passed: 3 of 3 items in 3,304 s, on 339 of the 1,695 windows, with
 810,950 markers in the 14 rules that stock blocks break too. Which windows
 that draw holds was not read here.
+
+4 CI and hand-off
+=================
+
+``.ci/run`` in a fresh clone of commit 742d452 with an empty ``HOME``,
+after the make signoff, passed all 36 steps in 18 minutes (04:29 to
+04:47), among them the abstract, gap and strap checks of both levels and
+their three bad cases, each refused as intended. The top's gate-swap
+equivalence case was refused as "not equivalent" in 31 s.
+
+``make handoff`` in the make signoff's clone, after both whole runs,
+passed with 22 files of both levels.
