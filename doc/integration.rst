@@ -409,17 +409,14 @@ answers (records final-timing-4 and ir-hotspots-3).
 
 - Sign-off's DRC runs the kit's deck on a draw of windows, 36 of the
   tile's 154 and 339 of the top's 1,695, and the deck drops a spacing
-  marker on M1 to M3 that touches both a short and a long edge. Two faults
-  of release 1.1's top lay where that run did not look (record
-  drawn-checks-1): M3 via pads 2 nm apart at nine tile pins, and M7 straps
-  too narrow for their vias' enclosure east of the last tile. Both causes
-  are fixed, and three own checks read the whole layout of each level:
-  every gap on M1 to M9 against the layer's least spacing and facing line
-  ends against the end-to-end spacing (``make check-gaps-tile``,
-  ``check-gaps-top``), every supply strap's width against its grid
-  (``check-straps-*``), and the abstract's cover of the drawn metal
-  (``check-abstract-*``). The deck's other rules are not run by this
-  project on the windows that sign-off leaves out.
+  marker on M1 to M3 that touches both a short and a long edge. Three own
+  checks read the whole layout of each level: every gap on M1 to M9
+  against the layer's least spacing and facing line ends against the
+  end-to-end spacing (``make check-gaps-tile``, ``check-gaps-top``), every
+  supply strap's width against its grid (``check-straps-*``), and the
+  abstract's cover of the drawn metal (``check-abstract-*``); record
+  drawn-checks-1 gives what they found. The deck's other rules are not
+  run by this project on the windows that sign-off leaves out.
 
 - The balance at the cache ports moves with each rebuild of the top's
   tree, and both levels add hold delay on the same cache-input paths. The

@@ -61,8 +61,7 @@ check-gaps-top: $(BUILD)/biak_idw/final.gds
 	@$(call check_gaps,biak_idw,$(DRAWN_DIR)/gaps_biak_idw.log)
 
 # A copy of the tile's layout with a wire planted on M3 whose end stops
-# 2 nm short of another's, as a parent's wire did at a tile pin: both
-# measures must find it, and only there
+# 2 nm short of another's: both measures must find it, and only there
 check-gaps-cases: $(BUILD)/idw_tile/final.gds
 	@mkdir -p $(DRAWN_DIR)/cases
 	@$(PYTHON) tests/cases/gap_planted.py --gds $< --top idw_tile --out $(DRAWN_DIR)/cases/idw_tile_gap.gds
@@ -93,8 +92,7 @@ check-straps-tile: $(BUILD)/idw_tile/final.odb
 check-straps-top: $(BUILD)/biak_idw/final.odb
 	@$(PYTHON) scripts/check_straps.py --def $(BUILD)/biak_idw/final.def $(STRAPS_biak_idw)
 
-# The top's layout with one M7 strap drawn 32 nm wide, as the grid builder
-# once drew them between the east tile and the core's edge: the check must
+# The top's layout with one M7 strap drawn 32 nm wide: the check must
 # refuse it on M7 alone
 check-straps-cases: $(BUILD)/biak_idw/final.odb
 	@mkdir -p $(DRAWN_DIR)/cases

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # Bad case for the gap check: a copy of a layout with two M3 wires planted
 # west of the block, on one track, the first ending 2 nm short of the
-# second, as a parent's wire once stopped at a tile's own wire beside a pin
+# second
 
 import argparse
 
