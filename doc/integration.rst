@@ -403,8 +403,12 @@ e777c4d) both levels say SIGNOFF PASS (tile-signoff-12, top-signoff-11)
 and the release runs of both levels pass in one clean-clone make signoff
 of commit 45d99f5, which rebuilt the same layouts (release-2), and again
 at commit d7ec07c, with the tile's shift margin of 28 ps, GDS without time
-stamps and the hand-off on sign-off's extraction (release-3). The items
-below stay open; the first two are release 1.0's, which release 1.1
+stamps and the hand-off on sign-off's extraction (release-3). In
+``v1.1.3`` the top is re-laid on abstracts that cover all drawn metal but
+the pins' own nets, with no M7 strap east of the last tile; both levels
+say SIGNOFF PASS in the make signoff of commit 742d452 (tile-signoff-13,
+top-signoff-12) and in their release runs (release-5). The items below
+stay open; the first two are release 1.0's, which release 1.1
 answers (records final-timing-4 and ir-hotspots-3).
 
 - Sign-off's DRC runs the kit's deck on a draw of windows, 36 of the

@@ -212,4 +212,6 @@ whole layout of each level.
 ``release-5``: the make signoff of commit 742d452 with those fixes,
 tile-signoff-13 and top-signoff-12, both SIGNOFF PASS with every own step
 passing; the tile's layout is release-4's byte for byte, and the top's is
-re-laid, at +39.5 ps of setup against +40.4 ps.
+re-laid, at +39.5 ps of setup against +40.4 ps. The release runs of both
+levels followed on the same layouts (PASS, PASS), and so did CI of
+commit 742d452 and the hand-off.

@@ -95,3 +95,37 @@ equivalence case was refused as "not equivalent" in 31 s.
 
 ``make handoff`` in the make signoff's clone, after both whole runs,
 passed with 22 files of both levels.
+
+5 Release runs
+==============
+
+In the same clone, moved to commit e9adf45 (which differs from 742d452 in
+``runs/signoff.csv`` alone) with a clean tree, each level's release run
+followed on the layouts that the make signoff had built, one after the
+other, each with its own output folder:
+
+.. code-block:: text
+
+   signoff run signoff/idw_tile.toml --release -j 3 --out build/release/idw_tile    (04:29 to 05:27)
+   signoff run signoff/biak_idw.toml --release -j 12 --out build/release/biak_idw   (05:27 to 06:07)
+
+The tile's ran on 3 cores beside CI. Their closing lines:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1644 s
+   PASS  exceptions   3 of 3 items passed, 3388 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS idw_tile: 28 passed; not applicable: frozen, macros,
+   antenna, rebuilt, levels, faults
+
+   PASS  drc          3 of 3 items passed, 1708 s
+   PASS  clocks       16 of 16 items passed, 2160 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS biak_idw: 30 passed; not applicable: frozen, antenna,
+   rebuilt, faults
+
+Both reports hold ``release: true`` and an empty list of checks not run,
+and their figures equal those of the whole runs above. The top's mutant
+check again left survivors 13 and 26 and passed its bars.
