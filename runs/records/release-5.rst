@@ -96,6 +96,11 @@ equivalence case was refused as "not equivalent" in 31 s.
 ``make handoff`` in the make signoff's clone, after both whole runs,
 passed with 22 files of both levels.
 
+Later commits change comments alone in two files that CI reads
+(``mk/drawn.mk`` and ``tests/cases/gap_planted.py``); the gap and strap
+bad cases passed again on them in the project's checkout. CI was not run
+again on the final commit.
+
 5 Release runs
 ==============
 
